@@ -1,0 +1,566 @@
+Interface
+=========
+
+Sindoro-TCE connects to the core's tile file, the core's issue logic, the L2 and
+the system bus. This page gives what you see at each port and register, in
+enough detail to build a testbench or a driver from it. Sizes and pipelines are
+derived in the specification (:doc:`specification`).
+
+Conventions
+-----------
+
+A cycle is one period of ``clk_eng``. A signal "in cycle n" is driven after the
+rising edge n and sampled at edge n+1. A handshake transfers in a cycle in
+which valid and ready are both high. Every output is driven by a register or
+by a register and the reset override, never from an input in the same cycle.
+
+A context has 128 slices of 64 bytes, numbered 0 to 127. Tile t holds slices
+16t to 16t+15. Row k of the tile port holds slices 2k (bits 511:0) and 2k+1
+(bits 1023:512), so tile t spans rows 8t to 8t+7. Bit r of ``haz_rows`` names
+slice 16t+r of the written tile.
+
+Parameters
+----------
+
+============== ======= ================================================
+Parameter      Value   Meaning
+============== ======= ================================================
+STAGING_SLOTS  4       staging slots of 8 KB (2 is also supported)
+CONTEXTS       16      contexts in the context table
+ROB_ENTRIES    128     L2 read tags and reorder-buffer entries
+L2W_CREDITS    128     L2 write beats that may be uncommitted at once
+SCAN_CHAINS    set at synthesis, see the specification
+============== ======= ================================================
+
+Clocks and resets
+-----------------
+
+================ ====== ===========================================================
+Port             Dir    Description
+================ ====== ===========================================================
+``clk_eng``      in     engine clock, 1.4 GHz
+``clk_ctl``      in     control clock, 700 MHz, rising edge on every second
+                        rising edge of ``clk_eng``
+``rst_eng_n``    in     engine reset, active low
+``rst_ctl_n``    in     control reset, active low
+================ ====== ===========================================================
+
+Each reset is synchronized in its own domain by two flops, for assertion and
+for release. The logic of a domain enters reset at the second rising edge of
+its clock after the reset input falls, and leaves it at the second rising edge
+after the input rises. The clock must run while a reset is asserted, and a
+reset must be held for at least four cycles of its clock. Every ready output
+of a domain is low and ``haz_stall`` is high from the edge at which that
+domain enters reset until the edge at which it leaves it.
+
+Tile snapshot port
+------------------
+
+=================== === ======= ===============================================
+Port                Dir Width   Description
+=================== === ======= ===============================================
+``snap_rd_valid``   out 1       read request for a tile-file row
+``snap_rd_row``     out 6       row number
+``snap_valid``      in  1       read data valid
+``snap_row``        in  6       row number of the data
+``snap_data``       in  1024    row data, slice 2k in bits 511:0
+=================== === ======= ===============================================
+
+The tile file must return each requested row exactly two cycles after the
+request: a request in cycle n gives ``snap_valid`` high with that row in cycle
+n+2. The data is the row as it stood in cycle n, so a core write that reaches
+the tile file after cycle n does not change it.
+
+A snapshot requests rows in a fixed cadence. Row k is considered in cycle S+k
+of the snapshot (S is its first cycle), and is requested in that cycle only if
+it holds a slice that must be saved. A slice must be saved when it is in use
+and not known to be zero, or when it is poisoned (see Tracker state). A
+snapshot therefore takes exactly 64 cycles from its first row to its last,
+whatever it skips.
+
+Tile restore port
+-----------------
+
+=================== === ======= ===============================================
+Port                Dir Width   Description
+=================== === ======= ===============================================
+``rest_valid``      out 1       a row write to the tile file
+``rest_row``        out 6       row number
+``rest_we``         out 2       write enable of slices 2k and 2k+1
+``rest_poison``     out 2       the written slice holds uncorrectable data
+``rest_data``       out 1024    row data, slice 2k in bits 511:0
+=================== === ======= ===============================================
+
+``rest_valid`` is high exactly when at least one bit of ``rest_we`` is high.
+When ``rest_valid`` is low, ``rest_we`` and ``rest_poison`` are 0 and
+``rest_data`` has no meaning. The tile file writes each enabled slice at the
+end of the cycle. A slice that is not live, or that was saved as zero, is
+written with zeros and ``rest_poison`` low.
+
+Every restore writes all 128 slices of the context, except slices that the
+core has overwritten in the meantime (see Hazard lookup). Rows leave the port
+in increasing order. Row k is never written before the snapshot of the same
+command has considered row k.
+
+A staged restore writes row k in cycle R+k, for k = 0 to 63, so the whole
+context takes 64 cycles from the first row to the last. Its data is on
+``rest_data`` exactly five cycles after the staging read of the row. A
+restore from L2 writes a row when both its slices have arrived, at up to one
+row every two cycles when every slice is fetched. A context whose table entry
+is disabled is restored as 64 rows of zeros, one row a cycle.
+
+Switch command port
+-------------------
+
+=================== === ======= ===============================================
+Port                Dir Width   Description
+=================== === ======= ===============================================
+``sw_valid``        in  1       command valid
+``sw_ready``        out 1       command accepted when valid is high
+``sw_op``           in  3       operation, see below
+``sw_out_ctx``      in  4       outgoing context (the one in the tile file)
+``sw_in_ctx``       in  4       incoming context
+``sw_done``         out 1       one-cycle pulse when the accepted command ends
+=================== === ======= ===============================================
+
+======= =========== ============================================================
+sw_op   Name        Action
+======= =========== ============================================================
+0       SWITCH      snapshot ``sw_out_ctx``, restore ``sw_in_ctx``
+1       SAVE        snapshot ``sw_out_ctx``, which keeps running
+2       RESTORE     restore ``sw_in_ctx``; the tile file's contents are dropped
+3       FLUSH       drain ``sw_out_ctx`` to L2 now and free its slot
+4       RELEASE     clear the in-use flags of the running context
+5 to 7  reserved    no action; sets ``bad_command`` in STATUS
+======= =========== ============================================================
+
+The engine runs one command at a time. ``sw_ready`` is high only when no
+command is in progress, both domains are out of reset, ``table_valid`` is set
+in CONTROL, and the zero fill that follows an engine reset has ended. It
+falls in the cycle after a transfer and rises again at the earliest in the
+cycle after ``sw_done``. Exactly one ``sw_done`` pulse follows every accepted
+command, in the cycle in which it ends:
+
+=================================== ==============================================
+Command                             Ends when
+=================================== ==============================================
+SWITCH or RESTORE                   the last restore row has been written, the
+                                    snapshot has written its last row to staging,
+                                    and every L2 read of the command has returned
+SAVE                                the snapshot has written its last row
+FLUSH of a staged context           its slot is drained, every beat is committed,
+                                    and the slot is free
+FLUSH of a context not staged,      the cycle after acceptance
+RELEASE, SWITCH with equal
+contexts, reserved operations
+=================================== ==============================================
+
+When a command is accepted, the engine captures the table entries (base,
+enable and ``full``) of the contexts that it names. Later writes to the table
+change later commands only.
+
+The outgoing context is snapshotted only if the running context's matrix state
+is enabled (RUNNING.enabled). The incoming context is restored from staging
+when it holds a slot, from L2 when its table entry is enabled and it holds no
+slot, and as zeros when its entry is disabled (a slot that it holds is then
+freed). After SWITCH or RESTORE the incoming context is the running context,
+and its matrix state is its table entry's enable bit.
+
+The snapshot of SWITCH or SAVE goes to the first of these slots:
+
+1. the slot of the incoming context, when SWITCH restores it from staging; the
+   snapshot then runs one row behind the staged restore;
+2. the slot that the outgoing context already holds;
+3. a free slot, the lowest-numbered first;
+4. a clean slot, the lowest-numbered first.
+
+With none of these, the command waits, with ``sw_ready`` low, until a drain
+ends. A context holds at most one slot: any other slot that names the outgoing
+context is freed. A slot that RESTORE restores from is freed when the restore
+ends. Taking a slot that is draining abandons its drain: no further rows are
+read from it, and beats already read are still written to L2.
+
+A SWITCH whose two contexts are equal does nothing and ends at once.
+
+Slots and drains
+----------------
+
+A slot is FREE, FILL (being snapshotted), HELD (waiting to drain), DRAIN or
+CLEAN (drained and committed, still valid for a staged restore). One slot
+drains at a time, the oldest HELD slot first, and a FLUSH moves its slot to
+the front. A drain of a slot starts only when that slot has no uncommitted
+beats, and when no slot has queued or uncommitted beats of the same context.
+A slot becomes CLEAN when its last beat is committed. The context's ``full``
+bit is then updated to the format that the drain used.
+
+The save area at a context's base holds, in 64-byte beats:
+
+============== =================================================================
+Format         Beats
+============== =================================================================
+compacted      beat 0 is the header; beat j+1 is the j-th slice, in slice order,
+               of those that are live and nonzero
+full           beat s is slice s, for s = 0 to 127; no header
+============== =================================================================
+
+A context is saved full when all 128 slices are live and nonzero, and
+compacted otherwise, so a save never takes more than 128 beats. A slice is
+live and nonzero when it is in use and not zero, or when it is poisoned.
+
+The header beat:
+
+=========== ============================================================
+Bits        Field
+=========== ============================================================
+127:0       in-use bitmap, bit s for slice s
+255:128     zero bitmap (in use and zero), bit s for slice s
+259:256     context number
+287:260     0
+319:288     format word, 32'h54434531
+511:320     0
+=========== ============================================================
+
+A fetch treats a header as bad when ``l2r_rsp_err`` is set with it, when the
+format word differs, or when a slice is marked zero but not in use. A bad
+header poisons every slice of the context: each is written as zeros with
+``rest_poison`` high, and no slice is fetched.
+
+L2 write channel
+----------------
+
+=================== === ======= ===============================================
+Port                Dir Width   Description
+=================== === ======= ===============================================
+``l2w_valid``       out 1       beat valid
+``l2w_ready``       in  1       L2 accepts the beat
+``l2w_addr``        out 42      byte address bits 47:6
+``l2w_id``          out 2       staging slot of the beat
+``l2w_data``        out 512     beat data
+``l2w_poison``      out 1       the beat holds uncorrectable data
+``l2w_credit``      in  1       one beat has been committed
+``l2w_credit_id``   in  2       staging slot of the committed beat
+=================== === ======= ===============================================
+
+Once ``l2w_valid`` is high, the beat and its address stay unchanged until it
+transfers. The L2 returns exactly one credit for every beat, with the slot
+that the beat carried, in any order and at any later cycle. A beat is
+committed when its credit returns: a read that the L2 accepts after that
+cycle returns the beat's data. At most L2W_CREDITS beats are uncommitted at a
+time. The L2 side of this channel must be reset with ``rst_eng_n``.
+
+L2 read channel
+---------------
+
+=================== === ======= ===============================================
+Port                Dir Width   Description
+=================== === ======= ===============================================
+``l2r_req_valid``   out 1       read request valid
+``l2r_req_ready``   in  1       L2 accepts the request
+``l2r_req_addr``    out 42      byte address bits 47:6
+``l2r_req_tag``     out 7       tag, returned with the response
+``l2r_rsp_valid``   in  1       response valid; there is no ready
+``l2r_rsp_tag``     in  7       tag of the request
+``l2r_rsp_data``    in  512     beat data
+``l2r_rsp_err``     in  1       the data is uncorrectable or poisoned
+=================== === ======= ===============================================
+
+The L2 returns one response for each accepted request, at least one cycle
+later and in any order. A tag is never reused before its response has
+returned and its entry has been released, so the response channel is never
+stalled. The L2 keeps the poison of a written beat and returns
+``l2r_rsp_err`` when such a beat is read. The L2 side of this channel must be
+reset with ``rst_eng_n``.
+
+Hazard lookup port
+------------------
+
+=================== === ======= ===============================================
+Port                Dir Width   Description
+=================== === ======= ===============================================
+``haz_valid``       in  1       a lookup for one matrix operation
+``haz_tile_a``      in  3       operand tile a
+``haz_tile_b``      in  3       operand tile b
+``haz_tile_c``      in  3       operand tile c, the one that can be written
+``haz_read``        in  3       bit i: operand a, b, c (i = 0, 1, 2) is read
+``haz_write``       in  1       tile c is written in the slices of haz_rows
+``haz_overwrite``   in  1       the write replaces whole slices, see below
+``haz_rows``        in  16      slices of tile c that are written
+``haz_stall``       out 1       the lookup of two cycles ago is stalled
+=================== === ======= ===============================================
+
+=========== =============== =====================================================
+haz_write   haz_overwrite   Effect on the slices of tile c named by haz_rows
+=========== =============== =====================================================
+0           0               none
+1           0               written from their old value; a pending one stalls
+1           1               overwritten with data; granted when pending
+0           1               overwritten with zeros; granted when pending
+=========== =============== =====================================================
+
+``haz_stall`` in cycle n+2 answers the lookup presented in cycle n. When no
+lookup was presented in cycle n it is low, except in reset. A lookup with
+``haz_valid`` high is stalled when any of these holds:
+
+1. the running context's matrix state is disabled;
+2. a tile that it reads has a pending slice;
+3. it writes (``haz_write`` without ``haz_overwrite``) a pending slice;
+4. it writes or overwrites a row that a running snapshot has not yet
+   considered;
+5. a lookup in one of the two cycles before it was stalled by rules 1 to 4.
+
+Rule 5 exists because the core sees the stall two cycles late and replays from
+the stalled lookup: the two lookups that it presented meanwhile are stalled
+too. They are not stalled again by rule 5 themselves. The core never drops a
+lookup that was not stalled.
+
+A lookup changes state only when it is not stalled. Then:
+
+* a write or overwrite sets the in-use flag of each named slice and clears its
+  poison flag; a zeroing overwrite sets its zero flag, any other write clears it;
+* an overwrite of a pending slice grants it: its pending bit is cleared and its
+  version is incremented, for the named slices only.
+
+A restore-port write of a slice happens only if the slice is still pending and
+its version equals the version with which the write was issued (at the staging
+read, the L2 read or the zero fill). The write clears the pending bit. Both
+conditions are evaluated after a grant of the same cycle, so a grant always
+wins over a restore write of the same slice in the same cycle.
+
+When a switch-in is accepted, all 128 slices become pending, and their
+in-use, zero and poison flags are cleared. A restore write of a slice sets its
+flags from what was saved: in use, zero and poisoned as the save recorded, or
+not in use for a slice that was not saved. A pending slice stalls only
+lookups. A slice written on the restore port in cycle m is no longer pending
+for the lookup whose ``haz_stall`` appears in cycle m+1.
+
+While the matrix state is disabled, the first stalled lookup also raises the
+trap. The trap is raised again only after the matrix state has been enabled,
+or after another switch-in.
+
+Trap and interrupt
+------------------
+
+=================== === ======= ======= =======================================
+Port                Dir Width   Clock   Description
+=================== === ======= ======= =======================================
+``trap_valid``      out 1       eng     one-cycle pulse, in the cycle of the
+                                        stall that raised it
+``trap_ctx``        out 4       eng     running context of the trap
+``irq_status``      out 1       ctl     high while any STATUS bit enabled in
+                                        IRQ_ENABLE is set
+=================== === ======= ======= =======================================
+
+The operating system answers a trap by writing a base for ``trap_ctx`` and
+setting its enable bit. For the running context, that write also enables its
+matrix state, and stalled lookups then pass.
+
+AXI4-Lite slave
+---------------
+
+=================== === ======= ===============================================
+Port                Dir Width   Description
+=================== === ======= ===============================================
+``axi_awvalid``     in  1       write address valid
+``axi_awready``     out 1
+``axi_awaddr``      in  12      byte address
+``axi_wvalid``      in  1       write data valid
+``axi_wready``      out 1
+``axi_wdata``       in  32
+``axi_wstrb``       in  4       byte enables
+``axi_bvalid``      out 1       write response valid
+``axi_bready``      in  1
+``axi_bresp``       out 2       always OKAY (0)
+``axi_arvalid``     in  1       read address valid
+``axi_arready``     out 1
+``axi_araddr``      in  12      byte address
+``axi_rvalid``      out 1       read data valid
+``axi_rready``      in  1
+``axi_rdata``       out 32
+``axi_rresp``       out 2       always OKAY (0)
+=================== === ======= ===============================================
+
+All AXI4-Lite ports are on ``clk_ctl``. The slave takes one write and one read
+at a time. It accepts a write when both the address and the data are valid,
+raising ``axi_awready`` and ``axi_wready`` together, and answers one cycle
+later. It accepts a read address and answers one cycle later. Bits 1:0 of an
+address are ignored. Unmapped addresses read as 0 and ignore writes. A
+register field is written only where its byte enable is set.
+
+Registers
+---------
+
+The context table starts at 0x100, with 16 bytes a context: context c's
+registers are at 0x100 + 16c.
+
+========= ===================== ====== =========================================
+Offset    Register              Access Fields
+========= ===================== ====== =========================================
+0x000     ID                    RO     32'h54434501
+0x004     CONTROL               RW     [0] table_valid
+0x008     STATUS                W1C    [0] context_lost, [1] ecc_corrected,
+                                       [2] ecc_uncorrectable, [3] l2_read_error,
+                                       [4] header_error, [5] bad_command
+0x00C     IRQ_ENABLE            RW     [5:0] one enable for each STATUS bit
+0x010     ECC_INJECT            RW     [1:0] mode, [2] repeat, [7:4] column
+0x014     RUNNING               RO     [3:0] running context, [4] enabled,
+                                       [5] busy
+0x018     SLOTS                 RO     byte i for slot i: [2:0] state,
+                                       [7:4] context
+0x01C     LOST                  W1C    [15:0] contexts lost by an engine reset
+0x020     ECC_CORRECTED         RO     corrected 64-bit words, saturating
+0x024     ECC_UNCORRECTABLE     RO     uncorrectable 64-bit words, saturating
+0x028     COMMANDS              RO     commands ended, wrapping
+0x02C     NOT_CURRENT           RO     [15:0] contexts whose newest image is
+                                       not in L2
+0x100+16c CTX_BASE_LO           RW     [31:6] save-area address bits 31:6
+0x104+16c CTX_BASE_HI           RW     [15:0] save-area address bits 47:32
+0x108+16c CTX_CTRL              RW     [0] enable, [1] full, [31] set_full
+========= ===================== ====== =========================================
+
+Slot states in SLOTS are FREE 0, FILL 1, HELD 2, DRAIN 3, CLEAN 4.
+
+STATUS bits and the three counters live in the engine domain and are cleared
+only by an engine reset or, for STATUS, by writing 1. A write of STATUS acts
+in exactly one engine cycle. ``context_lost`` is set by an engine reset,
+``ecc_corrected`` and ``ecc_uncorrectable`` by the staging read path,
+``l2_read_error`` by ``l2r_rsp_err`` on a slice, ``header_error`` by a bad
+header, and ``bad_command`` by a reserved operation.
+
+A write of CTX_CTRL changes ``full`` only when bit 31 is set in the same
+write, so a rewrite of the table after a control reset keeps the formats.
+Reads of ``full`` give the engine's copy, which the drains update.
+
+ECC_INJECT corrupts rows as they are written to staging. Mode 1 inverts bit 0
+and mode 2 inverts bits 0 and 1 of the 64-bit column given by [7:4], in the
+data macros, with the check bits left as encoded. Without ``repeat`` the
+injection applies to the next row written and the mode then returns to 0.
+With ``repeat`` it applies to every row written until the mode is set to 0.
+The write acts in exactly one engine cycle, so a one-shot injection corrupts
+exactly one row.
+
+A 64-bit word with one wrong bit is corrected, counted in ECC_CORRECTED and
+sets ``ecc_corrected``. One with two wrong bits is counted in
+ECC_UNCORRECTABLE, sets ``ecc_uncorrectable`` and poisons its slice. Every
+word of a row is counted, whether the row goes to the restore port or to a
+drain.
+
+Poison
+------
+
+A poisoned slice keeps its poison until the core writes it. The snapshot saves
+a poisoned slice as live and nonzero, the drain sends it with ``l2w_poison``
+high, and a staged or fetched restore writes it with ``rest_poison`` high. A
+slice that the staging ECC finds uncorrectable, or that arrives with
+``l2r_rsp_err``, is written with ``rest_poison`` high and becomes poisoned.
+
+Requests that meet
+------------------
+
+=========================================== =====================================
+Case                                        Outcome
+=========================================== =====================================
+a lookup and a restore write of the same    the lookup sees the slice as pending
+slice, the write in cycle m and the         when its stall appears in cycle m or
+lookup's stall in cycle m+1                 earlier, and as restored from cycle
+                                            m+1 on
+an overwrite granted in the same cycle as   the grant wins; the restore write of
+a restore write of the same slice           that slice is dropped
+an overwrite and a fetched or staged beat   the beat is dropped at the port,
+of the same slice in flight                 since its version no longer matches;
+                                            no L2 read is issued for a slice
+                                            that is no longer pending
+two lookups that overwrite one slice        each grant increments the version
+while it is pending                         once
+a SWITCH and a drain of the same slot       the switch takes the slot, the drain
+                                            stops reading it, and beats already
+                                            read are still written and credited
+a drain and the snapshot in one cycle       the snapshot writes its bank; the
+                                            drain reads the other bank or waits
+a drain and a staged restore                the restore owns the read path, and
+                                            the drain pauses until it ends
+two slots that hold beats of one context    the later drain starts only after
+                                            every earlier beat of that context
+                                            is committed
+an AXI write to a context entry that a      the command keeps what it captured
+command is using                            at acceptance; the write applies to
+                                            later commands, except that the
+                                            enable bit of the running context
+                                            also sets its matrix state at once
+FLUSH or RELEASE against a restore          cannot meet: ``sw_ready`` is low
+                                            until the restore has ended
+FLUSH of the running context after SAVE     its slot drains and is freed; the
+                                            context keeps running
+SWITCH with equal contexts                  nothing happens; ``sw_done`` follows
+                                            in the next cycle
+a snapshot write and a staged restore       the restore reads row k one cycle
+read of one slot                            before the snapshot writes row k,
+                                            so it always reads the old image
+AXI write and read in the same cycle        both are taken; the read returns
+                                            the value before the write
+STATUS set by the engine in the cycle of    the bit stays set
+its write of 1
+=========================================== =====================================
+
+Reset of one domain
+-------------------
+
+An engine reset alone (``rst_eng_n``):
+
+=========================== ====================================================
+Port or state               Behaviour
+=========================== ====================================================
+``sw_ready``                low during reset and until the zero fill has ended
+``haz_stall``               high during reset
+``rest_*``                  after reset, all 64 rows are written with zeros,
+                            one a cycle, with ``rest_we`` = 11
+``snap_rd_valid``,          low
+``l2w_valid``,
+``l2r_req_valid``,
+``trap_valid``,
+``sw_done``
+staging, scoreboard,        cleared; the running context's matrix state is
+tracker, drain, fetch       disabled
+STATUS, counters            cleared, then ``context_lost`` is set
+context table               every context that was running or whose newest
+                            image was not yet in L2 is disabled and marked in
+                            LOST; ``full`` bits are kept
+AXI4-Lite                   unaffected
+=========================== ====================================================
+
+The L2 must reset its side of both channels with ``rst_eng_n``.
+
+A control reset alone (``rst_ctl_n``):
+
+=========================== ====================================================
+Port or state               Behaviour
+=========================== ====================================================
+``axi_awready``,            low during reset
+``axi_wready``,
+``axi_arready``
+``axi_bvalid``,             low; a transfer in progress is lost
+``axi_rvalid``
+``irq_status``              low
+CONTROL, IRQ_ENABLE,        cleared; ``full`` bits are reloaded from the
+ECC_INJECT, table, LOST     engine's copy
+``sw_ready``                low until software sets ``table_valid`` again
+engine                      continues; commands in progress use the table
+                            entries that they captured
+=========================== ====================================================
+
+Scan
+----
+
+=================== === ============ ===========================================
+Port                Dir Width        Description
+=================== === ============ ===========================================
+``scan_en``         in  1            shift enable
+``scan_mode``       in  1            test mode: holds both synchronized resets
+                                     inactive and opens every clock gate's test
+                                     enable
+``scan_in``         in  SCAN_CHAINS  chain inputs
+``scan_out``        out SCAN_CHAINS  chain outputs
+=================== === ============ ===========================================
+
+In functional use ``scan_en`` and ``scan_mode`` are 0. Chains are inserted
+after synthesis, at most 400 flops each, and each chain holds flops of one
+clock only. Until then ``scan_out`` is 0.
