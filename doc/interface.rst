@@ -555,12 +555,12 @@ Port                Dir Width        Description
 =================== === ============ ===========================================
 ``scan_en``         in  1            shift enable
 ``scan_mode``       in  1            test mode: holds both synchronized resets
-                                     inactive and opens every clock gate's test
-                                     enable
+                                     inactive
 ``scan_in``         in  SCAN_CHAINS  chain inputs
 ``scan_out``        out SCAN_CHAINS  chain outputs
 =================== === ============ ===========================================
 
-In functional use ``scan_en`` and ``scan_mode`` are 0. Chains are inserted
+While ``scan_en`` is high every clock gate is open. In functional use
+``scan_en`` and ``scan_mode`` are 0. Chains are inserted
 after synthesis, at most 400 flops each, and each chain holds flops of one
 clock only. Until then ``scan_out`` is 0.
