@@ -1,0 +1,23 @@
+# Sindoro-TCE
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD ?= build
+THREADS ?= 8
+
+help:
+	@echo "make bench      testbench on the RTL, every run"
+	@echo "make model      protocol models (outside CI)"
+	@echo "make kit        seven-layer ASAP7 platform under $(BUILD)/kit"
+	@echo "make synth      synthesis at full size"
+	@echo "make place      floorplan, power grid, scan and placement"
+	@echo "make check      the project's own checks on what has been built"
+	@echo "make ci         what CI runs"
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include tb/bench.mk
+-include model/model.mk
+-include signoff/signoff.mk
+
+.PHONY: help
