@@ -1,0 +1,40 @@
+# Sindoro-TCE sign-off configuration
+include = "signoff/tce.limits.toml"
+design = "design.json"
+patience = 3
+related_clocks = [["clk_eng", "clk_ctl"]]
+
+[files]
+synth = "build/synth/tce_top.v"
+def = "build/flow/final/tce_top.def"
+gds = "build/flow/final/tce_top.gds"
+
+# seven-layer technology built from the installed kit
+[platform]
+lef = ["build/kit/lef/asap7_tech_7m.lef", "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tce_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
+[power]
+workload = "test=workload"
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
