@@ -14,6 +14,7 @@ help:
 	@echo "make check      the project's own checks on what has been built"
 	@echo "make ci         what CI runs"
 
+-include kit/kit.mk
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
