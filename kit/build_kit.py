@@ -23,11 +23,11 @@ LIB_GROUPS = (
     ("SIMPLE", "211120", ".lib.gz"),
 )
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
-CUT = [TECH_LEF, "setRC.tcl", "openRoad/make_tracks.tcl", "rcx_patterns.rules",
+KIT_TECH_LEF = "lef/asap7_tech_7m.lef"
+CUT = [TECH_LEF, "config.mk", "setRC.tcl", "openRoad/make_tracks.tcl", "rcx_patterns.rules",
        "KLayout/asap7.lyt", "KLayout/asap7.lyp"]
 
 COPIED = [
-    "config.mk",
     "liberty_suppressions.tcl",
     "fastroute.tcl",
     "openRoad/tapcell.tcl",
@@ -291,8 +291,17 @@ def main():
     # Cut the technology LEF
     tech, dropped = cut_tech_lef(read(os.path.join(platform, TECH_LEF)))
     print("build_kit: technology LEF loses " + ", ".join(dropped))
-    if write_if_changed(os.path.join(kit, TECH_LEF), tech):
-        changed.append(TECH_LEF)
+    if write_if_changed(os.path.join(kit, KIT_TECH_LEF), tech):
+        changed.append(KIT_TECH_LEF)
+
+    # Point the platform settings at the cut technology LEF
+    settings = read(os.path.join(platform, "config.mk"))
+    settings, count = re.subn(r"^(export TECH_LEF\s*=\s*\$\(PLATFORM_DIR\)/).*$",
+                              rf"\g<1>{KIT_TECH_LEF}", settings, flags=re.M)
+    if count != 1:
+        raise SystemExit("build_kit: config.mk sets TECH_LEF in an unexpected way")
+    if write_if_changed(os.path.join(kit, "config.mk"), settings):
+        changed.append("config.mk")
 
     # Cut the RC settings, tracks and extraction rules
     for name, cut in (("setRC.tcl", cut_set_rc),
@@ -303,7 +312,7 @@ def main():
 
     # Cut the KLayout technology and layer properties
     stock_lyt = read(os.path.join(platform, "KLayout/asap7.lyt"))
-    lef_files = [os.path.join(kit, TECH_LEF)]
+    lef_files = [os.path.join(kit, KIT_TECH_LEF)]
     lef_files += [os.path.join(kit, name) for name in COPIED if name.startswith("lef/")]
     if write_if_changed(os.path.join(kit, "KLayout/asap7.lyt"), cut_lyt(stock_lyt, kit, lef_files)):
         changed.append("KLayout/asap7.lyt")
@@ -317,7 +326,7 @@ def main():
 
     lines = ["# Seven-layer ASAP7 kit paths", ""]
     lines.append(f"set kit_dir {kit}")
-    lines.append(f"set kit_tech_lef {os.path.join(kit, TECH_LEF)}")
+    lines.append(f"set kit_tech_lef {os.path.join(kit, KIT_TECH_LEF)}")
     lines.append(f"set kit_cell_lefs {tcl_list(paths(f'lef/asap7sc7p5t_28_{vt}_1x_220121a.lef' for vt in VTS))}")
     lines.append(f"set kit_macro_lefs {tcl_list(paths(f'lef/{macro}.lef' for macro in MACROS))}")
     lines.append(f"set kit_macro_libs {tcl_list(paths(f'lib/NLDM/{macro}.lib' for macro in MACROS))}")
@@ -333,7 +342,18 @@ def main():
     if write_if_changed(os.path.join(kit, "kit.tcl"), "\n".join(lines) + "\n"):
         changed.append("kit.tcl")
 
-    print(f"build_kit: {len(changed)} files written" + (": " + ", ".join(changed) if len(changed) < 12 else ""))
+    # Remove what an earlier build left and this one does not write
+    written = {os.path.join(kit, name) for name in COPIED + CUT if name != TECH_LEF}
+    written |= {os.path.join(kit, KIT_TECH_LEF), os.path.join(kit, "kit.tcl")}
+    for folder, _, files in os.walk(kit):
+        for name in files:
+            path = os.path.join(folder, name)
+            if path not in written and not name.startswith("."):
+                os.remove(path)
+                print(f"build_kit: removed stale {os.path.relpath(path, kit)}")
+
+    listed = ": " + ", ".join(changed) if 0 < len(changed) < 12 else ""
+    print(f"build_kit: {len(changed)} files written{listed}")
     return 0
 
 

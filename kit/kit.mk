@@ -5,7 +5,7 @@ KIT_DIR := $(BUILD)/kit
 KIT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # kit files
-KIT_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_7m.lef
 KIT_CELL_LEFS := $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_MACRO_LEFS := $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
 KIT_MACRO_LIBS := $(KIT_DIR)/lib/NLDM/fakeram7_128x64.lib $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib
