@@ -1,0 +1,461 @@
+Specification
+=============
+
+Sindoro-TCE saves and restores the tile context of one core's matrix unit.
+When the operating system switches contexts, the engine snapshots the outgoing
+context from the tile file into on-chip staging and restores the incoming one,
+from staging when it is still there and from its save area in L2 otherwise.
+Staged contexts drain to L2 in the background. A hazard scoreboard lets the
+core run on while a restore is in flight, and stalls only the operations whose
+operand tiles have not arrived yet.
+
+The block is closed flat in ASAP7 with M8 and M9 removed, at 1.4 GHz. The ports
+and registers are specified in the Interface page, which is the contract for
+the testbench and the driver. This page explains how the engine meets it and
+derives the main sizes and margins.
+
+Context and slices
+------------------
+
+A context is the eight tiles of the matrix unit, 16 slices of 64 bytes each, so
+128 slices and 8,192 bytes. The tile ports are 1,024 bits wide and carry two
+slices a row, so a context is 64 rows. A slice is also one 512-bit L2 beat, and
+a context without compaction is 128 beats.
+
+The engine keeps three flags for each slice of the running context (in use,
+known zero and poisoned) and two for the scoreboard (a pending bit and a 4-bit
+version). Only slices that are in use and not known to be zero, or that are
+poisoned, are saved. These are called live and nonzero below.
+
+Units
+-----
+
+==================== ==========================================================
+Module               Function
+==================== ==========================================================
+``tce_switch_ctrl``  accepts switch commands, allocates slots, runs the
+                     snapshot, restore, drain and fetch of each command
+``tce_tracker``      in-use, zero and poison flags, matrix-enable state of the
+                     running context, first-use trap
+``tce_scoreboard``   pending bits and versions, hazard lookup, stale-beat
+                     filter at the restore port
+``tce_snapshot``     row requests, zero detection, SEC-DED encoding, staging
+                     writes
+``tce_staging``      the 36 staging macros, bank and address selection, read
+                     capture and bank multiplexer
+``tce_ecc_enc``      (72,64) SEC-DED encoder
+``tce_ecc_dec``      (72,64) SEC-DED corrector with error flags
+``tce_restore``      staged restore pipeline and the port multiplexer between
+                     staging, L2 and zero fill
+``tce_drain``        compactor and drain FIFO on the L2 write channel
+``tce_fetch``        header read, tagged slice reads, reorder buffer, in-order
+                     release
+``tce_regs``         AXI4-Lite slave, context table, status, counters, ECC
+                     injection, the mirrors of ``full`` and NOT_CURRENT
+``tce_reset_sync``   two-flop reset synchronizer
+``tce_clock_gate``   clock gate wrapper around the ICG cell
+``tce_sram_sp``      wrapper of ``fakeram7_128x64`` with its clock gate
+``tce_sram_2p``      wrapper of ``fakeregfile_128x64`` with its clock gate
+==================== ==========================================================
+
+The shipped behavioral models of both macros do not match their LEF pins, so
+the wrappers instantiate the project's own models in simulation. Each wrapper
+gates its macro's clock with the macro's enable because the macro's Liberty
+charges energy on every clock edge.
+
+Context switches
+----------------
+
+A switch command names an outgoing and an incoming context. The snapshot and
+the restore of one SWITCH run at the same time. The restore is the longer part
+when it comes from L2, and ``sw_ready`` stays low until it has ended and every
+L2 read has returned. The engine therefore runs one command at a time, and a
+second switch can never snapshot rows that the first has not restored yet.
+
+Staging holds ``STAGING_SLOTS`` slots of one context each. A slot moves through
+these states:
+
+======== ====================================================================
+State    Meaning
+======== ====================================================================
+FREE     holds nothing
+FILL     a snapshot is writing it
+HELD     holds a context that is not yet in L2
+DRAIN    its context is being written to L2
+CLEAN    its context is complete in L2 and still valid for a staged restore
+======== ====================================================================
+
+A SWITCH whose incoming context holds a slot restores from that slot and
+snapshots the outgoing context into the same slot, one row behind the restore.
+This keeps a round robin of five contexts on four slots entirely in staging.
+The slot choice for other snapshots and the outcome of every command are given
+in the Interface page, section Switch command port.
+
+Drains run one at a time, oldest HELD slot first. Every L2 write beat carries
+its slot on ``l2w_id``, and the L2 returns the slot with the credit of that
+beat. Each slot counts its own uncommitted beats and records the context that
+those beats and the beats queued in the drain FIFO belong to. A slot becomes
+CLEAN when its count returns to zero after its last beat. A drain of a slot
+starts only when its count is zero and when no slot has queued or uncommitted
+beats of the same context. The second rule matters after an abandoned drain.
+When a SWITCH takes a draining slot, the beats already read are still written,
+and without the rule a newer drain of that context could be overtaken by them
+in the L2.
+
+A FLUSH drains the named context at once and ends with its slot FREE, also
+when the slot was already CLEAN. A context that is later moved to another core
+or renumbered can then never be restored from an old staging copy.
+
+Staging
+-------
+
+A staging row is one tile-port row plus SEC-DED check bits, eight for each
+64-bit column, so 1,024 + 128 = 1,152 bits. That is 18 macros of 64 bits side
+by side, 16 for data (one for each tile column) and two for check bits. Four
+slots of 64 rows are 256 rows, and a ``fakeram7_128x64`` holds 128, so the
+array is two banks of 18 macros, 36 in all.
+
+Row r of slot s is placed in bank r[0] at address {s, r[5:1]}. Consecutive rows
+therefore alternate banks, and a stream of one row a cycle uses each bank every
+second cycle.
+
+The snapshot never waits, because the tile file returns a row exactly two
+cycles after the request and has no backpressure. It keeps a fixed cadence
+instead. Row k is considered in cycle S+k and, when requested, is written to
+staging at edge S+k+6 (two cycles in the tile file, the port register, the
+encoder and the staging write register). A skipped row leaves its bank idle in
+that cycle but moves nothing else.
+
+A staged restore reads row k at edge S+k+5, one edge before the snapshot writes
+row k. At that edge the snapshot writes row k-1, which lies in the other bank.
+Because both schedules are fixed, the two streams are in opposite banks for
+every pattern of skipped rows, and a restore from the slot that the snapshot
+refills always reads the old image. Without a snapshot, the restore reads one
+row a cycle from its first row.
+
+A drain reads a row only when it holds a live nonzero slice, and only from the
+bank that the snapshot leaves free in that cycle. A staged restore and a drain
+share the read path after the macros, so the drain pauses while a staged
+restore runs.
+
+At ``STAGING_SLOTS`` = 2, the array is one bank of 18 macros at address
+{s, r}. A snapshot and a staged restore then take alternate cycles at half
+rate, and a second switch waits on a drain. About a quarter of the placed area
+is saved.
+
+Pipelines and latencies
+-----------------------
+
+Every stage has one engine period of 714 ps less 21 ps of uncertainty, 693 ps.
+The macro output arrives 218 ps after its clock edge in the typical-only macro
+model, so the figures that depend on it are estimates.
+
+================= ========================================================= ======== ========
+Path              Registers (edge)                                          Cycles   Target
+================= ========================================================= ======== ========
+hazard            input register (1), lookup and output register (2)        2        3
+staged restore    macro read (0), capture beside the macro (1), bank        5        5
+                  multiplexer and transport (2), syndrome (3),
+                  correction (4), port register (5)
+snapshot          port register, zero detection and encoding, staging       fixed    none
+                  write register, macro write
+drain             read issue, macro read, capture, transport, syndrome,     free     none
+                  correction, drain FIFO
+fetch             request register, response register, reorder buffer       free     none
+                  write and read, pairing register, port register
+================= ========================================================= ======== ========
+
+The hazard path has one cycle to spare and keeps it, because every cycle of
+lookup latency adds a lookup that the core must replay after a stall. The
+lookup itself has a whole cycle to select the 48 pending bits of three tiles
+and apply the stall rules. The 300 ps port budget leaves 393 ps at each end,
+so the scoreboard is placed beside the ``haz_`` pins.
+
+The staged restore has no cycle to spare. The transport stage carries the
+farthest capture register (bank 1 of tier B, about 120 um above the pins) to
+the south band in one period, and the syndrome and the correction take one
+stage each. Neither path can gain a stage, so the floorplan keeps these wires
+short instead. An assertion in the RTL checks the five-cycle latency.
+
+Drain and fetch throughput
+--------------------------
+
+A drain sends one beat a cycle. A full context (all 128 slices live and
+nonzero) is saved without a header in 128 beats and marked by its ``full``
+bit. Any other context is compacted into a header beat and its live nonzero
+slices. Because it lacks at least one slice, it takes at most 1 + 127 = 128
+beats. A full drain therefore takes 128 cycles with the L2 always ready. A
+compacted drain can drop to half rate while a snapshot runs, when all its
+remaining rows lie in one bank.
+
+The drain FIFO decouples the read pipeline from ``l2w_ready``. The 350 ps input
+budget leaves 343 ps, which is too little to stop six pipeline stages, so
+``l2w_ready`` only pops the FIFO and reads are issued against free entries. An
+entry is reserved when its read is issued and freed in the cycle after its beat
+transfers. At one beat a cycle an entry is held for six pipeline cycles, one
+cycle at the head and one cycle until the issue logic sees it free, so the
+FIFO holds 8 beats.
+
+``L2W_CREDITS`` = 128 beats may be uncommitted. The drain keeps one beat a
+cycle while the L2 commits every beat within 127 cycles of its transfer (the
+registered credit input costs one cycle). Each slot count runs from 0 to 128.
+
+The fetch issues one read a cycle while a tag is free. ``ROB_ENTRIES`` = 128
+tags sustain one beat a cycle while the L2 read round trip, plus the cycle that
+releases an entry, stays within 128 cycles. A restore row needs both of its
+slices, so a fetched restore writes at most one row every two cycles. A
+compacted fetch first waits one round trip for the header, then reads only the
+live nonzero slices and writes the other slices as zeros.
+
+Poison and ECC
+--------------
+
+Each 64-bit word in staging carries eight check bits of a (72,64) SEC-DED code.
+A single-bit error is corrected and counted. A double-bit error poisons the
+slice of the word. Poison is kept per slice in the tracker until the core
+writes the slice. The snapshot saves a poisoned slice as live and nonzero and
+records it in the slot's poison bitmap, the drain sends it with ``l2w_poison``
+high, and a staged restore writes it with ``rest_poison`` high. A fetched slice
+is poisoned when it arrives with ``l2r_rsp_err``, and a bad header poisons
+every slice of the context.
+
+Clocks
+------
+
+``clk_eng`` runs the datapath and every port except AXI4-Lite and
+``irq_status``. ``clk_ctl`` is divided by two from ``clk_eng`` outside the
+block, and its rising edge is aligned with every second rising edge of
+``clk_eng``. Each enters on its own pin, so every port is timed against its own
+clock at the boundary.
+
+The two clocks are timed together as related clocks, with no synchronizer and
+no exception between them. A path from ``clk_ctl`` to ``clk_eng`` has one
+engine period. A path from ``clk_eng`` to ``clk_ctl`` also has one engine
+period in the worst case, when it is launched on the engine edge between two
+control edges. These rules follow:
+
+* An engine event of one cycle can fall between two control edges, so events
+  are counted and sticky status bits are set in the engine domain, and the
+  control domain reads them as levels.
+* A control-domain signal lasts at least two engine cycles. Each write that
+  acts as a strobe (STATUS clear, ECC injection, ``set_full``) toggles a flop in the
+  control domain, and the engine makes a one-cycle pulse when its copy of the
+  toggle changes.
+* The engine reads table entries as levels and captures them when it accepts
+  a command.
+* The control domain samples NOT_CURRENT and the engine's ``full`` bits every
+  control cycle while the engine is out of reset.
+
+Resets
+------
+
+Each reset is synchronized in its own domain by ``tce_reset_sync``, two flops
+that synchronize assertion as well as release. There is no asynchronous path,
+so every flop of a domain enters and leaves reset at one timed clock edge. All
+other flops use the synchronized reset as a synchronous reset, because the
+ASAP7 scan flops have no asynchronous reset. The ready overrides and the
+``haz_stall`` override are driven from the same registered reset. Every clock
+gate of a domain is held open while that domain is in reset, so the reset
+reaches gated registers. In ``scan_mode`` the synchronized resets are held
+inactive, and the synchronizers stay out of the scan chains.
+
+Engine reset alone
+~~~~~~~~~~~~~~~~~~
+
+The staging slots, the scoreboard, the tracker, the drain and the fetch are
+cleared, and the running context loses its state. While the engine is in
+reset, ``haz_stall`` is high and ``sw_ready`` is low. After it, the restore
+port writes zeros into all 64 rows, the running context's matrix state is
+disabled and ``context_lost`` is set. The engine's ``full`` bits are reloaded
+from the control copy.
+
+The control domain keeps running. It stops updating its mirror of NOT_CURRENT
+when it sees the engine in reset, disables every context set in the frozen
+mirror (its table enable becomes 0) and sets its bit in LOST. Those are the
+contexts that were running with matrix state enabled or held a slot in FILL,
+HELD or DRAIN, whose newest image is now gone. A later switch-in of such a
+context gives zeros instead of an old image from L2. The L2 must reset its
+side of both channels with ``rst_eng_n``, so tags and credits restart empty.
+
+Control reset alone
+~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave and the registers of the control domain are cleared,
+among them the context table and LOST. The control copy of the ``full`` bits
+is reloaded from the engine copy. The engine goes on, and commands in progress
+keep the table entries that they captured. ``sw_ready`` stays low until
+software has rewritten the table and set ``table_valid``, because a switch
+against a cleared table would drop the running context without a status.
+
+Both resets
+~~~~~~~~~~~
+
+With both resets asserted together, as at power-up, both copies of ``full`` are
+cleared and LOST is empty. Software must then treat every context as lost
+unless it knows that the context's save area is complete.
+
+Size
+----
+
+The flop count is estimated from the stages above.
+
+=================================================== ========
+Group                                               Flops
+=================================================== ========
+snapshot port, encoder and write registers            3,340
+(1,031 + 1,152 + 1,152)
+staging capture registers (36 macros of 64 bits)      2,300
+read path (transport, syndrome, correction)           3,330
+restore port register                                 1,040
+drain FIFO (8 beats of data, address, slot, poison)   4,460
+fetch registers (response, request, pairing) and      3,130
+the tag table of 128 slices and versions
+scoreboard and tracker (128 slices of 8 bits) and     1,080
+lookup registers
+four slots (state, context, three 128-bit bitmaps,    1,610
+count, beat context)
+switch control, captured entries, status, counters      400
+control domain (context table, registers, mirrors)      810
+total                                                21,500
+=================================================== ========
+
+This is above the first estimate of the plan because the drain FIFO and the
+per-slot bitmaps are now counted. At the size of a scan flop (0.36 um2) the
+flops take about 7,800 um2. The other 58,500 cells of the 80,000-cell estimate
+are mostly small (gates of the ECC trees, multiplexers, hold buffers) and add
+about 2,700 um2, so the cells take about 10,500 um2. The first synthesis gives
+the real count and has not been run yet.
+
+Scan chains hold at most 400 flops, each of one clock. The engine's 20,700
+flops need at least 52 chains and the control domain's 810 need three. The top
+level provides ``SCAN_CHAINS`` = 64, about 340 flops a chain on average, and
+the first synthesis fixes the split between the clocks.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as tall, sized so that macros and
+cells fill 56% of the core.
+
+================================== ==================================
+Item                               Area
+================================== ==================================
+36 ``fakeram7_128x64``             36 x 16.72 x 21.6 um = 13,001 um2
+8 ``fakeregfile_128x64``           8 x 8.36 x 33.6 um = 2,247 um2
+standard cells (estimate)          10,500 um2
+core at 56%                        45,980 um2
+================================== ==================================
+
+A core of 2h by h with 2h² = 45,980 um2 gives h = 151.6 um. The core is
+304 by 152 um, which is 5,630 sites by 563 rows.
+
+South edge pins
+~~~~~~~~~~~~~~~
+
+Every wide interface is on the south edge in the neighbor's pin order. Counted
+from the Interface page, these are 3,253 pins:
+
+===================================================== =======
+Field, west to east                                   Pins
+===================================================== =======
+16 tile columns (``snap_data`` then ``rest_data``,     2,048
+64 bits each)
+control (snapshot, restore and switch control,           181
+``haz_``, L2 control, addresses and tags)
+64 L2 bytes (``l2w_data`` byte then                    1,024
+``l2r_rsp_data`` byte)
+===================================================== =======
+
+Along 304 um that is one pin every 93.5 nm, so a tile column takes 12.0 um,
+the tile field 191.4 um, the control field 16.9 um and the L2 field 95.7 um.
+The pins alternate between M3 (36 nm pitch) and M5 (48 nm pitch). The edge has
+8,444 M3 tracks and 6,333 M5 tracks, about 6,000 of them free of straps, so the
+1,627 pins on each layer use one M3 track in 5.2 and one free M5 track in 3.7.
+The pins take 23% of the vertical tracks at the edge. The same tracks must
+carry the pins' wires north into the south band, so no other vertical wiring
+is planned over the first rows of that band.
+
+Staging tiers
+~~~~~~~~~~~~~
+
+The staging array sits over the tile field in two tiers of nine macro columns.
+Tier A, nearer the pins, holds the even tile columns and their check-bit macro,
+and tier B the odd columns and theirs. Each macro column stacks bank 0 under
+bank 1, so a tier is 2 x 21.6 = 43.2 um tall. The check-bit column is in the
+middle of its tier, and the other eight form four facing pairs (R0 and MY,
+pins on M4 toward the channel). Each pair shares a 12 um channel with its
+write and capture registers and the hold buffers of the macro inputs, and the
+check-bit column has a channel of 9.5 um of its own.
+
+A tier is therefore 9 x 16.72 + 4 x 12 + 9.5 = 208 um wide. That is 17 um wider
+than the tile field, and the tiers overhang the control field. The datapath of
+each tile column (port registers, encoder, syndrome and correction) is placed
+in the south band between tier A and the pins, about 30 um tall. The macros
+block M1 to M4, so the wires of tier B cross tier A on M5 and M7. A tile column
+needs about 144 of them within its 12 um, against about 400 free M5 and M7
+tracks.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The eight reorder macros stand over the L2 field in four facing pairs. A pair
+is 2 x 8.36 = 16.72 um wide, and a 7.3 um channel between pairs gives a pair
+pitch of 24 um and a width of 3 x 24 + 16.72 = 88.7 um. Macro m holds bytes 8m
+to 8m+7 of every beat, so it stays within a few microns of the 128 pins of
+those bytes. A single row of eight macros would leave gaps too narrow for
+cell rows.
+
+The other control logic sits in the south band east of the tiers, with the
+scoreboard beside the ``haz_`` pins. The AXI4-Lite registers are in the
+north-east. AXI4-Lite, trap, interrupt, scan, clock and reset pins are on the
+north edge, with the clocks near its middle.
+
+Power grid
+----------
+
+The grid uses M1 to M7 only. M1 and M2 rails follow the cell rows. Straps run
+on M5, M6 and M7, and the top level connects and feeds the grid at the M7
+straps. M4 carries no straps, and the macros' M4 power pins join the M5 straps.
+Straps may take at most 20% of the tracks of each of M4 to M7. The share of a
+layer is the number of its tracks that a strap covers or comes within minimum
+spacing of, over all its tracks across the core. The starting widths are:
+
+====== ========= ============ ================ ===========================
+Layer  Width     Pair pitch   Tracks per pair  Share
+====== ========= ============ ================ ===========================
+M4     none                                    0%
+M5     0.12 um   5.4 um       6 of 112.5       5.3%
+M6     0.288 um  5.4 um       10 of 84.4       11.9%
+M7     0.576 um  10.8 um      20 of 168.8      11.9%
+====== ========= ============ ================ ===========================
+
+The widths will be sized from the power report of the workload run, which has
+not been run yet.
+
+IR budget
+~~~~~~~~~
+
+The static IR drop may be at most 3% of 0.63 V, 18.9 mV on each rail, measured
+from the M7 straps. For IR, each staging macro is taken at 1.8 mW and each
+reorder macro at 2.4 mW:
+
+=========================== =========== ==========
+Macros                      Power       Current
+=========================== =========== ==========
+36 staging                  64.8 mW     103 mA
+8 reorder                   19.2 mW     30 mA
+total                       84.0 mW     133 mA
+=========================== =========== ==========
+
+This figure is conservative. Sign-off adds these powers to the power that the
+macros' Liberty already gives for their switching, so each macro is counted
+twice. It also assumes every macro active in every cycle, while a staging bank
+is accessed by at most one stream a cycle and the wrappers gate idle macros.
+The cells' share of the budget comes from the same power report.
+
+Protocol models
+---------------
+
+The message protocol and the scoreboard pipeline are model-checked before their
+RTL. The Models page describes both models, what they leave out, and what
+they found.
