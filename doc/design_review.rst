@@ -1,0 +1,241 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again
+after it answered the first review. Each reviewer worked concrete cases through
+the plan and reported only the faults that a case could show. Every fault
+below is fixed in the plan as it stands. Findings R1 to R18 come from the first
+review and S1 to S6 from the second.
+
+The last column gives what has been run of the covering tests. The testbench
+runs, the protocol models and the flow have not been run yet, so no finding is
+closed by a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Run
+   * - R1
+     - A read of pending tile 1 stalled after a fetched restore began, while an
+       overwrite of tile 1 presented one cycle later was granted. The replayed
+       read then passed and read the previous context's rows.
+     - serious
+     - A lookup changes state only when it is not stalled, the two lookups
+       after a stalled one are stalled too, and the core never drops a lookup
+       that was not stalled.
+     - ``hazards`` (that pair after a fetched restore),
+       ``model/tce_scoreboard.m``
+     - not run yet
+   * - R2
+     - With 60 cycles of L2 latency, the reads for tile 0 left after the core's
+       overwrite had raised its version, so the late beats matched and replaced
+       the core's result.
+     - serious
+     - A restore slice of any source is written only while its pending bit is
+       set and the version captured at issue still matches, and no read is
+       issued for a slice that is no longer pending.
+     - ``hazards`` (overwrites of tiles 0 and 7 in the first granted cycle
+       after a switch-in from L2 and from staging), ``model/tce_scoreboard.m``
+     - not run yet
+   * - R3
+     - An overwrite of pending tile 2 with ``haz_rows`` = 0x00FF cleared all 16
+       pending bits, and slices 40 to 47 kept the previous context's data.
+     - serious
+     - Pending bits and versions change only for the slices named in
+       ``haz_rows``.
+     - ``hazards`` (that overwrite, then a read of the whole tile)
+     - not run yet
+   * - R4
+     - SWITCH B to A was accepted at cycle 100 while B was still fetched. B's
+       snapshot saved A's unrestored rows, and B's late beats reached A's tile
+       file.
+     - serious
+     - After a command with a restore, ``sw_ready`` stays low until the last
+       row is written and every L2 read has returned, and ``sw_done`` then
+       pulses.
+     - ``switch_order``, ``model/tce_messages.m``
+     - not run yet
+   * - R5
+     - Five contexts on four slots. SWITCH A to B waited on the oldest drain,
+       which was B's own slot, so B was overwritten and fetched from L2.
+     - serious
+     - A switch whose incoming context is staged snapshots the outgoing context
+       into that slot, one row behind the restore, and a context holds at most
+       one slot.
+     - ``round_robin``
+     - not run yet
+   * - R6
+     - A full context drained in 129 beats (a header and 128 slices) against
+       128 cycles.
+     - serious
+     - A full context is saved without a header and marked by its ``full`` bit.
+       A compacted context then takes at most 128 beats.
+     - ``formats``, ``workload`` (``drain_cycles`` = 128)
+     - not run yet
+   * - R7
+     - A banked L2 committed slot B's first beat before slot A's header, and A
+       became CLEAN on B's credit. A was reused and a later fetch read the old
+       header.
+     - serious
+     - Beats carry their slot on ``l2w_id`` and credits return it on
+       ``l2w_credit_id``. A slot is CLEAN when its own count is zero after its
+       last beat, and a drain starts only from a zero count.
+     - ``credits``, ``model/tce_messages.m``
+     - not run yet
+   * - R8
+     - A snapshot of even rows only wrote bank 0 for 32 cycles, and the staged
+       restore took 94 cycles instead of 64.
+     - serious
+     - The snapshot keeps a fixed cadence and the staged restore reads row k
+       one cycle before the snapshot writes it, so the two are always in
+       opposite banks.
+     - ``compacted`` (even rows and the pattern 0, 2, 3, 5, 6, with
+       ``staged_restore_cycles`` = 64), the latency assertion
+     - not run yet
+   * - R9
+     - A SWITCH in the first cycle after a control reset found the running
+       context disabled, did not save it and zero-filled the incoming one, with
+       no status.
+     - serious
+     - After a control reset ``sw_ready`` stays low until software sets
+       ``table_valid``.
+     - ``reset_ctl``
+     - not run yet
+   * - R10
+     - An engine reset in mid-fetch let a lookup of an unrestored tile pass for
+       about 5 cycles. Without traffic, the cleared in-use flags made the next
+       snapshot save nothing.
+     - serious
+     - ``haz_stall`` is forced high from the registered reset. After the reset
+       all 64 rows are zero-filled, the running context is disabled and
+       ``context_lost`` is set.
+     - ``reset_eng`` (mid-fetch with ``haz_valid`` on tile 7 every cycle, and
+       without traffic followed by a SWITCH)
+     - not run yet
+   * - R11
+     - Pending bits behind a clock gate that stayed closed during an engine
+       reset kept their values, and a gated credit counter deadlocked the first
+       drain.
+     - serious
+     - Every clock gate is held open while its domain is in reset.
+     - ``reset_eng`` (SWITCH in the first cycle after the reset), the
+       four-state simulation from X
+     - not run yet
+   * - R12
+     - An ECC correction pulse on an odd engine edge was missed by ``clk_ctl``,
+       and a one-shot injection strobe lasting two engine cycles injected
+       twice.
+     - serious
+     - Counters and sticky status bits are kept in the engine domain, and
+       control strobes are cut to one engine cycle.
+     - ``ecc`` (injections on back-to-back rows at both phases, and a one-shot
+       injection)
+     - not run yet
+   * - R13
+     - A double-bit error in staging row 5 was written to the tile file as
+       data, and ``l2r_rsp_err`` on a header scrambled the whole expansion.
+     - serious
+     - ``rest_poison`` for each slice, a sticky status bit and ``irq_status``.
+       A bad header poisons every slice of the context.
+     - ``ecc`` (double-bit injection before a staged restore, L2 errors on a
+       slice and on a header)
+     - not run yet
+   * - R14
+     - The macros' Liberty charges 1.345 pJ a clock edge, so a free-running
+       staging macro reads 3.9 mW and a reorder macro 7.7 mW before the stated
+       1.8 and 2.4 mW are added.
+     - minor
+     - Each wrapper gates its macro's clock, the straps are sized from the
+       workload power report, and the IR figure is reported as conservative.
+     - power and IR sign-off on the first routed database
+     - not run yet
+   * - R15
+     - The listed stages came to about 17,300 flops instead of 14,000, and the
+       343 ps left after the ``l2w_ready`` budget cannot stop a drain pipeline
+       of six stages.
+     - minor
+     - A drain FIFO of 8 beats with reads issued against its free entries, and
+       the flops recounted at about 21,500.
+     - the first synthesis count
+     - not run yet
+   * - R16
+     - Channels with capture registers and hold buffers make a tier about 208
+       um wide, over the control pins, and a single row of reorder macros
+       leaves gaps too narrow for rows.
+     - minor
+     - Control logic is placed east of the tiers with the scoreboard beside the
+       ``haz_`` pins, and the reorder buffer is four facing pairs.
+     - the floorplan check in CI, global-route overflow
+     - not run yet
+   * - R17
+     - SWITCH 3 to 3 restored context 3 from a slot not yet written or from an
+       older save in L2.
+     - minor
+     - A SWITCH whose two contexts are equal does nothing and ends at once.
+     - ``switch_order``
+     - not run yet
+   * - R18
+     - About 3,200 macro inputs need 50 ps of hold (55 ps with the derate of
+       the typical view) at the fast corner.
+     - minor
+     - The macro channels leave room for hold buffers.
+     - hold at the fast corner after the clock tree
+     - not run yet
+   * - S1
+     - A context moved to another core, or a number reused, was restored from
+       an old CLEAN staging slot.
+     - serious
+     - FLUSH ends with the context's slot FREE, also when it was CLEAN, and
+       software must FLUSH before it moves a context or reuses its number.
+     - ``credits``
+     - not run yet
+   * - S2
+     - The late writes of an abandoned drain overwrote a newer image of the
+       same context in L2.
+     - serious
+     - Each slot records the context of its queued and uncommitted beats, and a
+       drain of a context starts only when no slot has beats of it.
+     - ``round_robin``, ``model/tce_messages.m``
+     - not run yet
+   * - S3
+     - After an engine reset, contexts that had been staged were restored from
+       older data in L2 without any status.
+     - serious
+     - The control domain mirrors ``NOT_CURRENT``, and on an engine reset it
+       disables every context in the frozen mirror and marks it in LOST.
+     - ``reset_eng``
+     - not run yet
+   * - S4
+     - A control reset cleared the ``full`` bits, and fetches then read full
+       save areas as compacted.
+     - serious
+     - The ``full`` bits are kept in both domains and each copy is reloaded
+       from the other after its own reset. A ``CTX_CTRL`` write without bit 31
+       keeps them.
+     - ``reset_ctl``
+     - not run yet
+   * - S5
+     - A poisoned slice was saved and restored as valid data at the next
+       switch.
+     - serious
+     - Poison is kept for each slice until the core writes it, saved in the
+       slot's poison bitmap, sent as ``l2w_poison`` and returned as
+       ``rest_poison``.
+     - ``ecc``
+     - not run yet
+   * - S6
+     - An asynchronous reset assertion reached flops with a synchronous reset
+       at no timed edge, so the flops of one domain could enter reset in
+       different cycles.
+     - serious
+     - The reset synchronizers synchronize assertion as well as release, so a
+       domain enters reset at one timed edge, and the ready and stall overrides
+       come from that registered reset.
+     - ``reset_eng``, ``tce_reset_sync``
+     - not run yet
