@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, and again
 after it answered the first review. Each reviewer worked concrete cases through
-the plan and reported only the faults that a case could show. Every fault
+the plan and reported only the faults that a case could show. Each fault
 below is fixed in the plan as it stands. Findings R1 to R18 come from the first
 review and S1 to S6 from the second.
 

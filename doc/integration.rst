@@ -23,7 +23,7 @@ its clock, and the clock must run while it is asserted. The block synchronizes
 both edges itself, so you need no synchronizer outside.
 
 The L2 side of the write and read channels must be reset with ``rst_eng_n``.
-The L2 then drops every uncommitted beat, credit and outstanding tag of the
+The L2 then drops all uncommitted beats, credits and outstanding tags of the
 engine, which restarts empty.
 
 In scan test, drive ``scan_mode`` high to hold both internal resets inactive and
@@ -57,15 +57,15 @@ The core's issue logic must meet these rules:
 L2
 --
 
-On the write channel, the L2 returns one ``l2w_credit`` for every beat, with the
+On the write channel, the L2 returns one ``l2w_credit`` for each beat, with the
 beat's ``l2w_id`` on ``l2w_credit_id``, when the beat is committed. A read
 accepted after that cycle must return the beat's data. Credits may come in any
 order. The engine keeps at most 128 beats uncommitted and sends one beat a
-cycle while every beat is committed within 127 cycles.
+cycle while each beat is committed within 127 cycles.
 
-On the read channel, the L2 returns one response for every accepted request,
+On the read channel, the L2 returns one response for each accepted request,
 at least one cycle later and in any order, with the request's tag. The
-response channel has no ready and must never be held back. The engine keeps at
+response channel has no ready and cannot be held back. The engine keeps at
 most 128 reads outstanding and fetches one beat a cycle while the round trip
 stays within 127 cycles.
 
@@ -98,7 +98,7 @@ L2 bytes        for b = 0 to 63, ``l2w_data[8b+7:8b]``, then
 
 The north edge holds the scan pins in the west, the clock and reset pins near
 the middle, and the trap, interrupt and AXI4-Lite pins in the east. The pin
-order file of the hand-off lists every pin with its layer and position.
+order file of the hand-off lists all pins with its layer and position.
 
 Power
 -----
@@ -107,7 +107,7 @@ The block uses M1 to M7 and has no shape or via above M7. Its grid has VDD and
 VSS straps on M7 across the whole block, and the top level must connect to
 them over the block. The static IR drop of the block is signed off at 3% of
 the supply, measured from its M7 straps. The drop in the chip's grid above
-the block adds to it, so the chip's own budget must leave room for it.
+the block adds to it, so the chip's budget must leave room for it.
 
 Hand-off views
 --------------
@@ -123,13 +123,13 @@ Liberty             timing model of the block, functional mode
 netlist             Verilog netlist after the last ECO
 SPEF                extracted parasitics
 SDC                 constraints by mode (``func``, ``shift``)
-pin order           every pin with its side, layer and position
+pin order           all pins with their side, layer and position
 =================== ==========================================================
 
 Software
 --------
 
-At start-up, and after every control reset, software must write the base and
+At start-up, and after each control reset, software must write the base and
 enable bit of each context it uses and then set ``table_valid`` in CONTROL.
 ``sw_ready`` stays low until then. A rewrite of CTX_CTRL without bit 31 leaves
 the context's ``full`` bit as it was, so you can rewrite the table without
@@ -149,8 +149,8 @@ stalled lookup then passes.
 
 Before you move a context to another core, or reuse its number for another
 context, issue FLUSH for it. For the running context, issue SAVE first. The
-FLUSH ends with the context complete in L2 and its slot free, so the engine can
-never restore it later from an old staging copy. Then read its CTX_CTRL. The
+FLUSH ends with the context complete in L2 and its slot free, so the engine cannot
+restore it later from an old staging copy. Then read its CTX_CTRL. The
 ``full`` bit records the format of the save area and must move with the base.
 On the new engine, write the base and then CTX_CTRL with bit 31 set and the
 ``full`` bit as read. A fetch with the wrong ``full`` bit reads the save area in

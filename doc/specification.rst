@@ -59,9 +59,9 @@ Module               Function
 ==================== ==========================================================
 
 The shipped behavioral models of both macros do not match their LEF pins, so
-the wrappers instantiate the project's own models in simulation. Each wrapper
+the wrappers instantiate the project's models in simulation. Each wrapper
 gates its macro's clock with the macro's enable because the macro's Liberty
-charges energy on every clock edge.
+charges energy on each clock edge.
 
 Context switches
 ----------------
@@ -70,7 +70,7 @@ A switch command names an outgoing and an incoming context. The snapshot and
 the restore of one SWITCH run at the same time. The restore is the longer part
 when it comes from L2, and ``sw_ready`` stays low until it has ended and every
 L2 read has returned. The engine therefore runs one command at a time, and a
-second switch can never snapshot rows that the first has not restored yet.
+second switch cannot snapshot rows that the first has not restored yet.
 
 Staging holds ``STAGING_SLOTS`` slots of one context each. A slot moves through
 these states:
@@ -88,7 +88,7 @@ CLEAN    its context is complete in L2 and still valid for a staged restore
 A SWITCH whose incoming context holds a slot restores from that slot and
 snapshots the outgoing context into the same slot, one row behind the restore.
 This keeps a round robin of five contexts on four slots entirely in staging.
-The slot choice for other snapshots and the outcome of every command are given
+The slot choice for other snapshots and the outcome of each command are given
 in the Interface page, section Switch command port.
 
 Drains run one at a time, oldest HELD slot first. Every L2 write beat carries
@@ -104,7 +104,7 @@ in the L2.
 
 A FLUSH drains the named context at once and ends with its slot FREE, also
 when the slot was already CLEAN. A context that is later moved to another core
-or renumbered can then never be restored from an old staging copy.
+or renumbered cannot then be restored from an old staging copy.
 
 Staging
 -------
@@ -119,9 +119,9 @@ Row r of slot s is placed in bank r[0] at address {s, r[5:1]}. Consecutive rows
 therefore alternate banks, and a stream of one row a cycle uses each bank every
 second cycle.
 
-The snapshot never waits, because the tile file returns a row exactly two
-cycles after the request and has no backpressure. It keeps a fixed cadence
-instead. Row k is considered in cycle S+k and, when requested, is written to
+The snapshot cannot wait, because the tile file returns a row two cycles
+after the request and has no backpressure. It keeps a fixed cadence instead.
+Row k is considered in cycle S+k and, when requested, is written to
 staging at edge S+k+6 (two cycles in the tile file, the port register, the
 encoder and the staging write register). A skipped row leaves its bank idle in
 that cycle but moves nothing else.
@@ -129,7 +129,7 @@ that cycle but moves nothing else.
 A staged restore reads row k at edge S+k+5, one edge before the snapshot writes
 row k. At that edge the snapshot writes row k-1, which lies in the other bank.
 Because both schedules are fixed, the two streams are in opposite banks for
-every pattern of skipped rows, and a restore from the slot that the snapshot
+any pattern of skipped rows, and a restore from the slot that the snapshot
 refills always reads the old image. Without a snapshot, the restore reads one
 row a cycle from its first row.
 
@@ -146,7 +146,7 @@ is saved.
 Pipelines and latencies
 -----------------------
 
-Every stage has one engine period of 714 ps less 21 ps of uncertainty, 693 ps.
+Each stage has 693 ps, one engine period of 714 ps less 21 ps of uncertainty.
 The macro output arrives 218 ps after its clock edge in the typical-only macro
 model, so the figures that depend on it are estimates.
 
@@ -165,14 +165,15 @@ fetch             request register, response register, reorder buffer       free
                   write and read, pairing register, port register
 ================= ========================================================= ======== ========
 
-The hazard path has one cycle to spare and keeps it, because every cycle of
-lookup latency adds a lookup that the core must replay after a stall. The
+The hazard path has one cycle to spare and keeps it, because each further
+cycle of lookup latency would add a lookup that the core must replay after a
+stall. The
 lookup itself has a whole cycle to select the 48 pending bits of three tiles
 and apply the stall rules. The 300 ps port budget leaves 393 ps at each end,
 so the scoreboard is placed beside the ``haz_`` pins.
 
 The staged restore has no cycle to spare. The transport stage carries the
-farthest capture register (bank 1 of tier B, about 120 um above the pins) to
+farthest capture register (bank 1 of tier B, about 115 um above the pins) to
 the south band in one period, and the syndrome and the correction take one
 stage each. Neither path can gain a stage, so the floorplan keeps these wires
 short instead. An assertion in the RTL checks the five-cycle latency.
@@ -197,7 +198,7 @@ cycle at the head and one cycle until the issue logic sees it free, so the
 FIFO holds 8 beats.
 
 ``L2W_CREDITS`` = 128 beats may be uncommitted. The drain keeps one beat a
-cycle while the L2 commits every beat within 127 cycles of its transfer (the
+cycle while the L2 commits each beat within 127 cycles of its transfer (the
 registered credit input costs one cycle). Each slot count runs from 0 to 128.
 
 The fetch issues one read a cycle while a tag is free. ``ROB_ENTRIES`` = 128
@@ -215,18 +216,20 @@ A single-bit error is corrected and counted. A double-bit error poisons the
 slice of the word. Poison is kept per slice in the tracker until the core
 writes the slice. The snapshot saves a poisoned slice as live and nonzero and
 records it in the slot's poison bitmap, the drain sends it with ``l2w_poison``
-high, and a staged restore writes it with ``rest_poison`` high. A fetched slice
+high, and a staged restore writes it with ``rest_poison`` high. A slice that
+the drain reads with a double-bit error is sent with ``l2w_poison`` high as
+well. A fetched slice
 is poisoned when it arrives with ``l2r_rsp_err``, and a bad header poisons
-every slice of the context.
+all slices of the context.
 
 Clocks
 ------
 
-``clk_eng`` runs the datapath and every port except AXI4-Lite and
+``clk_eng`` runs the datapath and all ports except AXI4-Lite and
 ``irq_status``. ``clk_ctl`` is divided by two from ``clk_eng`` outside the
 block, and its rising edge is aligned with every second rising edge of
-``clk_eng``. Each enters on its own pin, so every port is timed against its own
-clock at the boundary.
+``clk_eng``. Both are block inputs, so each port is timed against its clock
+at the boundary.
 
 The two clocks are timed together as related clocks, with no synchronizer and
 no exception between them. A path from ``clk_ctl`` to ``clk_eng`` has one
@@ -238,9 +241,9 @@ control edges. These rules follow:
   are counted and sticky status bits are set in the engine domain, and the
   control domain reads them as levels.
 * A control-domain signal lasts at least two engine cycles. Each write that
-  acts as a strobe (STATUS clear, ECC injection, ``set_full``) toggles a flop in the
-  control domain, and the engine makes a one-cycle pulse when its copy of the
-  toggle changes.
+  acts as a strobe (STATUS clear, ECC injection, ``set_full``) toggles a flop
+  in the control domain, and the engine makes a one-cycle pulse when its copy
+  of the toggle changes.
 * The engine reads table entries as levels and captures them when it accepts
   a command.
 * The control domain samples NOT_CURRENT and the engine's ``full`` bits every
@@ -251,7 +254,7 @@ Resets
 
 Each reset is synchronized in its own domain by ``tce_reset_sync``, two flops
 that synchronize assertion as well as release. There is no asynchronous path,
-so every flop of a domain enters and leaves reset at one timed clock edge. All
+so all flops of a domain enter and leave reset at one timed clock edge. All
 other flops use the synchronized reset as a synchronous reset, because the
 ASAP7 scan flops have no asynchronous reset. The ready overrides and the
 ``haz_stall`` override are driven from the same registered reset. Every clock
@@ -270,7 +273,7 @@ disabled and ``context_lost`` is set. The engine's ``full`` bits are reloaded
 from the control copy.
 
 The control domain keeps running. It stops updating its mirror of NOT_CURRENT
-when it sees the engine in reset, disables every context set in the frozen
+when it sees the engine in reset, disables each context set in the frozen
 mirror (its table enable becomes 0) and sets its bit in LOST. Those are the
 contexts that were running with matrix state enabled or held a slot in FILL,
 HELD or DRAIN, whose newest image is now gone. A later switch-in of such a
@@ -291,7 +294,7 @@ Both resets
 ~~~~~~~~~~~
 
 With both resets asserted together, as at power-up, both copies of ``full`` are
-cleared and LOST is empty. Software must then treat every context as lost
+cleared and LOST is empty. Software must then treat all contexts as lost
 unless it knows that the context's save area is complete.
 
 Size
@@ -319,14 +322,13 @@ control domain (context table, registers, mirrors)      810
 total                                                21,500
 =================================================== ========
 
-This is above the first estimate of the plan because the drain FIFO and the
-per-slot bitmaps are now counted. At the size of a scan flop (0.36 um2) the
-flops take about 7,800 um2. The other 58,500 cells of the 80,000-cell estimate
-are mostly small (gates of the ECC trees, multiplexers, hold buffers) and add
-about 2,700 um2, so the cells take about 10,500 um2. The first synthesis gives
-the real count and has not been run yet.
+At the size of a scan flop (0.36 um2) the flops take about 7,800 um2. The
+other 58,500 cells of the 80,000-cell estimate are mostly small (gates of the
+ECC trees, multiplexers, hold buffers) and add about 2,700 um2, so the cells
+take about 10,500 um2. The first synthesis, which has not been run yet, gives
+the real count.
 
-Scan chains hold at most 400 flops, each of one clock. The engine's 20,700
+A scan chain holds at most 400 flops, all of one clock. The engine's 20,700
 flops need at least 52 chains and the control domain's 810 need three. The top
 level provides ``SCAN_CHAINS`` = 64, about 340 flops a chain on average, and
 the first synthesis fixes the split between the clocks.
@@ -346,7 +348,7 @@ standard cells (estimate)          10,500 um2
 core at 56%                        45,980 um2
 ================================== ==================================
 
-A core of 2h by h with 2h² = 45,980 um2 gives h = 151.6 um. The core is
+A core of 2h by h with 2h x h = 45,980 um2 gives h = 151.6 um. The core is
 304 by 152 um, which is 5,630 sites by 563 rows.
 
 South edge pins
@@ -371,9 +373,8 @@ the tile field 191.4 um, the control field 16.9 um and the L2 field 95.7 um.
 The pins alternate between M3 (36 nm pitch) and M5 (48 nm pitch). The edge has
 8,444 M3 tracks and 6,333 M5 tracks, about 6,000 of them free of straps, so the
 1,627 pins on each layer use one M3 track in 5.2 and one free M5 track in 3.7.
-The pins take 23% of the vertical tracks at the edge. The same tracks must
-carry the pins' wires north into the south band, so no other vertical wiring
-is planned over the first rows of that band.
+The pins take 23% of the vertical tracks at the edge, which leaves the rest to
+the wiring of the south band.
 
 Staging tiers
 ~~~~~~~~~~~~~
@@ -385,12 +386,14 @@ bank 1, so a tier is 2 x 21.6 = 43.2 um tall. The check-bit column is in the
 middle of its tier, and the other eight form four facing pairs (R0 and MY,
 pins on M4 toward the channel). Each pair shares a 12 um channel with its
 write and capture registers and the hold buffers of the macro inputs, and the
-check-bit column has a channel of 9.5 um of its own.
+check-bit column has a 9.5 um channel.
 
 A tier is therefore 9 x 16.72 + 4 x 12 + 9.5 = 208 um wide. That is 17 um wider
 than the tile field, and the tiers overhang the control field. The datapath of
 each tile column (port registers, encoder, syndrome and correction) is placed
-in the south band between tier A and the pins, about 30 um tall. The macros
+in the south band between tier A and the pins. Its 6,550 flops and the ECC
+trees come to about 3,400 um2 of cells, which at 56% over 208 um makes the
+band about 30 um tall. The macros
 block M1 to M4, so the wires of tier B cross tier A on M5 and M7. A tile column
 needs about 144 of them within its 12 um, against about 400 free M5 and M7
 tracks.
@@ -401,7 +404,7 @@ Reorder buffer
 The eight reorder macros stand over the L2 field in four facing pairs. A pair
 is 2 x 8.36 = 16.72 um wide, and a 7.3 um channel between pairs gives a pair
 pitch of 24 um and a width of 3 x 24 + 16.72 = 88.7 um. Macro m holds bytes 8m
-to 8m+7 of every beat, so it stays within a few microns of the 128 pins of
+to 8m+7 of each beat, so it stays within a few microns of the 128 pins of
 those bytes. A single row of eight macros would leave gaps too narrow for
 cell rows.
 
@@ -449,7 +452,7 @@ total                       84.0 mW     133 mA
 
 This figure is conservative. Sign-off adds these powers to the power that the
 macros' Liberty already gives for their switching, so each macro is counted
-twice. It also assumes every macro active in every cycle, while a staging bank
+twice. It also assumes all macros active in each cycle, while a staging bank
 is accessed by at most one stream a cycle and the wrappers gate idle macros.
 The cells' share of the budget comes from the same power report.
 
