@@ -4,7 +4,7 @@ Interface
 Sindoro-TCE connects to the core's tile file, the core's issue logic, the L2 and
 the system bus. This page gives what you see at each port and register, in
 enough detail to build a testbench or a driver from it. Sizes and pipelines are
-derived in the specification (:doc:`specification`).
+derived in the Specification page.
 
 Conventions
 -----------
@@ -29,7 +29,7 @@ STAGING_SLOTS  4       staging slots of 8 KB (2 is also supported)
 CONTEXTS       16      contexts in the context table
 ROB_ENTRIES    128     L2 read tags and reorder-buffer entries
 L2W_CREDITS    128     L2 write beats that may be uncommitted at once
-SCAN_CHAINS    set at synthesis, see the specification
+SCAN_CHAINS    64      scan chains of at most 400 flops, each of one clock
 ============== ======= ================================================
 
 Clocks and resets
@@ -130,7 +130,8 @@ sw_op   Name        Action
 1       SAVE        snapshot ``sw_out_ctx``, which keeps running
 2       RESTORE     restore ``sw_in_ctx``; the tile file's contents are dropped
 3       FLUSH       drain ``sw_out_ctx`` to L2 now and free its slot
-4       RELEASE     clear the in-use flags of the running context
+4       RELEASE     clear the in-use, zero and poison flags of the running
+                    context
 5 to 7  reserved    no action; sets ``bad_command`` in STATUS
 ======= =========== ============================================================
 
@@ -180,7 +181,9 @@ context is freed. A slot that RESTORE restores from is freed when the restore
 ends. Taking a slot that is draining abandons its drain: no further rows are
 read from it, and beats already read are still written to L2.
 
-A SWITCH whose two contexts are equal does nothing and ends at once.
+A SWITCH whose two contexts are equal does nothing and ends at once. The
+engine does not compare ``sw_out_ctx`` with RUNNING: the tile file's contents
+are saved under the number that the command gives.
 
 Slots and drains
 ----------------
@@ -410,8 +413,9 @@ Offset    Register              Access Fields
 0x020     ECC_CORRECTED         RO     corrected 64-bit words, saturating
 0x024     ECC_UNCORRECTABLE     RO     uncorrectable 64-bit words, saturating
 0x028     COMMANDS              RO     commands ended, wrapping
-0x02C     NOT_CURRENT           RO     [15:0] contexts whose newest image is
-                                       not in L2
+0x02C     NOT_CURRENT           RO     [15:0] contexts running with matrix
+                                       state enabled, or held in a slot in
+                                       FILL, HELD or DRAIN
 0x100+16c CTX_BASE_LO           RW     [31:6] save-area address bits 31:6
 0x104+16c CTX_BASE_HI           RW     [15:0] save-area address bits 47:32
 0x108+16c CTX_CTRL              RW     [0] enable, [1] full, [31] set_full
@@ -432,7 +436,7 @@ Reads of ``full`` give the engine's copy, which the drains update.
 
 ECC_INJECT corrupts rows as they are written to staging. Mode 1 inverts bit 0
 and mode 2 inverts bits 0 and 1 of the 64-bit column given by [7:4], in the
-data macros, with the check bits left as encoded. Without ``repeat`` the
+data macros, with the check bits left as encoded. Mode 3 acts as mode 0. Without ``repeat`` the
 injection applies to the next row written and the mode then returns to 0.
 With ``repeat`` it applies to every row written until the mode is set to 0.
 The write acts in exactly one engine cycle, so a one-shot injection corrupts
@@ -451,7 +455,8 @@ A poisoned slice keeps its poison until the core writes it. The snapshot saves
 a poisoned slice as live and nonzero, the drain sends it with ``l2w_poison``
 high, and a staged or fetched restore writes it with ``rest_poison`` high. A
 slice that the staging ECC finds uncorrectable, or that arrives with
-``l2r_rsp_err``, is written with ``rest_poison`` high and becomes poisoned.
+``l2r_rsp_err``, is written with ``rest_poison`` high and becomes poisoned. A slice that the staging ECC finds
+uncorrectable during a drain is sent with ``l2w_poison`` high.
 
 Requests that meet
 ------------------
@@ -499,6 +504,12 @@ AXI write and read in the same cycle        both are taken; the read returns
                                             the value before the write
 STATUS set by the engine in the cycle of    the bit stays set
 its write of 1
+a CTX_CTRL write with bit 31 and a drain    the drain's update wins, since it
+ending for the same context in one engine   describes the image just committed
+cycle
+an AXI write that enables a context in the  the disable wins and the LOST bit
+control cycle in which an engine reset      is set
+disables it
 =========================================== =====================================
 
 Reset of one domain
@@ -521,13 +532,20 @@ Port or state               Behaviour
 staging, scoreboard,        cleared; the running context's matrix state is
 tracker, drain, fetch       disabled
 STATUS, counters            cleared, then ``context_lost`` is set
-context table               every context that was running or whose newest
-                            image was not yet in L2 is disabled and marked in
-                            LOST; ``full`` bits are kept
+RUNNING                     context 0, matrix state disabled, until the next
+                            SWITCH or RESTORE
+context table               every context set in NOT_CURRENT when the reset
+                            began is disabled and marked in LOST; ``full``
+                            bits are kept
 AXI4-Lite                   unaffected
 =========================== ====================================================
 
 The L2 must reset its side of both channels with ``rst_eng_n``.
+
+When both resets overlap, both copies of ``full`` are cleared and LOST is
+empty, and ``context_lost`` is set. Software must then rewrite every ``full``
+bit with bit 31 set, and treat every context without a known complete save as
+lost.
 
 A control reset alone (``rst_ctl_n``):
 
