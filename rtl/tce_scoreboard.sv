@@ -1,0 +1,161 @@
+// Hazard scoreboard
+
+module tce_scoreboard (
+  input  logic        clk,
+  input  logic        reset,
+
+  // lookup port
+  input  logic        haz_valid,
+  input  logic [2:0]  haz_tile_a,
+  input  logic [2:0]  haz_tile_b,
+  input  logic [2:0]  haz_tile_c,
+  input  logic [2:0]  haz_read,
+  input  logic        haz_write,
+  input  logic        haz_overwrite,
+  input  logic [15:0] haz_rows,
+  output logic        haz_stall,
+
+  input  logic        matrix_enabled,
+  input  logic [6:0]  rows_considered,
+  input  logic        switch_in,
+
+  // side effects of a lookup that passes, to the tracker
+  output logic        lookup_update,
+  output logic [2:0]  update_tile,
+  output logic [15:0] update_rows,
+  output logic        update_zeroing,
+  output logic        disabled_stall,
+
+  // restore-port write check
+  input  logic [5:0]  check_row,
+  input  logic [1:0]  check_write,
+  input  logic [1:0]  check_exact,
+  input  logic [7:0]  check_version,
+  output logic [1:0]  check_ok,
+
+  // versions for the staged restore and pending state for the fetch
+  input  logic [5:0]  row_query,
+  output logic [7:0]  row_versions,
+  input  logic [6:0]  slice_query,
+  output logic        slice_pending,
+  output logic [3:0]  slice_version
+);
+
+  logic [127:0]      pending;
+  logic [127:0][3:0] version;
+
+  // Input register
+  logic        lookup_valid;
+  logic [2:0]  tile_a;
+  logic [2:0]  tile_b;
+  logic [2:0]  tile_c;
+  logic [2:0]  reads;
+  logic        writes;
+  logic        overwrites;
+  logic [15:0] rows;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= haz_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tile_a <= haz_tile_a;
+    tile_b <= haz_tile_b;
+    tile_c <= haz_tile_c;
+    reads <= haz_read;
+    writes <= haz_write;
+    overwrites <= haz_overwrite;
+    rows <= haz_rows;
+  end
+
+  // Lookup
+  logic [7:0]  tile_pending;
+  logic [15:0] pending_c;
+  logic        read_hazard;
+  logic        write_hazard;
+  logic        snapshot_hazard;
+  logic [7:0]  row_named;
+  logic [7:0]  row_ahead;
+  logic        primary;
+  logic        stall;
+  logic        primary_1;
+  logic        primary_2;
+  logic        stall_q;
+  logic        passes;
+  logic [127:0] grant;
+
+  for (genvar tile = 0; tile < 8; tile++) begin : g_tile
+    assign tile_pending[tile] = |pending[16*tile +: 16];
+  end
+
+  assign pending_c = pending[16*tile_c +: 16];
+  assign read_hazard = (reads[0] & tile_pending[tile_a]) | (reads[1] & tile_pending[tile_b]) | (reads[2] & tile_pending[tile_c]);
+  assign write_hazard = writes & ~overwrites & |(pending_c & rows);
+
+  for (genvar row = 0; row < 8; row++) begin : g_row
+    assign row_named[row] = rows[2*row] | rows[2*row+1];
+    assign row_ahead[row] = ({1'b0, tile_c, 3'(row)} >= rows_considered);
+  end
+
+  assign snapshot_hazard = (writes | overwrites) & |(row_named & row_ahead);
+  assign primary = lookup_valid & (~matrix_enabled | read_hazard | write_hazard | snapshot_hazard);
+  assign stall = primary | (lookup_valid & (primary_1 | primary_2));
+  assign passes = lookup_valid & ~stall & (writes | overwrites);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      primary_1 <= 1'b0;
+      primary_2 <= 1'b0;
+      stall_q <= 1'b0;
+    end else begin
+      primary_1 <= primary;
+      primary_2 <= primary_1;
+      stall_q <= stall;
+    end
+  end
+
+  assign haz_stall = stall_q | reset;
+
+  assign lookup_update = passes;
+  assign update_tile = tile_c;
+  assign update_rows = rows;
+  assign update_zeroing = ~writes & overwrites;
+  assign disabled_stall = lookup_valid & ~matrix_enabled;
+
+  // Grants of overwrites to pending slices
+  for (genvar slice = 0; slice < 128; slice++) begin : g_grant
+    assign grant[slice] = passes & overwrites & (tile_c == 3'(slice / 16)) & rows[slice % 16] & pending[slice];
+  end
+
+  // Restore check, after any grant of the same cycle
+  for (genvar half = 0; half < 2; half++) begin : g_check
+    logic [6:0] slice;
+    assign slice = {check_row, 1'(half)};
+    assign check_ok[half] = check_write[half] & pending[slice] & ~grant[slice] & (~check_exact[half] | (version[slice] == check_version[4*half +: 4]));
+  end
+
+  // Pending bits and versions
+  for (genvar slice = 0; slice < 128; slice++) begin : g_state
+    logic restored;
+    assign restored = (check_row == 6'(slice / 2)) & check_ok[slice % 2];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pending[slice] <= 1'b0;
+        version[slice] <= 4'd0;
+      end else begin
+        pending[slice] <= switch_in | (pending[slice] & ~grant[slice] & ~restored);
+        version[slice] <= version[slice] + 4'(grant[slice]);
+      end
+    end
+  end
+
+  assign row_versions = {version[{row_query, 1'b1}], version[{row_query, 1'b0}]};
+  assign slice_pending = pending[slice_query];
+  assign slice_version = version[slice_query];
+
+endmodule

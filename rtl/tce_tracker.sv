@@ -1,0 +1,113 @@
+// State tracker
+
+module tce_tracker (
+  input  logic         clk,
+  input  logic         reset,
+
+  // lookup side effects
+  input  logic         lookup_update,
+  input  logic [2:0]   update_tile,
+  input  logic [15:0]  update_rows,
+  input  logic         update_zeroing,
+  input  logic         disabled_stall,
+
+  // restore-port writes
+  input  logic [5:0]   restore_row,
+  input  logic [1:0]   restore_write,
+  input  logic [1:0]   restore_in_use,
+  input  logic [1:0]   restore_zero,
+  input  logic [1:0]   restore_poison,
+
+  // commands
+  input  logic         switch_in,
+  input  logic [3:0]   switch_ctx,
+  input  logic         switch_enable,
+  input  logic         release_flags,
+
+  // table writes of an enable bit
+  input  logic         enable_write,
+  input  logic [3:0]   enable_ctx,
+  input  logic         enable_value,
+
+  output logic [127:0] in_use_next,
+  output logic [127:0] zero_next,
+  output logic [127:0] poison_next,
+  output logic         matrix_enabled,
+  output logic [3:0]   running_ctx,
+
+  output logic         trap_valid,
+  output logic [3:0]   trap_ctx
+);
+
+  logic [127:0] in_use;
+  logic [127:0] zero;
+  logic [127:0] poison;
+
+  // Next flags from lookups and restore writes
+  for (genvar slice = 0; slice < 128; slice++) begin : g_flags
+    logic looked;
+    logic restored;
+
+    assign looked = lookup_update & (update_tile == 3'(slice / 16)) & update_rows[slice % 16];
+    assign restored = (restore_row == 6'(slice / 2)) & restore_write[slice % 2];
+
+    always_comb begin
+      in_use_next[slice] = in_use[slice];
+      zero_next[slice] = zero[slice];
+      poison_next[slice] = poison[slice];
+      if (looked) begin
+        in_use_next[slice] = 1'b1;
+        zero_next[slice] = update_zeroing;
+        poison_next[slice] = 1'b0;
+      end else if (restored) begin
+        in_use_next[slice] = restore_in_use[slice % 2];
+        zero_next[slice] = restore_zero[slice % 2];
+        poison_next[slice] = restore_poison[slice % 2];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset || switch_in) begin
+        in_use[slice] <= 1'b0;
+        zero[slice] <= 1'b0;
+        poison[slice] <= 1'b0;
+      end else begin
+        in_use[slice] <= in_use_next[slice] & ~release_flags;
+        zero[slice] <= zero_next[slice];
+        poison[slice] <= poison_next[slice];
+      end
+    end
+  end
+
+  // Matrix state of the running context
+  logic armed;
+  logic fire;
+
+  assign fire = disabled_stall & armed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      matrix_enabled <= 1'b0;
+      running_ctx <= 4'd0;
+      armed <= 1'b1;
+      trap_valid <= 1'b0;
+      trap_ctx <= 4'd0;
+    end else begin
+      if (fire) begin
+        trap_ctx <= running_ctx;
+      end
+      trap_valid <= fire;
+      if (switch_in) begin
+        matrix_enabled <= switch_enable;
+        running_ctx <= switch_ctx;
+        armed <= 1'b1;
+      end else if (enable_write && (enable_ctx == running_ctx)) begin
+        matrix_enabled <= enable_value;
+        armed <= armed & ~fire | (enable_value & ~matrix_enabled);
+      end else if (fire) begin
+        armed <= 1'b0;
+      end
+    end
+  end
+
+endmodule
