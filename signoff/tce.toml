@@ -23,11 +23,11 @@ sdc = ["constraints/tce_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["sim/macros/fakeram7_128x64.sv"]
+model = ["sim/macros/fakeram7_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/macros/fakeregfile_128x64.sv"]
+model = ["sim/macros/fakeregfile_128x64.v"]
 
 [power]
 workload = "test=workload"
