@@ -1,0 +1,60 @@
+# Layout settings
+
+# Inputs
+set design tce_top
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set run_dir [expr {[info exists ::env(FLOW_RUN_DIR)] ? $::env(FLOW_RUN_DIR) : "$build_dir/flow/main"}]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_dir/synth/tce_top.v"}]
+set sdc_func [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/tce_func.sdc"}]
+set kit_paths [expr {[info exists ::env(FLOW_KIT)] ? $::env(FLOW_KIT) : "$build_dir/kit/kit.tcl"}]
+
+# Floorplan
+set core_utilization 56.0
+set die_aspect 2.0
+set core_margin 1.08
+set site_name asap7sc7p5t
+set staging_master fakeram7_128x64
+set rob_master fakeregfile_128x64
+set staging_pattern {g_bank\[(\d+)\]\S*g_column\[(\d+)\]}
+set rob_pattern {g_buffer\[(\d+)\]}
+set staging_channel 12.0
+set check_channel 9.5
+set rob_channel 6.0
+set south_band 30.0
+set tier_gap 4.32
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set macro_grid_x 0.054
+set macro_grid_y 2.16
+set row_min_width 2.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_layers {M3 M5}
+set pin_length 0.108
+set clock_layer M5
+set pin_track_step 2
+
+# Power grid
+set pdn_rail_width 0.018
+set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set pdn_m7 {width 0.576 spacing 0.32 pitch 10.8 offset 2.0}
+set pdn_m67_cut_pitch {0.34 0.08}
+set strap_share_limit 20.0
+
+# Scan
+set scan_swap_from {^DFFHQN(x[123])_(ASAP7_75t_[LRS]+)$}
+set scan_swap_to {SDFH\1_\2}
+set scan_chain_ports 64
+set scan_chain_limit 400
+set scan_clocks {clk_eng clk_ctl}
+set reset_ports {rst_eng_n rst_ctl_n}
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFL* SDFL* DFFASRHQNx1* ICGx*DC*}
+set setup_margin 0.0
