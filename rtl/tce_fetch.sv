@@ -333,7 +333,12 @@ module tce_fetch #(
       if (header_issue || slice_issue) begin
         next_tag <= next_tag + 7'd1;
       end
-      if (emit_fetched) begin
+      // Slices are released in the order of their tags, which skip the header's
+      if (start) begin
+        release_tag <= next_tag;
+      end else if (header_issue) begin
+        release_tag <= next_tag + 7'd1;
+      end else if (emit_fetched) begin
         release_tag <= release_tag + 7'd1;
       end
       tags_used <= tags_used + 8'(header_issue | slice_issue) - 8'(header_free) - 8'(release_free);

@@ -124,23 +124,23 @@ module tce_snapshot (
     snap_rd_row <= consider_row;
   end
 
-  // Row tokens: considered, requested, row
-  logic [4:1]      token_valid;
-  logic [3:1]      token_request;
-  logic [4:1][5:0] token_row;
+  // Row tokens from the request register to the staging write register
+  logic [5:1]      token_valid;
+  logic [4:1]      token_request;
+  logic [5:1][5:0] token_row;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       token_valid <= '0;
       token_request <= '0;
     end else begin
-      token_valid <= {token_valid[3:1], consider_now};
-      token_request <= {token_request[2:1], request_now};
+      token_valid <= {token_valid[4:1], consider_now};
+      token_request <= {token_request[3:1], request_now};
     end
   end
 
   always_ff @(posedge clk) begin
-    token_row <= {token_row[3:1], consider_row};
+    token_row <= {token_row[4:1], consider_row};
   end
 
   // Port register
@@ -151,7 +151,7 @@ module tce_snapshot (
     tce_stage_reg #(.WIDTH(64)) u_port (
       .clk       (clk),
       .gate_test (gate_test),
-      .enable    (token_request[2]),
+      .enable    (token_request[3]),
       .d         (snap_data[64*column +: 64]),
       .q         (port_data[64*column +: 64])
     );
@@ -161,12 +161,12 @@ module tce_snapshot (
     if (reset) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= snap_valid & token_request[2];
+      port_valid <= snap_valid & token_request[3];
     end
   end
 
-  assign write_request = token_request[3] & port_valid;
-  assign write_row = token_row[3];
+  assign write_request = token_request[4] & port_valid;
+  assign write_row = token_row[4];
 
   // Zero detection, encode and error injection into the staging write register
   logic [15:0] column_zero;
@@ -234,11 +234,11 @@ module tce_snapshot (
     if (reset) begin
       done <= 1'b0;
     end else begin
-      done <= token_valid[4] & (token_row[4] == 6'd63);
+      done <= token_valid[5] & (token_row[5] == 6'd63);
     end
   end
 
   // The tile file returns each requested row two cycles later
-  assert property (@(posedge clk) disable iff (reset) token_request[2] |-> (snap_valid && (snap_row == token_row[2])));
+  assert property (@(posedge clk) disable iff (reset) token_request[3] |-> (snap_valid && (snap_row == token_row[3])));
 
 endmodule
