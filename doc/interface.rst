@@ -189,12 +189,15 @@ Slots and drains
 ----------------
 
 A slot is FREE, FILL (being snapshotted), HELD (waiting to drain), DRAIN or
-CLEAN (drained and committed, still valid for a staged restore). One slot
-drains at a time, the oldest HELD slot first, and a FLUSH moves its slot to
-the front. A drain of a slot starts only when that slot has no uncommitted
-beats, and when no slot has queued or uncommitted beats of the same context.
-A slot becomes CLEAN when its last beat is committed. The context's ``full``
-bit is then updated to the format that the drain used.
+CLEAN (drained and committed, still valid for a staged restore). One drain
+reads staging at a time, the oldest HELD slot first, and a FLUSH moves its
+slot to the front. The next drain may start once the previous one has read its
+last row, while that slot stays in DRAIN until its last credit returns. A beat
+is uncommitted from its staging read until its credit returns, so beats
+waiting in the drain FIFO count. A drain of a slot starts only when that slot
+has no uncommitted beats, and when no slot has uncommitted beats of the same
+context. A slot becomes CLEAN when its last beat is committed. The context's
+``full`` bit is then updated to the format that the drain used.
 
 The save area at a context's base holds, in 64-byte beats:
 
@@ -307,14 +310,16 @@ lookup was presented in cycle n it is low, except in reset. A lookup with
 1. the running context's matrix state is disabled;
 2. a tile that it reads has a pending slice;
 3. it writes (``haz_write`` without ``haz_overwrite``) a pending slice;
-4. it writes or overwrites a row that a running snapshot has not yet
-   considered;
-5. a lookup in one of the two cycles before it was stalled by rules 1 to 4.
+4. it writes or overwrites a row k that a running snapshot has not yet
+   considered: a lookup presented in cycle n waits until S+k <= n+1;
+5. it is presented in one of the two cycles after a leading stall.
 
-Rule 5 exists because the core sees the stall two cycles late and replays from
-the stalled lookup: the two lookups that it presented meanwhile are stalled
-too. They are not stalled again by rule 5 themselves. The core never drops a
-lookup that was not stalled.
+A leading stall is a lookup stalled by rules 1 to 4 that was not itself
+presented in the two cycles after a leading stall. Cycles without a lookup
+count. Rule 5 exists because the core sees a stall two cycles late and replays
+from the leading stall. The two lookups that it presented meanwhile are
+dropped by the core, so they must change nothing, and their own stalls do not
+start another replay. The core never drops a lookup that was not stalled.
 
 A lookup changes state only when it is not stalled. Then:
 
