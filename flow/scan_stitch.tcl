@@ -97,12 +97,20 @@ set chains [lsort -integer -index 0 $chains]
 set report [open $run_dir/scan_chains.txt w]
 puts $report "chain clock flops first last"
 set index 0
+set scan_wire 0.0
 foreach chain $chains {
   lassign $chain middle clock order
   set previous [port_net "scan_in\[$index\]"]
+  set last ""
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
+    if {$last ne ""} {
+      lassign [center $last] x0 y0
+      lassign [center $inst] x1 y1
+      set scan_wire [expr {$scan_wire + [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+    }
+    set last $inst
   }
 
   # Drive the scan output from the last flop in place of its tie cell
@@ -133,5 +141,6 @@ dict for {clock flops} $flops_by_clock {
     [expr {[llength $flops] / $count}] [expr {([llength $flops] + $count - 1) / $count}]]
 }
 log_step "scan: $total flops, $index chains, at least $needed needed at $scan_chain_limit flops a chain"
+log_step [format "scan: %.0f um of flop-to-flop distance in all chains, %.1f um a flop" $scan_wire [expr {$scan_wire / $total}]]
 
 save_stage 5_scan_stitch

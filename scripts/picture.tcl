@@ -15,8 +15,14 @@ foreach file [concat $kit_cell_lefs $kit_macro_lefs] {
 read_def $def_file
 puts "picture: read $def_file"
 
-# Draw it with the default display settings, which are all that work without a window
-save_image -width $width $png_file
+# Show the macros over the cell density, with the M7 straps and the pins
+# The rails and lower straps would cover everything else at this scale.
+set options [list -display_option {{Heat Maps/Placement Density} true}]
+foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6} {
+  lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option {{Misc/Instances/Names} false}
+save_image -width $width {*}$options $png_file
 if {![file exists $png_file]} {
   error "picture: no image was written"
 }
