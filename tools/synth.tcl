@@ -30,6 +30,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Build hand-written priority searches and wide choices as trees; the fetch walker's
+# find-first over 128 slices otherwise stays a chain of 128 links.
+set_design_rules -rebuild choices
+
 # Read the RTL
 set sources [concat rtl/tce_defaults.svh [lsort [glob rtl/*.sv]]]
 read_rtl -top tce_top -include rtl {*}$sources
@@ -47,8 +51,14 @@ puts "synth: [llength $gates] clock gates kept"
 read_sdc -read_dir /opt/signoff $sdc
 file copy -force $sdc $out/tce_top.sdc
 
+# Port budgets count from the mean clock arrival at the registers, which an ideal clock already
+# gives. Zero latency stops the tool from charging its own clock tree estimate to every port.
+set_clock_latency 0 [all_clocks]
+
 # Build
-synthesize -stages $out/stages
+# Build for speed at high effort. At a given clock the balanced goal judged the clock out of
+# reach and relaxed every path (FLOW-042), while this goal meets it with SLVT well under the limit.
+synthesize -goal speed -effort high -stages $out/stages
 write_netlist $out/tce_top.v
 puts "synth: wrote $out/tce_top.v"
 
@@ -56,13 +66,15 @@ puts "synth: wrote $out/tce_top.v"
 report_results > $out/reports/results.txt
 report_cell_usage -flat > $out/reports/cells.txt
 report_design_area > $out/reports/area.txt
-report_checks -path_count 20 -digits 1 > $out/reports/paths.txt
+report_checks -path_count 20 -digits 1 -as_given > $out/reports/paths.txt
 report_estimate -path_count 4 > $out/reports/estimate.txt
 report_check_types > $out/reports/electrical.txt
 report_self_check > $out/reports/self_check.txt
 
 # Count cells, flops, macros and Vt flavours
-set counts [dict create cells 0 flops 0 gates 0 macros 0 cell_area 0.0 macro_area 0.0 L 0 R 0 SL 0]
+set control_flops [lmap flop [all_registers -clock clk_ctl -cells] { get_full_name $flop }]
+
+set counts [dict create cells 0 flops 0 control_flops 0 gates 0 macros 0 cell_area 0.0 macro_area 0.0 L 0 R 0 SL 0]
 set areas [dict create]
 foreach cell [get_cells -hierarchical *] {
     set master [get_property $cell ref_name]
@@ -77,26 +89,45 @@ foreach cell [get_cells -hierarchical *] {
     }
     dict incr counts cells
     dict set counts cell_area [expr {[dict get $counts cell_area] + $area}]
-    if {[regexp {^(DFF|SDF|ASYNC_DFF)} $master]} { dict incr counts flops }
+    if {[regexp {^(DFF|SDF|ASYNC_DFF)} $master]} {
+        dict incr counts flops
+        if {[get_full_name $cell] in $control_flops} { dict incr counts control_flops }
+    }
     if {[string match ICG* $master]} { dict incr counts gates }
     if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} { dict incr counts $vt }
 }
 set cells [dict get $counts cells]
-set summary [open $out/reports/summary.txt w]
-puts $summary "cells           $cells"
-puts $summary "flops           [dict get $counts flops]"
-puts $summary "clock_gates     [dict get $counts gates]"
-puts $summary "macros          [dict get $counts macros]"
-puts $summary [format "cell_area_um2   %.1f" [dict get $counts cell_area]]
-puts $summary [format "macro_area_um2  %.1f" [dict get $counts macro_area]]
+set figures [list \
+    cells $cells \
+    flops [dict get $counts flops] \
+    flops_clk_ctl [dict get $counts control_flops] \
+    clock_gates [dict get $counts gates] \
+    macros [dict get $counts macros] \
+    cell_area_um2 [format %.1f [dict get $counts cell_area]] \
+    macro_area_um2 [format %.1f [dict get $counts macro_area]]]
 foreach vt {L R SL} {
-    puts $summary [format "share_%-4s      %.1f%%" $vt [expr {100.0 * [dict get $counts $vt] / max($cells, 1)}]]
+    lappend figures share_$vt [format %.1f%% [expr {100.0 * [dict get $counts $vt] / max($cells, 1)}]]
 }
-set worst [worst_slack -max]
-puts $summary "worst_slack_ps  [expr {$worst > 1e20 ? {none} : [format %.1f $worst]}]"
-puts $summary [format "tns_ps          %.1f" [total_negative_slack -max]]
-close $summary
-puts "synth: [string trim [read [set channel [open $out/reports/summary.txt]]]]"
+
+# Add the estimated period and the slack at the given clock
+set channel [open $out/reports/estimate.txt]
+if {![regexp {period ([0-9.]+)} [read $channel] -> period]} {
+    puts "synth: FAIL the estimate report gives no period"
+    exit 1
+}
+close $channel
+set given [get_property [get_clocks clk_eng] period]
+set worst [worst_slack -max -as_given]
+lappend figures clock_period_ps $given estimated_period_ps [format %.1f $period]
+lappend figures estimated_slack_ps [format %.1f [expr {$given - $period}]]
+lappend figures unrepaired_worst_slack_ps [expr {$worst > 1e20 ? "none" : [format %.1f $worst]}]
+lappend figures unrepaired_tns_ps [format %.1f [total_negative_slack -max -as_given]]
+
+set channel [open $out/reports/summary.txt w]
+foreach {name value} $figures {
+    puts $channel [format "%-26s %s" $name $value]
+    puts [format "synth: %-26s %s" $name $value]
+}
 close $channel
 
 # Hold the SLVT share to the specification's limit
