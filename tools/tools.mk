@@ -17,7 +17,7 @@ $(SYNTH_DIR)/.inputs: synth-inputs
 	@scripts/content_stamp.sh $@ $(SYNTH_INPUTS) <(echo $(SYNTH_VTS))
 
 $(SYNTH_DIR)/tce_top.v: $(SYNTH_DIR)/.inputs $(KIT_DIR)/.built
-	@mkdir -p $(SYNTH_DIR)
+	@mkdir -p $(SYNTH_DIR) && rm -f $(SYNTH_DIR)/tce_top.failed.v
 	set -o pipefail; SYNTH_DIR=$(SYNTH_DIR) SYNTH_VTS="$(SYNTH_VTS)" SYNTH_SDC=$(SYNTH_SDC) \
 	  SYNTH_THREADS=$(SYNTH_THREADS) KIT_DIR=$(KIT_DIR) \
 	  $(SYNTH_RUN) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log \
