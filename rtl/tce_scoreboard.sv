@@ -106,15 +106,24 @@ module tce_scoreboard (
   assign stall = primary | (lookup_valid & (primary_1 | primary_2));
   assign passes = lookup_valid & ~stall & (writes | overwrites);
 
+  // A lookup presented in the last two cycles of a reset is answered after
+  // the reset has ended. The output register is set during reset, and a
+  // flop without reset marks a lookup of the last reset cycle.
+  logic reset_lookup;
+
+  always_ff @(posedge clk) begin
+    reset_lookup <= reset & haz_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       primary_1 <= 1'b0;
       primary_2 <= 1'b0;
-      stall_q <= 1'b0;
+      stall_q <= 1'b1;
     end else begin
       primary_1 <= primary;
       primary_2 <= primary_1;
-      stall_q <= stall;
+      stall_q <= stall | reset_lookup;
     end
   end
 
