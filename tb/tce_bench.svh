@@ -1,0 +1,424 @@
+// Bench
+
+typedef struct packed {
+  bit        write;
+  bit [11:0] addr;
+  bit [31:0] data;
+  bit [3:0]  strb;
+} axi_op_t;
+
+typedef struct packed {
+  int op;
+  int out_ctx;
+  int in_ctx;
+} command_t;
+
+class tce_bench;
+  tce_rng rng;
+  tce_ref_model model;
+  tce_tile_file tiles;
+  tce_l2 l2;
+  tce_core core;
+  int slots;
+  longint c;
+  dut_in_t drive;
+  dut_in_t now_in;
+
+  // resets
+  int eng_reset_cycles;
+  int ctl_reset_cycles;
+
+  // commands
+  command_t commands[$];
+  command_t cmd_now;
+  int cmd_phase;
+  int quiet_count;
+  bit core_on;
+  longint resume_at;
+  longint hold_until;
+  longint last_accept;
+
+  // AXI master
+  axi_op_t axi_writes[$];
+  axi_op_t axi_reads[$];
+  int w_state;
+  int r_state;
+  axi_op_t w_op;
+  axi_op_t r_op;
+  int w_due;
+  int r_due;
+  bit b_seen;
+  bit r_seen;
+  bit r_exact;
+  bit [31:0] r_expect;
+  longint r_cycle;
+  int ctl_count;
+  bit ctl_sync_before;
+  int bready_percent;
+  int rready_percent;
+  int axi_writes_done;
+  int axi_reads_done;
+  bit [31:0] last_read;
+  longint trace_from;
+  longint trace_to;
+
+  function new(longint unsigned seed, int slot_setting);
+    rng = new(seed);
+    slots = slot_setting;
+    model = new(slot_setting);
+    tiles = new(rng);
+    l2 = new(rng);
+    core = new(rng);
+    c = 0;
+    drive = '0;
+    now_in = '0;
+    eng_reset_cycles = 16;
+    ctl_reset_cycles = 8;
+    cmd_phase = 0;
+    quiet_count = 0;
+    core_on = 0;
+    resume_at = 0;
+    hold_until = 0;
+    last_accept = -1;
+    w_state = 0;
+    r_state = 0;
+    w_due = 0;
+    r_due = 0;
+    b_seen = 0;
+    r_seen = 0;
+    ctl_count = 0;
+    ctl_sync_before = 1;
+    bready_percent = 85;
+    rready_percent = 85;
+    axi_writes_done = 0;
+    axi_reads_done = 0;
+    last_read = '0;
+    trace_from = -1;
+    trace_to = -1;
+  endfunction
+
+  // Print the ports of one cycle, for debugging a run
+  function void trace(dut_out_t o);
+    $display("T %0d rst %b%b sw v%b r%b d%b op%0d %0d>%0d | haz v%b %0d%0d%0d r%b w%b o%b %04h st%b trap%b | snap %b:%0d in %b:%0d | rest %b:%0d we%b p%b | l2w %b/%b id%0d %h cr%b:%0d | l2r %b/%b t%0d %h rsp %b:%0d e%b | axi aw%b/%b w%b/%b b%b ar%b/%b r%b %h",
+             c, now_in.rst_eng_n, now_in.rst_ctl_n, now_in.sw_valid, o.sw_ready, o.sw_done, now_in.sw_op,
+             now_in.sw_out_ctx, now_in.sw_in_ctx, now_in.haz_valid, now_in.haz_tile_a, now_in.haz_tile_b,
+             now_in.haz_tile_c, now_in.haz_read, now_in.haz_write, now_in.haz_overwrite, now_in.haz_rows,
+             o.haz_stall, o.trap_valid, o.snap_rd_valid, o.snap_rd_row, now_in.snap_valid, now_in.snap_row, o.rest_valid, o.rest_row, o.rest_we,
+             o.rest_poison, o.l2w_valid, now_in.l2w_ready, o.l2w_id, o.l2w_addr, now_in.l2w_credit,
+             now_in.l2w_credit_id, o.l2r_req_valid, now_in.l2r_req_ready, o.l2r_req_tag, o.l2r_req_addr,
+             now_in.l2r_rsp_valid, now_in.l2r_rsp_tag, now_in.l2r_rsp_err, now_in.axi_awvalid, o.axi_awready,
+             now_in.axi_wvalid, o.axi_wready, o.axi_bvalid, now_in.axi_arvalid, o.axi_arready, o.axi_rvalid,
+             o.axi_rdata);
+  endfunction
+
+  function void fail(string message);
+    model.fail(message);
+  endfunction
+
+  // The core writes new data into the slices that an executed lookup names
+  function void core_write(lookup_t op);
+    if (!(op.write || op.overwrite)) return;
+    for (int r = 0; r < 16; r++) begin
+      if (!op.rows[r]) continue;
+      if ((!op.write && op.overwrite) || op.zero_data) tiles.write_slice(16 * op.tile_c + r, '0);
+      else tiles.write_slice(16 * op.tile_c + r, rng.beat());
+    end
+  endfunction
+
+  function void step(dut_out_t o);
+    bit stall_core;
+    lookup_t done_op;
+    bit ctl_edge = (c % 2 == 0);
+
+    now_in = drive;
+    if (trace_from >= 0 && c >= trace_from && c <= trace_to) trace(o);
+    model.begin_cycle(c, now_in, o);
+    model.check_reset_outputs();
+    model.snapshot_cycle(tiles);
+    model.lookup_cycle(stall_core);
+    model.reset_fill_cycle();
+    model.restore_cycle(tiles);
+    model.l2r_cycle(l2);
+    model.l2w_cycle(l2);
+    l2.commit();
+
+    // tile file at the end of the cycle
+    tiles.cycle(!model.eng_sync_before && o.snap_rd_valid === 1'b1, o.snap_rd_row);
+    if (!model.eng_sync && core.settle(stall_core || model.eng_sync, done_op)) core_write(done_op);
+    if (!model.eng_sync_before && o.rest_valid === 1'b1)
+      tiles.restore_write(o.rest_row, o.rest_we, o.rest_poison, o.rest_data);
+
+    model.switch_cycle(tiles, now_in.sw_op, now_in.sw_out_ctx, now_in.sw_in_ctx);
+    model.register_cycle();
+    model.irq_cycle(o.irq_status);
+    model.end_of_cycle();
+    if (ctl_edge) axi_cycle(o);
+
+    plan(ctl_edge, o);
+    c++;
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Inputs of the next cycle
+  //--------------------------------------------------------------------
+
+  function void plan(bit ctl_edge, dut_out_t o);
+    bit accepted = now_in.sw_valid && o.sw_ready === 1'b1 && model.judge && !model.eng_sync;
+
+    // resets
+    if (eng_reset_cycles > 0) begin
+      drive.rst_eng_n = 0;
+      eng_reset_cycles--;
+    end else begin
+      drive.rst_eng_n = 1;
+    end
+    if (ctl_edge) begin
+      if (ctl_reset_cycles > 0) begin
+        drive.rst_ctl_n = 0;
+        ctl_reset_cycles--;
+      end else begin
+        drive.rst_ctl_n = 1;
+      end
+    end
+
+    // tile file
+    drive.snap_valid = tiles.out_valid;
+    drive.snap_row = tiles.out_row;
+    drive.snap_data = tiles.out_data;
+
+    // switch commands
+    if (accepted) begin
+      last_accept = c;
+      hold_until = c + 16;
+      cmd_phase = 0;
+      resume_at = (cmd_now.op == OP_RELEASE) ? c + 3 : c + 1;
+    end
+    drive.sw_valid = 0;
+    case (cmd_phase)
+      0: begin
+        if (commands.size() > 0) begin
+          cmd_now = commands.pop_front();
+          cmd_phase = 1;
+          quiet_count = 0;
+        end
+      end
+      1: begin
+        quiet_count++;
+        if (quiet_count >= 6) cmd_phase = 2;
+      end
+      default: ;
+    endcase
+    if (cmd_phase == 2) begin
+      drive.sw_valid = 1;
+      drive.sw_op = 3'(cmd_now.op);
+      drive.sw_out_ctx = 4'(cmd_now.out_ctx);
+      drive.sw_in_ctx = 4'(cmd_now.in_ctx);
+    end
+
+    // credits wait while a command may still pick a clean slot
+    l2.hold_credits = (c < hold_until) ||
+                      (cmd_phase != 0 && !model.cmd_active &&
+                       model.slot_available(cmd_now.op, cmd_now.out_ctx, cmd_now.in_ctx));
+    l2.plan(c, !drive.rst_eng_n || !now_in.rst_eng_n);
+    drive.l2w_ready = l2.ready;
+    drive.l2w_credit = l2.credit;
+    drive.l2w_credit_id = l2.credit_id;
+    drive.l2r_req_ready = l2.req_ready;
+    drive.l2r_rsp_valid = l2.rsp_valid;
+    drive.l2r_rsp_tag = l2.rsp_tag;
+    drive.l2r_rsp_data = l2.rsp_data;
+    drive.l2r_rsp_err = l2.rsp_err;
+
+    // core
+    core.quiet = !core_on || cmd_phase != 0 || c + 1 < resume_at;
+    core.plan();
+    drive.haz_valid = core.next_valid;
+    drive.haz_tile_a = core.next.tile_a;
+    drive.haz_tile_b = core.next.tile_b;
+    drive.haz_tile_c = core.next.tile_c;
+    drive.haz_read = core.next.read;
+    drive.haz_write = core.next.write;
+    drive.haz_overwrite = core.next.overwrite;
+    drive.haz_rows = core.next.rows;
+    if (!core.next_valid) begin
+      drive.haz_read = '0;
+      drive.haz_write = 0;
+      drive.haz_overwrite = 0;
+      drive.haz_rows = '0;
+    end
+  endfunction
+
+  //--------------------------------------------------------------------
+  // AXI4-Lite master, one step per clk_ctl cycle
+  //--------------------------------------------------------------------
+
+  function void axi_cycle(dut_out_t o);
+    bit in_reset = model.ctl_sync;
+    bit was_reset = ctl_sync_before;
+    ctl_count++;
+    ctl_sync_before = in_reset;
+
+    if (model.judge) begin
+      if (in_reset && (o.axi_awready !== 1'b0 || o.axi_wready !== 1'b0 || o.axi_arready !== 1'b0))
+        fail("AXI ready high during control reset");
+      if (was_reset && (o.axi_bvalid !== 1'b0 || o.axi_rvalid !== 1'b0))
+        fail("AXI response valid during control reset");
+    end
+    if (in_reset || was_reset || !model.judge) begin
+      if (w_state != 0) axi_writes_done++;
+      if (r_state != 0) axi_reads_done++;
+      w_state = 0;
+      r_state = 0;
+      b_seen = 0;
+      r_seen = 0;
+      drive.axi_awvalid = 0;
+      drive.axi_wvalid = 0;
+      drive.axi_arvalid = 0;
+      drive.axi_bready = 1;
+      drive.axi_rready = 1;
+      return;
+    end
+
+    // write response
+    if (o.axi_bvalid === 1'b1) begin
+      if (w_state != 2 || ctl_count < w_due) fail("bvalid with no write waiting for it");
+      else if (o.axi_bresp !== 2'b00) fail("bresp not OKAY");
+      b_seen = 1;
+      if (w_state == 2 && now_in.axi_bready) begin
+        w_state = 0;
+        b_seen = 0;
+        axi_writes_done++;
+      end
+    end else if (w_state == 2) begin
+      if (ctl_count == w_due) fail("no write response in the cycle after the write");
+      if (b_seen) fail("bvalid dropped before bready");
+    end
+
+    // read data
+    if (o.axi_rvalid === 1'b1) begin
+      if (r_state != 2 || ctl_count < r_due) fail("rvalid with no read waiting for it");
+      else if (o.axi_rresp !== 2'b00) fail("rresp not OKAY");
+      if (r_seen && o.axi_rdata !== last_read) fail("rdata changed before rready");
+      r_seen = 1;
+      last_read = o.axi_rdata;
+      if (r_state == 2 && now_in.axi_rready) begin
+        if (r_exact) begin
+          if (o.axi_rdata !== r_expect)
+            fail($sformatf("read of register %03h gave %08h, expected %08h", r_op.addr, o.axi_rdata, r_expect));
+        end else begin
+          model.register_read(r_op.addr, o.axi_rdata, r_cycle);
+        end
+        r_state = 0;
+        r_seen = 0;
+        axi_reads_done++;
+      end
+    end else if (r_state == 2) begin
+      if (ctl_count == r_due) fail("no read data in the cycle after the read address");
+      if (r_seen) fail("rvalid dropped before rready");
+    end
+
+    // read address, taken before a write of the same cycle
+    if (r_state == 1 && now_in.axi_arvalid && o.axi_arready === 1'b1) begin
+      r_exact = model.ctl_register(r_op.addr, r_expect);
+      r_cycle = c;
+      r_state = 2;
+      r_due = ctl_count + 1;
+    end
+
+    // write address and data
+    if (w_state == 1 && now_in.axi_awvalid) begin
+      if (o.axi_awready === 1'b1 && o.axi_wready === 1'b1) begin
+        model.register_write(w_op.addr, w_op.data, w_op.strb);
+        w_state = 2;
+        w_due = ctl_count + 1;
+      end else if (o.axi_awready === 1'b1 || o.axi_wready === 1'b1) begin
+        fail("AXI write address and data not accepted together");
+      end
+    end
+
+    // next control cycle
+    if (w_state == 0 && axi_writes.size() > 0) begin
+      w_op = axi_writes.pop_front();
+      w_state = 1;
+    end
+    drive.axi_awvalid = (w_state == 1);
+    drive.axi_wvalid = (w_state == 1);
+    drive.axi_awaddr = w_op.addr;
+    drive.axi_wdata = w_op.data;
+    drive.axi_wstrb = w_op.strb;
+    drive.axi_bready = rng.chance(bready_percent);
+
+    if (r_state == 0 && axi_reads.size() > 0) begin
+      r_op = axi_reads.pop_front();
+      r_state = 1;
+    end
+    drive.axi_arvalid = (r_state == 1);
+    drive.axi_araddr = r_op.addr;
+    drive.axi_rready = rng.chance(rready_percent);
+  endfunction
+
+  function void axi_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    axi_op_t op;
+    op.write = 1;
+    op.addr = addr;
+    op.data = data;
+    op.strb = strb;
+    axi_writes.push_back(op);
+  endfunction
+
+  function void axi_read(bit [11:0] addr);
+    axi_op_t op;
+    op.write = 0;
+    op.addr = addr;
+    op.data = '0;
+    op.strb = '0;
+    axi_reads.push_back(op);
+  endfunction
+
+  function bit axi_idle();
+    return axi_writes.size() == 0 && axi_reads.size() == 0 && w_state == 0 && r_state == 0;
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Contexts in L2
+  //--------------------------------------------------------------------
+
+  function addr_t base_of(int ctx);
+    return addr_t'(42'h100_0000 + 42'(ctx) * 42'h400);
+  endfunction
+
+  // Make an image with the given share of live, zero and unused slices
+  function tce_image make_image(int ctx, int live_percent, int zero_percent);
+    tce_image image = new(ctx);
+    for (int s = 0; s < SLICES; s++) begin
+      int pick = rng.below(100);
+      if (pick < live_percent) begin
+        image.inuse[s] = 1;
+        image.data[s] = rng.beat();
+      end else if (pick < live_percent + zero_percent) begin
+        image.inuse[s] = 1;
+        image.zero[s] = 1;
+      end
+    end
+    return image;
+  endfunction
+
+  function tce_image make_full_image(int ctx);
+    tce_image image = new(ctx);
+    image.inuse = '1;
+    for (int s = 0; s < SLICES; s++) image.data[s] = rng.beat();
+    return image;
+  endfunction
+
+  // Place a context's save area in L2 and tell the model
+  function void preload(tce_image image, addr_t where);
+    int ctx = image.ctx;
+    for (int j = 0; j < image.beat_count(); j++) begin
+      int s = image.beat_slice(j);
+      if (s == -1) l2.preload(where + addr_t'(j), image.header(), 0);
+      else l2.preload(where + addr_t'(j), image.data[s], image.poison[s]);
+    end
+    model.truth[ctx] = image;
+    model.truth_known[ctx] = 1;
+  endfunction
+endclass

@@ -1,0 +1,1807 @@
+// Reference model
+
+// One drain of a slot, as seen on the L2 write channel
+class tce_drain;
+  int slot;
+  int ctx;
+  tce_image image;
+  addr_t base;
+  bit full;
+  int count;
+  int next;
+  bit abandoned;
+  bit closed;
+  int inject_mode[ROWS];
+  int inject_column[ROWS];
+  bit row_read[ROWS];
+  longint first_cycle;
+  longint last_cycle;
+  bit ready_always;
+  bit restore_overlap;
+
+  function new(int slot_number, tce_image slot_image, addr_t slot_base);
+    slot = slot_number;
+    image = slot_image;
+    ctx = slot_image.ctx;
+    base = slot_base;
+    full = slot_image.is_full();
+    count = slot_image.beat_count();
+    next = 0;
+    abandoned = 0;
+    closed = 0;
+    foreach (row_read[k]) row_read[k] = 0;
+    first_cycle = -1;
+    last_cycle = -1;
+    ready_always = 1;
+    restore_overlap = 0;
+  endfunction
+
+  function bit done();
+    return next >= count;
+  endfunction
+
+  function bit open_for_beats();
+    return !closed && !done();
+  endfunction
+endclass
+
+class tce_ref_model;
+  int slots;
+  longint c;
+  int errors;
+  int max_errors;
+  dut_in_t in_ring[8];
+  dut_out_t out_ring[8];
+  dut_in_t in;
+  dut_out_t out;
+  bit judge;
+
+  // reset state
+  bit eng_sync;
+  bit eng_sync_before;
+  longint eng_reset_leave;
+  bit ctl_sync;
+  longint ctl_reset_enter;
+  longint ctl_reset_leave;
+  bit fill_expected;
+  longint fill_deadline;
+  bit power_up;
+
+  // tracker and scoreboard
+  bit [127:0] pending;
+  bit [127:0] inuse;
+  bit [127:0] zero_flag;
+  bit [127:0] poison_flag;
+  bit [127:0] core_written;
+  longint granted_at[SLICES];
+  bit matrix_enabled;
+  int running;
+  bit trap_armed;
+  bit base_stall[8];
+  bit enable_window;
+  longint enable_window_end;
+  bit trap_loose;
+  longint trap_loose_from;
+  int hazard_latency;
+  int stalls_seen;
+  int grants_seen;
+  longint reset_lookup_limit;
+
+  // snapshot of the command in progress
+  bit sn_active;
+  longint sn_accept;
+  longint sn_start;
+  int sn_step;
+  bit [63:0] sn_need;
+  int sn_first;
+  int sn_last;
+  tce_image sn_image;
+  int sn_slot;
+  int sn_ctx;
+  bit sn_all_considered;
+  longint sn_held_at;
+  longint sn_first_req;
+  longint sn_last_req;
+  typedef struct {
+    longint stage;
+    bit [63:0] rows;
+    bit stalled;
+  } guess_t;
+  guess_t guesses[$];
+
+  // restore of the command in progress
+  bit rs_active;
+  int rs_src;
+  int rs_ctx;
+  tce_image rs_image;
+  int rs_slot;
+  int rs_inject_mode[ROWS];
+  int rs_inject_column[ROWS];
+  bit rs_row_known[ROWS];
+  longint rs_start;
+  int rs_step;
+  int rs_last_row;
+  longint rs_first_write;
+  longint rs_last_write;
+  bit rs_row0_written;
+  bit rs_row63_written;
+  bit rs_counted[ROWS];
+  addr_t rs_base;
+  bit rs_full;
+  int rs_header_state;
+  longint rs_header_arrival;
+  bit rs_header_bad;
+  tce_image rs_layout;
+  longint rs_arrival[SLICES];
+  bit rs_err[SLICES];
+  bit rs_requested[SLICES + 1];
+  int tag_beat[ROB_ENTRIES];
+  bit tag_out[ROB_ENTRIES];
+  int reads_out;
+  bit req_seen;
+  bit [48:0] req_key;
+  longint req_since;
+  int staged_full_cycles;
+  int fetch_rows;
+
+  // command in progress
+  bit cmd_active;
+  int cmd_op;
+  int cmd_out;
+  int cmd_in;
+  longint cmd_accept;
+  bit cmd_immediate;
+  int cmd_flush_slot;
+  bit cmd_restore;
+  bit cmd_snapshot;
+  int commands_ended;
+  int total_accepted;
+  int total_done;
+  longint idle_since;
+  longint last_done;
+
+  // staging slots
+  int st[SLOTS];
+  int slot_ctx[SLOTS];
+  tce_image slot_image[SLOTS];
+  addr_t slot_base[SLOTS];
+  int slot_count[SLOTS];
+  int slot_count_ctx[SLOTS];
+  longint slot_held_order[SLOTS];
+  longint slot_held_at[SLOTS];
+  longint slot_quiet_since[SLOTS];
+  longint flush_at;
+  longint held_counter;
+  tce_drain slot_drain[SLOTS];
+  tce_drain drains[$];
+  int inject_mode[SLOTS][ROWS];
+  int inject_column[SLOTS][ROWS];
+  bit row_written[SLOTS][ROWS];
+  int uncommitted;
+  int flush_front;
+  int drain_full_cycles;
+  int drain_full_seen;
+  int drains_done;
+
+  // contexts
+  tce_image truth[CONTEXTS];
+  bit truth_known[CONTEXTS];
+
+  // registers
+  addr_t base[CONTEXTS];
+  bit enable[CONTEXTS];
+  bit full_ctl[CONTEXTS];
+  bit full_eng[CONTEXTS];
+  bit table_valid;
+  longint table_valid_at;
+  bit [5:0] irq_enable;
+  bit [1:0] inject_armed_mode;
+  bit inject_repeat;
+  bit [3:0] inject_col;
+  bit [15:0] lost;
+  bit [15:0] lost_maybe;
+  bit [15:0] enable_maybe;
+  bit [5:0] status;
+  bit [5:0] status_maybe;
+  longint corrected_lo;
+  longint corrected_hi;
+  longint uncorrectable_lo;
+  longint uncorrectable_hi;
+  tce_track t_status;
+  tce_track t_running;
+  tce_track t_slots;
+  tce_track t_not_current;
+  tce_track t_commands;
+  tce_track t_corrected;
+  tce_track t_uncorrectable;
+  tce_track t_lost;
+  tce_track t_inject;
+  tce_track t_ctx_ctrl[CONTEXTS];
+  bit [31:0] not_current_hist[16];
+  longint irq_expect_since;
+  bit irq_expect;
+
+  // figures
+  int snapshot_full_cycles;
+
+  // reads checked a few cycles late, once the model has seen the events
+  // that the engine counted before the read was sampled
+  typedef struct {
+    bit [11:0] addr;
+    bit [31:0] value;
+    longint when;
+  } late_read_t;
+  late_read_t late_reads[$];
+
+  function new(int slot_count_setting);
+    slots = slot_count_setting;
+    errors = 0;
+    max_errors = 12;
+    judge = 0;
+    c = 0;
+    foreach (in_ring[i]) begin
+      in_ring[i] = '0;
+      out_ring[i] = '0;
+    end
+    t_status = new();
+    t_running = new();
+    t_slots = new();
+    t_not_current = new();
+    t_commands = new();
+    t_corrected = new(1);
+    t_uncorrectable = new(1);
+    t_lost = new();
+    t_inject = new();
+    foreach (t_ctx_ctrl[i]) t_ctx_ctrl[i] = new();
+    foreach (truth[i]) begin
+      truth[i] = new(i);
+      truth_known[i] = 0;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_image[s] = new(0);
+      for (int k = 0; k < ROWS; k++) begin
+        inject_mode[s][k] = 0;
+        inject_column[s][k] = 0;
+        row_written[s][k] = 0;
+      end
+    end
+    hazard_latency = 0;
+    stalls_seen = 0;
+    grants_seen = 0;
+    snapshot_full_cycles = 0;
+    staged_full_cycles = 0;
+    drain_full_cycles = 0;
+    drain_full_seen = 0;
+    drains_done = 0;
+    fetch_rows = 0;
+    commands_ended = 0;
+    total_accepted = 0;
+    total_done = 0;
+    held_counter = 0;
+    power_up = 1;
+    reset_lookup_limit = -100;
+    trap_loose = 0;
+    idle_since = -1;
+    irq_expect_since = -1;
+    fill_expected = 0;
+    ctl_reset_enter = 0;
+    table_valid_at = 0;
+    flush_at = 0;
+    both_reset();
+    eng_sync = 1;
+    eng_sync_before = 1;
+    ctl_sync = 1;
+  endfunction
+
+  function void fail(string message);
+    errors++;
+    if (errors <= max_errors) $display("ERROR cycle %0d: %s", c, message);
+  endfunction
+
+  function void note(string message);
+    $display("cycle %0d: %s", c, message);
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Resets
+  //--------------------------------------------------------------------
+
+  function void clear_engine();
+    pending = '0;
+    inuse = '0;
+    zero_flag = '0;
+    poison_flag = '0;
+    core_written = '0;
+    foreach (granted_at[s]) granted_at[s] = -1;
+    matrix_enabled = 0;
+    running = 0;
+    trap_armed = 1;
+    foreach (base_stall[i]) base_stall[i] = 0;
+    enable_window = 0;
+    sn_active = 0;
+    sn_image = null;
+    guesses.delete();
+    rs_active = 0;
+    rs_src = SRC_NONE;
+    cmd_active = 0;
+    reads_out = 0;
+    foreach (tag_out[t]) tag_out[t] = 0;
+    req_seen = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      st[s] = SLOT_FREE;
+      slot_ctx[s] = 0;
+      slot_count[s] = 0;
+      slot_count_ctx[s] = -1;
+      slot_drain[s] = null;
+      slot_held_order[s] = 0;
+      slot_held_at[s] = 0;
+      slot_quiet_since[s] = 0;
+    end
+    drains.delete();
+    uncommitted = 0;
+    flush_front = -1;
+    inject_armed_mode = 0;
+    status = '0;
+    status[ST_CONTEXT_LOST] = 1'b1;
+    status_maybe = '0;
+    corrected_lo = 0;
+    corrected_hi = 0;
+    uncorrectable_lo = 0;
+    uncorrectable_hi = 0;
+    commands_ended = 0;
+  endfunction
+
+  function void clear_control();
+    foreach (base[i]) begin
+      base[i] = '0;
+      enable[i] = 0;
+      full_ctl[i] = full_eng[i];
+    end
+    table_valid = 0;
+    table_valid_at = c;
+    irq_enable = '0;
+    inject_armed_mode = 0;
+    inject_repeat = 0;
+    inject_col = '0;
+    lost = '0;
+    lost_maybe = '0;
+    enable_maybe = '0;
+  endfunction
+
+  function void both_reset();
+    foreach (full_eng[i]) begin
+      full_eng[i] = 0;
+      full_ctl[i] = 0;
+    end
+    clear_engine();
+    clear_control();
+  endfunction
+
+  function bit [15:0] not_current_now();
+    bit [15:0] mask = '0;
+    if (matrix_enabled) mask[running] = 1'b1;
+    for (int s = 0; s < slots; s++)
+      if (st[s] == SLOT_FILL || st[s] == SLOT_HELD || st[s] == SLOT_DRAIN) mask[slot_ctx[s]] = 1'b1;
+    return mask;
+  endfunction
+
+  // Track the reset inputs and act at the edges where a domain enters reset
+  function void reset_tracking();
+    dut_in_t two_ago = in_ring[(c + 6) % 8];
+    dut_in_t four_ago = in_ring[(c + 4) % 8];
+    bit eng_now = (c >= 2) ? !two_ago.rst_eng_n : 1'b1;
+    bit ctl_now = (c >= 4) ? !four_ago.rst_ctl_n : 1'b1;
+
+    eng_sync_before = eng_sync;
+    if (eng_now && !eng_sync && !ctl_now) engine_reset_enter();
+    if (eng_now && !eng_sync && ctl_now) both_reset();
+    if (!eng_now && eng_sync) begin
+      eng_reset_leave = c;
+      fill_expected = 1;
+      fill_deadline = c + 40;
+      reset_lookup_limit = c - 1;
+      trap_loose = 1;
+      trap_loose_from = c;
+      note("engine leaves reset");
+    end
+    eng_sync = eng_now;
+
+    if (ctl_now && !ctl_sync) begin
+      ctl_reset_enter = c;
+      if (!eng_now) clear_control();
+      note("control domain enters reset");
+    end
+    if (!ctl_now && ctl_sync) begin
+      ctl_reset_leave = c;
+      note("control domain leaves reset");
+    end
+    ctl_sync = ctl_now;
+  endfunction
+
+  function void engine_reset_enter();
+    bit [15:0] always_set = '1;
+    bit [15:0] ever_set = '0;
+    for (int i = 0; i < 6; i++) begin
+      always_set &= not_current_hist[i][15:0];
+      ever_set |= not_current_hist[i][15:0];
+    end
+    note($sformatf("engine enters reset, NOT_CURRENT %04h", not_current_hist[0][15:0]));
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (ever_set[i]) begin
+        lost[i] = 1'b1;
+        enable[i] = 0;
+        truth_known[i] = 0;
+      end
+    end
+    lost_maybe = ever_set & ~always_set;
+    enable_maybe = ever_set & ~always_set;
+    for (int i = 0; i < CONTEXTS; i++) full_eng[i] = full_ctl[i];
+    clear_engine();
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Per-cycle entry
+  //--------------------------------------------------------------------
+
+  function void begin_cycle(longint cycle, dut_in_t inputs, dut_out_t outputs);
+    c = cycle;
+    in = inputs;
+    out = outputs;
+    in_ring[c % 8] = inputs;
+    out_ring[c % 8] = outputs;
+    for (int i = 15; i > 0; i--) not_current_hist[i] = not_current_hist[i-1];
+    not_current_hist[0] = {16'h0, not_current_now()};
+    reset_tracking();
+    judge = (c >= 3);
+  endfunction
+
+  function bit known(logic value);
+    return !$isunknown(value);
+  endfunction
+
+  // Outputs that the reset fixes
+  function void check_reset_outputs();
+    if (!judge) return;
+    if (eng_sync) begin
+      if (out.sw_ready !== 1'b0) fail("sw_ready not low while the engine is in reset");
+      if (out.haz_stall !== 1'b1) fail("haz_stall not high while the engine is in reset");
+    end
+    if (eng_sync_before) begin
+      if (out.snap_rd_valid !== 1'b0) fail("snap_rd_valid during engine reset");
+      if (out.rest_valid !== 1'b0) fail("rest_valid during engine reset");
+      if (out.l2w_valid !== 1'b0) fail("l2w_valid during engine reset");
+      if (out.l2r_req_valid !== 1'b0) fail("l2r_req_valid during engine reset");
+      if (out.trap_valid !== 1'b0) fail("trap_valid during engine reset");
+      if (out.sw_done !== 1'b0) fail("sw_done during engine reset");
+    end
+    if (!eng_sync_before) begin
+      if (!known(out.snap_rd_valid) || !known(out.rest_valid) || !known(out.l2w_valid) ||
+          !known(out.l2r_req_valid) || !known(out.trap_valid) || !known(out.sw_done) ||
+          !known(out.sw_ready) || !known(out.haz_stall))
+        fail("unknown control output");
+    end
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Snapshot
+  //--------------------------------------------------------------------
+
+  function bit must_save(int s);
+    return (inuse[s] && !zero_flag[s]) || poison_flag[s];
+  endfunction
+
+  function tce_image capture(int ctx, tce_tile_file tiles);
+    tce_image image = new(ctx);
+    for (int s = 0; s < SLICES; s++) begin
+      if (poison_flag[s]) begin
+        image.inuse[s] = 1;
+        image.poison[s] = 1;
+        image.data[s] = tiles.slice(s);
+      end else if (inuse[s] && zero_flag[s]) begin
+        image.inuse[s] = 1;
+        image.zero[s] = 1;
+      end else if (inuse[s]) begin
+        image.inuse[s] = 1;
+        image.data[s] = tiles.slice(s);
+        if (image.data[s] == '0) image.zero[s] = 1;
+      end
+    end
+    return image;
+  endfunction
+
+  function longint considered_at(int k);
+    return sn_start + longint'(k) * sn_step;
+  endfunction
+
+  // Rows named by a lookup's write
+  function bit [63:0] written_rows(dut_in_t look);
+    bit [63:0] rows = '0;
+    if (!(look.haz_write || look.haz_overwrite)) return rows;
+    for (int r = 0; r < 16; r++)
+      if (look.haz_rows[r]) rows[8 * look.haz_tile_c + r / 2] = 1'b1;
+    return rows;
+  endfunction
+
+  function void snapshot_cycle(tce_tile_file tiles);
+    int k;
+    if (!judge || eng_sync) return;
+    if (out.snap_rd_valid === 1'b1) begin
+      k = int'(out.snap_rd_row);
+      if (!sn_active || sn_slot < 0) begin
+        fail($sformatf("snapshot request of row %0d with no snapshot running", k));
+        return;
+      end
+      if (sn_start < 0) begin
+        sn_start = c - longint'(k) * sn_step;
+        if (sn_start <= sn_accept) fail($sformatf("snapshot row %0d requested too early", k));
+        for (int j = 0; j < k; j++)
+          if (sn_need[j]) fail($sformatf("snapshot skipped row %0d, which holds live slices", j));
+        verify_guesses();
+      end
+      if (c != considered_at(k)) fail($sformatf("snapshot row %0d out of cadence (expected cycle %0d)", k, considered_at(k)));
+      else if (!sn_need[k]) fail($sformatf("snapshot requested row %0d, which holds nothing to save", k));
+      if (sn_first_req < 0) sn_first_req = c;
+      sn_last_req = c;
+      stage_row_write(sn_slot, k);
+    end
+    if (sn_active && sn_start >= 0) begin
+      k = int'((c - sn_start) / sn_step);
+      if (c >= sn_start && k < ROWS && (c - sn_start) % sn_step == 0 && sn_need[k] && out.snap_rd_valid !== 1'b1)
+        fail($sformatf("snapshot did not request row %0d", k));
+      if (!sn_all_considered && c >= considered_at(ROWS - 1)) begin
+        sn_all_considered = 1;
+        sn_held_at = c + 6;
+        if (sn_need == '1) snapshot_full_cycles = int'(sn_last_req - sn_first_req + 1);
+      end
+    end
+    if (sn_active && sn_all_considered && c >= sn_held_at && sn_slot >= 0 && st[sn_slot] == SLOT_FILL) begin
+      st[sn_slot] = SLOT_HELD;
+      slot_held_order[sn_slot] = ++held_counter;
+      slot_held_at[sn_slot] = c;
+    end
+  endfunction
+
+  // The snapshot writes a requested row into staging, with any injection
+  function void stage_row_write(int slot, int k);
+    row_written[slot][k] = 1;
+    inject_mode[slot][k] = (inject_armed_mode == 1 || inject_armed_mode == 2) ? int'(inject_armed_mode) : 0;
+    inject_column[slot][k] = int'(inject_col);
+    if (inject_armed_mode != 0 && !inject_repeat) inject_armed_mode = 0;
+  endfunction
+
+  // Rule 4 decisions taken before the snapshot's first row was seen
+  function void verify_guesses();
+    foreach (guesses[i]) begin
+      bit must_stall = 0;
+      for (int k = 0; k < ROWS; k++) begin
+        if (!guesses[i].rows[k]) continue;
+        if (considered_at(k) > guesses[i].stage) must_stall = 1;
+      end
+      if (must_stall && !guesses[i].stalled)
+        fail($sformatf("lookup at stage %0d wrote a row that the snapshot had not considered", guesses[i].stage));
+      if (!must_stall && guesses[i].stalled) begin
+        bit boundary = 0;
+        for (int k = 0; k < ROWS; k++)
+          if (guesses[i].rows[k] && considered_at(k) == guesses[i].stage) boundary = 1;
+        if (!boundary) fail($sformatf("lookup at stage %0d stalled on rows already considered", guesses[i].stage));
+      end
+    end
+    guesses.delete();
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Hazard lookup
+  //--------------------------------------------------------------------
+
+  function bit [127:0] tile_slices(int tile);
+    bit [127:0] mask = '0;
+    mask[16*tile +: 16] = 16'hFFFF;
+    return mask;
+  endfunction
+
+  function bit [127:0] named_slices(dut_in_t look);
+    bit [127:0] mask = '0;
+    mask[16*look.haz_tile_c +: 16] = look.haz_rows;
+    return mask;
+  endfunction
+
+  // Evaluate the lookup of cycle c-2 in its stage (cycle c-1) and compare the
+  // answer with haz_stall and trap_valid of cycle c.
+  function void lookup_cycle(output bit stalled_for_core);
+    longint presented = c - 2;
+    dut_in_t look = in_ring[(c + 6) % 8];
+    bit r1, r2, r3, r4, r4_maybe, r5, base_flag, stall, decided;
+    bit r1_maybe;
+    bit [63:0] rows;
+    bit [127:0] named;
+    bit expect_trap;
+    int tile;
+
+    stalled_for_core = out.haz_stall === 1'b1;
+    base_stall[presented % 8] = 0;
+    if (!judge) return;
+    if (eng_sync) begin
+      if (look.haz_valid) stalls_seen++;
+      return;
+    end
+
+    if (!look.haz_valid) begin
+      if (presented > reset_lookup_limit && out.haz_stall !== 1'b0)
+        fail("haz_stall high two cycles after no lookup");
+      if (out.trap_valid === 1'b1 && !(trap_loose && presented <= reset_lookup_limit)) fail("trap_valid without a stalled lookup");
+      if (out.trap_valid === 1'b1 && trap_loose) begin
+        trap_loose = 0;
+        trap_armed = 0;
+      end
+      return;
+    end
+
+    // lookups that the engine saw while in reset
+    if (presented <= reset_lookup_limit && presented >= reset_lookup_limit - 8) begin
+      if (out.haz_stall !== 1'b1) fail("lookup presented during engine reset was not stalled");
+      if (out.trap_valid === 1'b1) begin
+        if (!trap_loose) fail("second trap after an engine reset");
+        trap_loose = 0;
+        trap_armed = 0;
+      end
+      return;
+    end
+
+    named = named_slices(look);
+    rows = written_rows(look);
+    r1 = !matrix_enabled;
+    r1_maybe = r1 && enable_window;
+    r2 = 0;
+    if (look.haz_read[0] && (pending & tile_slices(look.haz_tile_a)) != 0) r2 = 1;
+    if (look.haz_read[1] && (pending & tile_slices(look.haz_tile_b)) != 0) r2 = 1;
+    if (look.haz_read[2] && (pending & tile_slices(look.haz_tile_c)) != 0) r2 = 1;
+    r3 = look.haz_write && !look.haz_overwrite && (pending & named) != 0;
+    r4 = 0;
+    r4_maybe = 0;
+    if (sn_active && !sn_all_considered && rows != 0) begin
+      if (sn_start >= 0) begin
+        for (int k = 0; k < ROWS; k++) begin
+          if (!rows[k]) continue;
+          if (considered_at(k) > c - 1) r4 = 1;
+          else if (considered_at(k) == c - 1) r4_maybe = 1;
+        end
+        if (r4) r4_maybe = 0;
+      end else begin
+        for (int k = 0; k < ROWS; k++) begin
+          if (!rows[k]) continue;
+          if (sn_slot < 0 || k >= sn_first || sn_accept + 1 + k * sn_step > c - 1) r4 = 1;
+          else r4_maybe = 1;
+        end
+        if (r4) r4_maybe = 0;
+      end
+    end
+    r5 = base_stall[(presented + 7) % 8] || base_stall[(presented + 6) % 8];
+
+    if (r1_maybe && !(r2 || r3 || r4 || r5)) begin
+      stall = out.haz_stall === 1'b1;
+      if (!stall) begin
+        matrix_enabled = 1;
+        enable_window = 0;
+        trap_armed = 1;
+      end
+      r1 = stall;
+    end
+    base_flag = r1 || r2 || r3 || r4;
+    stall = base_flag || r5;
+    decided = 1;
+    if (!stall && r4_maybe) begin
+      stall = out.haz_stall === 1'b1;
+      base_flag = stall;
+      if (sn_start < 0) begin
+        guess_t g;
+        g.stage = c - 1;
+        g.rows = rows;
+        g.stalled = stall;
+        guesses.push_back(g);
+      end
+    end
+    base_stall[presented % 8] = base_flag;
+
+    if (out.haz_stall !== stall) begin
+      fail($sformatf("haz_stall %b, expected %b (lookup of cycle %0d: tiles %0d/%0d/%0d read %b write %b overwrite %b rows %04h; disabled %b pending-read %b pending-write %b snapshot %b follows %b)",
+                     out.haz_stall, stall, presented, look.haz_tile_a, look.haz_tile_b, look.haz_tile_c,
+                     look.haz_read, look.haz_write, look.haz_overwrite, look.haz_rows, r1, r2, r3, r4, r5));
+    end
+    if (stall) begin
+      stalls_seen++;
+      if (hazard_latency < 2) hazard_latency = 2;
+    end
+
+    expect_trap = stall && !matrix_enabled && trap_armed;
+    if (trap_loose) begin
+      if (out.trap_valid === 1'b1) begin
+        trap_loose = 0;
+        trap_armed = 0;
+      end else if (expect_trap) begin
+        fail("no trap after an engine reset");
+        trap_loose = 0;
+        trap_armed = 0;
+      end
+    end else if (expect_trap) begin
+      if (out.trap_valid !== 1'b1) fail("trap_valid missing for the first stalled lookup while disabled");
+      else if (out.trap_ctx !== 4'(running)) fail($sformatf("trap_ctx %0d, expected %0d", out.trap_ctx, running));
+      trap_armed = 0;
+    end else if (out.trap_valid !== 1'b0) begin
+      if (!(r1_maybe && out.trap_valid === 1'b1 && trap_armed)) fail("unexpected trap_valid");
+      trap_armed = 0;
+    end
+
+    if (!stall) begin
+      if (look.haz_write || look.haz_overwrite) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (!named[s]) continue;
+          inuse[s] = 1;
+          poison_flag[s] = 0;
+          zero_flag[s] = !look.haz_write && look.haz_overwrite;
+          core_written[s] = 1;
+          if (look.haz_overwrite && pending[s]) begin
+            pending[s] = 0;
+            granted_at[s] = c - 1;
+            grants_seen++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Restore port
+  //--------------------------------------------------------------------
+
+  function bit unc_slice(int mode, int column, int half);
+    return mode == 2 && (column / 8) == half;
+  endfunction
+
+  // Count the ECC result of a staged row read
+  function void count_staged_row(int k);
+    if (rs_counted[k]) return;
+    rs_counted[k] = 1;
+    if (!rs_row_known[k]) begin
+      corrected_hi += 16;
+      uncorrectable_hi += 16;
+      status_maybe[ST_ECC_CORRECTED] = 1'b1;
+      status_maybe[ST_ECC_UNCORRECTABLE] = 1'b1;
+    end else if (rs_inject_mode[k] == 1) begin
+      corrected_lo++;
+      corrected_hi++;
+      status[ST_ECC_CORRECTED] = 1'b1;
+    end else if (rs_inject_mode[k] == 2) begin
+      uncorrectable_lo++;
+      uncorrectable_hi++;
+      status[ST_ECC_UNCORRECTABLE] = 1'b1;
+    end
+  endfunction
+
+  function void restore_cycle(tce_tile_file tiles);
+    int k;
+    bit [1:0] we;
+    bit [1:0] expected_we;
+    if (!judge || eng_sync_before) return;
+    if (out.rest_valid !== (|out.rest_we)) fail("rest_valid differs from the OR of rest_we");
+    if (out.rest_valid !== 1'b1) begin
+      if (out.rest_we !== 2'b00 || out.rest_poison !== 2'b00) fail("rest_we or rest_poison set while rest_valid is low");
+    end
+
+    // rows that a fixed-cadence restore owes in this cycle
+    if (rs_active && rs_start >= 0 && rs_src != SRC_FETCH) begin
+      longint offset = c - rs_start;
+      if (offset >= 0 && offset % rs_step == 0 && offset / rs_step < ROWS) begin
+        k = int'(offset / rs_step);
+        if (rs_src == SRC_STAGED) count_staged_row(k);
+        expected_we = (rs_src == SRC_RESET) ? 2'b11 : pending[2*k +: 2];
+        if (expected_we != 0 && (out.rest_valid !== 1'b1 || out.rest_row !== 6'(k)))
+          fail($sformatf("restore row %0d missing in its cycle", k));
+      end
+    end
+
+    if (out.rest_valid !== 1'b1) return;
+    k = int'(out.rest_row);
+    we = out.rest_we;
+    if (!rs_active) begin
+      fail($sformatf("restore write of row %0d with no restore running", k));
+      return;
+    end
+    // A fetched row may be written one slice at a time, so only a fetch may
+    // repeat the row it wrote last.
+    if (rs_last_row > k || (rs_last_row == k && rs_src != SRC_FETCH))
+      fail($sformatf("restore row %0d after row %0d", k, rs_last_row));
+    if (rs_last_row >= 0 && rs_last_row < k && rs_src != SRC_RESET && pending[2*rs_last_row +: 2] != 0)
+      fail($sformatf("restore left row %0d with a pending slice", rs_last_row));
+    for (int j = rs_last_row + 1; j < k; j++)
+      if (rs_src == SRC_RESET || pending[2*j +: 2] != 0) fail($sformatf("restore skipped row %0d", j));
+    rs_last_row = k;
+    if (rs_first_write < 0) rs_first_write = c;
+    rs_last_write = c;
+    if (k == 0) rs_row0_written = 1;
+    if (k == ROWS - 1) rs_row63_written = 1;
+
+    if (rs_src != SRC_FETCH) begin
+      if (rs_start < 0) begin
+        rs_start = c - longint'(k) * rs_step;
+        if (rs_src == SRC_STAGED)
+          for (int j = 0; j < k; j++) count_staged_row(j);
+      end else if (c != rs_start + longint'(k) * rs_step) begin
+        fail($sformatf("restore row %0d out of cadence", k));
+      end
+      if (rs_src == SRC_STAGED) count_staged_row(k);
+    end
+
+    if (sn_active && sn_start >= 0 && c < considered_at(k))
+      fail($sformatf("restore wrote row %0d before the snapshot considered it", k));
+    if (sn_active && sn_start < 0 && (sn_slot < 0 || (k >= sn_first && sn_first < ROWS)))
+      fail($sformatf("restore wrote row %0d before the snapshot reached it", k));
+
+    expected_we = (rs_src == SRC_RESET) ? 2'b11 : pending[2*k +: 2];
+    if (rs_src == SRC_FETCH) begin
+      if ((we & ~expected_we) != 0) fail($sformatf("rest_we %b for row %0d, whose pending slices are %b", we, k, expected_we));
+    end else if (we !== expected_we) begin
+      fail($sformatf("rest_we %b for row %0d, expected %b", we, k, expected_we));
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      int s = 2*k + i;
+      beat_t value = out.rest_data[512*i +: 512];
+      bit poisoned = out.rest_poison[i];
+      beat_t want = '0;
+      bit want_poison = 0;
+      bit check_data = 1;
+      if (!we[i]) continue;
+      case (rs_src)
+        SRC_RESET, SRC_ZERO: begin
+          want = '0;
+        end
+        SRC_STAGED: begin
+          want = rs_image.restored(s);
+          if (rs_image.live(s)) begin
+            want_poison = rs_image.poison[s] || (rs_row_known[k] && unc_slice(rs_inject_mode[k], rs_inject_column[k], i));
+          end
+        end
+        SRC_FETCH: begin
+          if (!rs_full && (rs_header_state != 2 || rs_header_arrival >= c)) begin
+            fail($sformatf("fetched row %0d written before its header arrived", k));
+          end else if (rs_header_bad) begin
+            want = '0;
+            want_poison = 1;
+            check_data = 1;
+          end else if (rs_layout.live(s)) begin
+            if (rs_arrival[s] < 0 || rs_arrival[s] >= c) fail($sformatf("slice %0d written before its beat arrived", s));
+            want = truth_known[rs_ctx] ? rs_image.data[s] : value;
+            want_poison = rs_err[s];
+            if (!truth_known[rs_ctx]) check_data = 0;
+          end
+        end
+        default: ;
+      endcase
+      if (poisoned !== want_poison) fail($sformatf("rest_poison %b for slice %0d, expected %b", poisoned, s, want_poison));
+      if (check_data && !want_poison && value !== want) fail($sformatf("rest_data of slice %0d differs from the saved image", s));
+      if (check_data && want_poison && rs_header_bad && value !== want) fail($sformatf("slice %0d of a bad header not written as zeros", s));
+
+      pending[s] = 0;
+      if (rs_src == SRC_STAGED) begin
+        inuse[s] = rs_image.inuse[s];
+        zero_flag[s] = rs_image.zero[s];
+        poison_flag[s] = want_poison;
+      end else if (rs_src == SRC_FETCH) begin
+        inuse[s] = 1'b1;
+        zero_flag[s] = 1'b0;
+        if (!rs_header_bad && rs_layout != null) begin
+          inuse[s] = rs_layout.inuse[s];
+          zero_flag[s] = rs_layout.zero[s];
+        end
+        poison_flag[s] = want_poison;
+      end else begin
+        inuse[s] = 0;
+        zero_flag[s] = 0;
+        poison_flag[s] = 0;
+      end
+    end
+    if (rs_src == SRC_FETCH) fetch_rows++;
+
+    if (rs_src == SRC_RESET && k == ROWS - 1) begin
+      rs_active = 0;
+      rs_src = SRC_NONE;
+      fill_expected = 0;
+      note("zero fill after reset complete");
+    end
+  endfunction
+
+  // The zero fill after an engine reset
+  function void reset_fill_cycle();
+    if (!fill_expected || eng_sync) return;
+    if (!rs_active) begin
+      rs_active = 1;
+      rs_src = SRC_RESET;
+      rs_start = -1;
+      rs_step = 1;
+      rs_last_row = -1;
+      rs_first_write = -1;
+    end
+    if (rs_start < 0 && c > fill_deadline) begin
+      fail("no zero fill after the engine reset");
+      fill_expected = 0;
+      rs_active = 0;
+    end
+  endfunction
+
+  //--------------------------------------------------------------------
+  // L2 write channel
+  //--------------------------------------------------------------------
+
+  // Null-safe tests of a drain record
+  function bit is_open(tce_drain d);
+    if (d == null) return 0;
+    return d.open_for_beats();
+  endfunction
+
+  function bit is_finished(tce_drain d);
+    if (d == null) return 0;
+    if (d.abandoned) return 0;
+    return d.done();
+  endfunction
+
+  function int slot_of(int ctx);
+    for (int s = 0; s < slots; s++)
+      if (st[s] != SLOT_FREE && slot_ctx[s] == ctx) return s;
+    return -1;
+  endfunction
+
+  function bit beats_of_context(int ctx, int except_slot);
+    for (int s = 0; s < slots; s++)
+      if (slot_count[s] > 0 && slot_count_ctx[s] == ctx) return 1;
+    foreach (drains[i])
+      if (drains[i].open_for_beats() && drains[i].ctx == ctx && drains[i].slot != except_slot && !drains[i].abandoned) return 1;
+    return 0;
+  endfunction
+
+  function bit beat_matches(tce_drain d, addr_t addr, beat_t data, logic poisoned, output string why);
+    int j = d.next;
+    int s = d.image.beat_slice(j);
+    bit want_poison;
+    why = "";
+    if (addr !== d.base + addr_t'(j)) begin
+      why = $sformatf("address %h, expected %h", addr, d.base + addr_t'(j));
+      return 0;
+    end
+    if (s == -1) begin
+      if (data !== d.image.header()) begin
+        why = "header differs";
+        return 0;
+      end
+      if (poisoned !== 1'b0) begin
+        why = "header beat poisoned";
+        return 0;
+      end
+      return 1;
+    end
+    want_poison = d.image.poison[s] || unc_slice(d.inject_mode[s / 2], d.inject_column[s / 2], s % 2);
+    if (poisoned !== want_poison) begin
+      why = $sformatf("l2w_poison %b for slice %0d, expected %b", poisoned, s, want_poison);
+      return 0;
+    end
+    if (!want_poison && data !== d.image.data[s]) begin
+      why = $sformatf("data of slice %0d differs (%h, expected %h)", s, data[63:0], d.image.data[s][63:0]);
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function void count_drain_row(tce_drain d, int s);
+    int k = s / 2;
+    int count_corr = (d.inject_mode[k] == 1) ? 1 : 0;
+    int count_unc = (d.inject_mode[k] == 2) ? 1 : 0;
+    if (!d.row_read[k]) begin
+      d.row_read[k] = 1;
+      corrected_lo += count_corr;
+      uncorrectable_lo += count_unc;
+    end
+    corrected_hi += count_corr;
+    uncorrectable_hi += count_unc;
+    if (count_corr > 0) status[ST_ECC_CORRECTED] = 1'b1;
+    if (count_unc > 0) status[ST_ECC_UNCORRECTABLE] = 1'b1;
+  endfunction
+
+  function void l2w_cycle(tce_l2 l2);
+    tce_drain d;
+    string why;
+    bit accepted = 0;
+    int id;
+    int s;
+    if (!judge || eng_sync_before) return;
+
+    // drains in progress see the ready input of every cycle
+    foreach (drains[i]) begin
+      if (drains[i].first_cycle >= 0 && drains[i].open_for_beats()) begin
+        if (!in.l2w_ready) drains[i].ready_always = 0;
+        if (rs_active && rs_src == SRC_STAGED) drains[i].restore_overlap = 1;
+      end
+    end
+
+    // a waiting beat must hold
+    begin
+      dut_out_t prior = out_ring[(c + 7) % 8];
+      dut_in_t prior_in = in_ring[(c + 7) % 8];
+      if (c > 3 && !eng_sync_before && prior.l2w_valid === 1'b1 && !prior_in.l2w_ready) begin
+        if (out.l2w_valid !== 1'b1 || out.l2w_addr !== prior.l2w_addr || out.l2w_id !== prior.l2w_id ||
+            out.l2w_data !== prior.l2w_data || out.l2w_poison !== prior.l2w_poison)
+          fail("L2 write beat changed before it transferred");
+      end
+    end
+
+    // credit of this cycle
+    if (in.l2w_credit) begin
+      id = int'(in.l2w_credit_id);
+      slot_count[id]--;
+      uncommitted--;
+      if (slot_count[id] < 0) fail("credit for a slot with no uncommitted beat");
+      if (slot_count[id] == 0) slot_quiet_since[id] = c;
+    end
+
+    if (out.l2w_valid === 1'b1 && in.l2w_ready) begin
+      id = int'(out.l2w_id);
+      if (id >= slots) begin
+        fail($sformatf("l2w_id %0d beyond the slots", id));
+        return;
+      end
+
+      // late beats of an abandoned drain come first
+      d = null;
+      foreach (drains[i])
+        if (drains[i].slot == id && drains[i].abandoned && drains[i].open_for_beats()) d = drains[i];
+      if (d != null) begin
+        accepted = beat_matches(d, out.l2w_addr, out.l2w_data, out.l2w_poison, why);
+        if (!accepted) d.closed = 1;
+      end
+      if (!accepted) begin
+        d = slot_drain[id];
+        if (is_open(d)) begin
+          accepted = beat_matches(d, out.l2w_addr, out.l2w_data, out.l2w_poison, why);
+          if (!accepted) fail($sformatf("drain beat %0d of slot %0d (context %0d): %s", d.next, id, d.ctx, why));
+          accepted = 1;
+        end
+      end
+
+      // otherwise a new drain of the slot begins
+      if (!accepted) begin
+        bit snapshot_over = sn_active && id == sn_slot &&
+                            (sn_all_considered || (sn_start < 0 && sn_need == 0 && c >= sn_accept + 64));
+        if (!(st[id] == SLOT_HELD || (st[id] == SLOT_FILL && snapshot_over))) begin
+          fail($sformatf("L2 write beat from slot %0d, which has nothing to drain (state %0d)", id, st[id]));
+          return;
+        end
+        if (slot_count[id] != 0) fail($sformatf("drain of slot %0d started with uncommitted beats", id));
+        if (beats_of_context(slot_ctx[id], id)) fail($sformatf("drain of context %0d started while its earlier beats were uncommitted", slot_ctx[id]));
+        foreach (drains[i]) begin
+          if (drains[i].open_for_beats() && !drains[i].abandoned) fail("a drain started before the previous one ended");
+          if (drains[i].abandoned) drains[i].closed = 1;
+        end
+        check_drain_order(id);
+        d = new(id, slot_image[id], slot_base[id]);
+        for (int k = 0; k < ROWS; k++) begin
+          d.inject_mode[k] = inject_mode[id][k];
+          d.inject_column[k] = inject_column[id][k];
+        end
+        slot_drain[id] = d;
+        drains.push_back(d);
+        while (drains.size() > 16) void'(drains.pop_front());
+        st[id] = SLOT_DRAIN;
+        if (flush_front == id) flush_front = -1;
+        if (!beat_matches(d, out.l2w_addr, out.l2w_data, out.l2w_poison, why))
+          fail($sformatf("first beat of the drain of slot %0d (context %0d): %s", id, d.ctx, why));
+      end
+      if (d.first_cycle < 0) d.first_cycle = c;
+      d.last_cycle = c;
+      s = d.image.beat_slice(d.next);
+      if (s >= 0) count_drain_row(d, s);
+      d.next++;
+      slot_count[id]++;
+      slot_count_ctx[id] = d.ctx;
+      uncommitted++;
+      if (uncommitted > L2W_CREDITS) fail("more than L2W_CREDITS beats uncommitted");
+      l2.accept_write(c, out.l2w_addr, out.l2w_data, out.l2w_poison, id, d.ctx);
+      if (d.done() && !d.abandoned) begin
+        drains_done++;
+        if (d.full) begin
+          int span = int'(d.last_cycle - d.first_cycle + 1);
+          drain_full_seen++;
+          if (d.ready_always && !d.restore_overlap && span > drain_full_cycles) drain_full_cycles = span;
+        end
+      end
+    end
+
+    // slots whose last beat is committed
+    for (int i = 0; i < slots; i++) begin
+      d = slot_drain[i];
+      if (st[i] == SLOT_DRAIN && is_finished(d) && slot_count[i] == 0) begin
+        st[i] = SLOT_CLEAN;
+        full_eng[d.ctx] = d.full;
+        slot_drain[i] = null;
+      end
+    end
+  endfunction
+
+  // Drains take the oldest held slot, or the flushed one. A slot counts only
+  // when it has been eligible long enough for the engine to have seen it.
+  function void check_drain_order(int id);
+    if (flush_front >= 0) begin
+      if (id != flush_front && c > flush_at + 12)
+        fail($sformatf("drain of slot %0d started ahead of the flushed slot %0d", id, flush_front));
+      return;
+    end
+    for (int i = 0; i < slots; i++) begin
+      if (i == id || st[i] != SLOT_HELD) continue;
+      if (slot_held_order[i] < slot_held_order[id] && slot_held_order[i] > 0 &&
+          slot_count[i] == 0 && c > slot_quiet_since[i] + 12 && c > slot_held_at[i] + 12 &&
+          !beats_of_context(slot_ctx[i], i))
+        fail($sformatf("drain of slot %0d started before the older held slot %0d", id, i));
+    end
+  endfunction
+
+  //--------------------------------------------------------------------
+  // L2 read channel
+  //--------------------------------------------------------------------
+
+  function void l2r_cycle(tce_l2 l2);
+    bit [48:0] key;
+    int tag;
+    longint j;
+    int s;
+    if (!judge || eng_sync_before) begin
+      req_seen = 0;
+      return;
+    end
+
+    // responses of this cycle
+    if (in.l2r_rsp_valid) begin
+      tag = int'(in.l2r_rsp_tag);
+      if (!tag_out[tag]) begin
+        fail("response for a tag with no read");
+      end else begin
+        tag_out[tag] = 0;
+        reads_out--;
+        j = tag_beat[tag];
+        if (rs_active && rs_src == SRC_FETCH) begin
+          if (!rs_full && j == 0) begin
+            beat_t header = in.l2r_rsp_data;
+            rs_header_state = 2;
+            rs_header_arrival = c;
+            rs_layout = new(rs_ctx);
+            rs_layout.inuse = header[127:0];
+            rs_layout.zero = header[255:128];
+            rs_header_bad = in.l2r_rsp_err || header[319:288] != FORMAT_WORD || (header[255:128] & ~header[127:0]) != 0;
+            if (rs_header_bad) status[ST_HEADER_ERROR] = 1'b1;
+          end else begin
+            s = int'(j);
+            if (!rs_full) s = rs_layout.beat_slice(int'(j));
+            if (s >= 0) begin
+              rs_arrival[s] = c;
+              rs_err[s] = in.l2r_rsp_err;
+              if (in.l2r_rsp_err) status[ST_L2_READ_ERROR] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+
+    if (out.l2r_req_valid !== 1'b1) begin
+      req_seen = 0;
+      return;
+    end
+    key = {out.l2r_req_tag, out.l2r_req_addr};
+    if (!req_seen || key != req_key) begin
+      req_seen = 1;
+      req_key = key;
+      req_since = c;
+    end
+    if (!in.l2r_req_ready) return;
+    req_seen = 0;
+    tag = int'(out.l2r_req_tag);
+    if (tag_out[tag]) fail($sformatf("tag %0d reused before its response", tag));
+    if (!(rs_active && rs_src == SRC_FETCH)) begin
+      fail("L2 read with no fetch running");
+      return;
+    end
+    j = longint'(out.l2r_req_addr - rs_base);
+    if (out.l2r_req_addr < rs_base || j >= SLICES) begin
+      fail($sformatf("L2 read of %h outside the save area at %h", out.l2r_req_addr, rs_base));
+      return;
+    end
+    if (rs_full) begin
+      s = int'(j);
+    end else if (j == 0) begin
+      if (rs_requested[0]) fail("header read twice");
+      s = -1;
+      rs_header_state = 1;
+    end else begin
+      if (rs_header_state != 2 || rs_header_arrival >= c) begin
+        fail("slice read before the header arrived");
+        return;
+      end
+      if (rs_header_bad) fail("slice read after a bad header");
+      s = rs_layout.beat_slice(int'(j));
+      if (s < 0) begin
+        fail($sformatf("read of beat %0d, past the saved slices", j));
+        return;
+      end
+    end
+    if (rs_requested[j]) fail($sformatf("beat %0d read twice", j));
+    rs_requested[j] = 1;
+    if (s >= 0 && !pending[s] && granted_at[s] >= 0 && granted_at[s] <= req_since - 3)
+      fail($sformatf("read issued for slice %0d, which a grant had cleared", s));
+    tag_beat[tag] = int'(j);
+    tag_out[tag] = 1;
+    reads_out++;
+    if (reads_out > ROB_ENTRIES) fail("more reads outstanding than tags");
+    l2.accept_read(c, out.l2r_req_tag, out.l2r_req_addr);
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Switch commands
+  //--------------------------------------------------------------------
+
+  function int choose_slot(int ctx);
+    for (int s = 0; s < slots; s++)
+      if (st[s] != SLOT_FREE && slot_ctx[s] == ctx) return s;
+    for (int s = 0; s < slots; s++)
+      if (st[s] == SLOT_FREE) return s;
+    for (int s = 0; s < slots; s++)
+      if (st[s] == SLOT_CLEAN) return s;
+    return -1;
+  endfunction
+
+  function bit free_or_clean();
+    for (int s = 0; s < slots; s++)
+      if (st[s] == SLOT_FREE || st[s] == SLOT_CLEAN) return 1;
+    return 0;
+  endfunction
+
+  // A snapshot could take a slot now, so credits can wait
+  function bit slot_available(int op, int out_ctx, int in_ctx);
+    if (!(op == OP_SWITCH || op == OP_SAVE) || out_ctx == in_ctx && op == OP_SWITCH) return 1;
+    if (op == OP_SWITCH && enable[in_ctx] && slot_of(in_ctx) >= 0) return 1;
+    return choose_slot(out_ctx) >= 0;
+  endfunction
+
+  function void take_slot(int s, int ctx, tce_image image);
+    if (is_open(slot_drain[s])) slot_drain[s].abandoned = 1;
+    slot_drain[s] = null;
+    st[s] = SLOT_FILL;
+    slot_ctx[s] = ctx;
+    slot_image[s] = image;
+    slot_base[s] = base[ctx];
+    slot_held_order[s] = 0;
+    if (flush_front == s) flush_front = -1;
+  endfunction
+
+  function void free_slot(int s);
+    if (is_open(slot_drain[s])) slot_drain[s].abandoned = 1;
+    slot_drain[s] = null;
+    st[s] = SLOT_FREE;
+    slot_held_order[s] = 0;
+    if (flush_front == s) flush_front = -1;
+  endfunction
+
+  function void accept(int op, int out_ctx, int in_ctx, tce_tile_file tiles);
+    bit snapshot;
+    bit restore;
+    int in_slot;
+    int target;
+    cmd_active = 1;
+    total_accepted++;
+    cmd_op = op;
+    cmd_out = out_ctx;
+    cmd_in = in_ctx;
+    cmd_accept = c;
+    cmd_immediate = 0;
+    cmd_flush_slot = -1;
+    cmd_restore = 0;
+    cmd_snapshot = 0;
+
+    if (op >= 5) begin
+      cmd_immediate = 1;
+      status[ST_BAD_COMMAND] = 1'b1;
+      return;
+    end
+    if (op == OP_RELEASE) begin
+      cmd_immediate = 1;
+      inuse = '0;
+      zero_flag = '0;
+      poison_flag = '0;
+      return;
+    end
+    if (op == OP_FLUSH) begin
+      int s = slot_of(out_ctx);
+      if (s < 0) begin
+        cmd_immediate = 1;
+        return;
+      end
+      cmd_flush_slot = s;
+      flush_at = c;
+      if (st[s] == SLOT_HELD) flush_front = s;
+      return;
+    end
+    if (op == OP_SWITCH && out_ctx == in_ctx) begin
+      cmd_immediate = 1;
+      return;
+    end
+
+    snapshot = (op == OP_SWITCH || op == OP_SAVE) && matrix_enabled;
+    restore = (op == OP_SWITCH || op == OP_RESTORE);
+    cmd_snapshot = snapshot;
+    cmd_restore = restore;
+    in_slot = -1;
+
+    if (restore) begin
+      rs_active = 1;
+      rs_ctx = in_ctx;
+      rs_start = -1;
+      rs_last_row = -1;
+      rs_first_write = -1;
+      rs_last_write = -1;
+      rs_row0_written = 0;
+      rs_row63_written = 0;
+      foreach (rs_counted[k]) rs_counted[k] = 0;
+      rs_slot = -1;
+      rs_header_state = 0;
+      rs_header_bad = 0;
+      rs_layout = null;
+      foreach (rs_arrival[s]) begin
+        rs_arrival[s] = -1;
+        rs_err[s] = 0;
+      end
+      foreach (rs_requested[j]) rs_requested[j] = 0;
+      in_slot = slot_of(in_ctx);
+      if (!enable[in_ctx]) begin
+        rs_src = SRC_ZERO;
+        rs_image = new(in_ctx);
+        if (in_slot >= 0) free_slot(in_slot);
+        in_slot = -1;
+      end else if (in_slot >= 0) begin
+        rs_src = SRC_STAGED;
+        rs_slot = in_slot;
+        rs_image = slot_image[in_slot];
+        for (int k = 0; k < ROWS; k++) begin
+          rs_inject_mode[k] = inject_mode[in_slot][k];
+          rs_inject_column[k] = inject_column[in_slot][k];
+          rs_row_known[k] = row_written[in_slot][k];
+        end
+      end else begin
+        rs_src = SRC_FETCH;
+        rs_image = truth[in_ctx];
+        rs_base = base[in_ctx];
+        rs_full = full_eng[in_ctx];
+        if (rs_full) begin
+          rs_layout = new(in_ctx);
+          rs_layout.inuse = '1;
+        end
+        if (!truth_known[in_ctx]) note($sformatf("context %0d fetched without a known image", in_ctx));
+      end
+      rs_step = (slots == 2 && rs_src == SRC_STAGED && snapshot && op == OP_SWITCH) ? 2 : 1;
+    end
+
+    if (snapshot) begin
+      tce_image image = capture(out_ctx, tiles);
+      sn_active = 1;
+      sn_accept = c;
+      sn_start = -1;
+      sn_ctx = out_ctx;
+      sn_image = image;
+      sn_all_considered = 0;
+      sn_first_req = -1;
+      sn_last_req = -1;
+      guesses.delete();
+      sn_need = '0;
+      for (int k = 0; k < ROWS; k++) sn_need[k] = must_save(2*k) || must_save(2*k + 1);
+      sn_first = ROWS;
+      for (int k = ROWS - 1; k >= 0; k--) if (sn_need[k]) sn_first = k;
+      sn_last = -1;
+      for (int k = 0; k < ROWS; k++) if (sn_need[k]) sn_last = k;
+      sn_step = (slots == 2 && op == OP_SWITCH && restore && rs_src == SRC_STAGED) ? 2 : 1;
+      target = (op == OP_SWITCH && rs_src == SRC_STAGED) ? in_slot : choose_slot(out_ctx);
+      for (int s = 0; s < slots; s++)
+        if (s != target && st[s] != SLOT_FREE && slot_ctx[s] == out_ctx) free_slot(s);
+      sn_slot = target;
+      if (target >= 0) take_slot(target, out_ctx, image);
+      truth[out_ctx] = image;
+      truth_known[out_ctx] = 1;
+    end
+
+    if (restore) begin
+      pending = '1;
+      inuse = '0;
+      zero_flag = '0;
+      poison_flag = '0;
+      core_written = '0;
+      foreach (granted_at[s]) granted_at[s] = -1;
+      running = in_ctx;
+      matrix_enabled = enable[in_ctx];
+      trap_armed = 1;
+      trap_loose = 0;
+      enable_window = 0;
+    end
+  endfunction
+
+  // A snapshot that waited for a slot takes the first one that turns clean
+  function void allocate_waiting();
+    int s;
+    if (!(sn_active && sn_slot < 0)) return;
+    s = choose_slot(sn_ctx);
+    if (s < 0) return;
+    sn_slot = s;
+    take_slot(s, sn_ctx, sn_image);
+  endfunction
+
+  function void finish_command(tce_tile_file tiles);
+    int op = cmd_op;
+    if (cmd_restore) begin
+      if (pending != 0) fail($sformatf("command ended with slices still pending (%032h)", pending));
+      if (reads_out != 0) fail("command ended with L2 reads outstanding");
+      if (rs_src != SRC_FETCH && rs_start >= 0 && c < rs_start + 63 * rs_step)
+        fail("command ended before its last restore row");
+      if (rs_src == SRC_STAGED && rs_row0_written && rs_row63_written && rs_image.is_full()) begin
+        int span = int'(rs_last_write - rs_first_write + 1);
+        if (span > staged_full_cycles) staged_full_cycles = span;
+      end
+      compare_tiles(tiles);
+      if (op == OP_RESTORE && rs_src == SRC_STAGED && rs_slot >= 0) free_slot(rs_slot);
+      rs_active = 0;
+      rs_src = SRC_NONE;
+    end
+    if (cmd_snapshot) begin
+      if (sn_slot < 0) fail("command ended before its snapshot had a slot");
+      if (sn_start >= 0 && c < considered_at(ROWS - 1)) fail("command ended before the snapshot considered every row");
+      if (sn_start >= 0 && sn_last >= 0 && c < considered_at(sn_last) + 6) fail("command ended before the snapshot wrote its last row");
+      if (sn_start < 0 && sn_first < ROWS) fail("command ended without its snapshot");
+      if (sn_slot >= 0 && st[sn_slot] == SLOT_FILL) begin
+        st[sn_slot] = SLOT_HELD;
+        slot_held_order[sn_slot] = ++held_counter;
+        slot_held_at[sn_slot] = c;
+      end
+      verify_guesses();
+      sn_active = 0;
+    end
+    if (op == OP_FLUSH && cmd_flush_slot >= 0) begin
+      int s = cmd_flush_slot;
+      if (!(st[s] == SLOT_CLEAN || (st[s] == SLOT_DRAIN && slot_count[s] == 0 && is_finished(slot_drain[s]))))
+        fail($sformatf("FLUSH ended before slot %0d was drained and committed (state %0d, %0d uncommitted)", s, st[s], slot_count[s]));
+      if (st[s] == SLOT_DRAIN && is_finished(slot_drain[s])) full_eng[slot_drain[s].ctx] = slot_drain[s].full;
+      free_slot(s);
+    end
+    cmd_active = 0;
+    commands_ended++;
+    total_done++;
+    last_done = c;
+  endfunction
+
+  // The tile file must hold the image just restored
+  function void compare_tiles(tce_tile_file tiles);
+    int bad = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      beat_t want;
+      if (core_written[s]) continue;
+      if (rs_src == SRC_ZERO) want = '0;
+      else if (rs_src == SRC_FETCH && (rs_header_bad || !truth_known[rs_ctx])) continue;
+      else want = rs_image.restored(s);
+      if (tiles.poison[s] || poison_flag[s]) continue;
+      if (tiles.slice(s) != want) bad++;
+    end
+    if (bad > 0) fail($sformatf("tile file differs from the image of context %0d in %0d slices", rs_ctx, bad));
+  endfunction
+
+  function void switch_cycle(tce_tile_file tiles, bit [2:0] op, bit [3:0] out_ctx, bit [3:0] in_ctx);
+    if (!judge || eng_sync) return;
+
+    if (out.sw_ready === 1'b1) begin
+      if (cmd_active && c > cmd_accept) fail("sw_ready high while a command is in progress");
+      if (fill_expected) fail("sw_ready high before the zero fill after reset ended");
+      if (!table_valid && c > table_valid_at + 4) fail("sw_ready high while table_valid is clear");
+      if (ctl_sync && c > ctl_reset_enter + 4) fail("sw_ready high while the control domain is in reset");
+    end
+
+    if (out.sw_done === 1'b1 && !eng_sync_before) begin
+      if (!cmd_active) fail("sw_done with no command in progress");
+      else if (c <= cmd_accept) fail("sw_done in the cycle of acceptance");
+      else begin
+        if (cmd_immediate && c != cmd_accept + 1) fail("sw_done late for a command that ends at once");
+        finish_command(tiles);
+      end
+    end else if (cmd_active && cmd_immediate && c == cmd_accept + 1) begin
+      fail("sw_done missing in the cycle after acceptance");
+      finish_command(tiles);
+    end
+
+    if (in.sw_valid && out.sw_ready === 1'b1) begin
+      note($sformatf("accepted op %0d out %0d in %0d", op, out_ctx, in_ctx));
+      accept(int'(op), int'(out_ctx), int'(in_ctx), tiles);
+    end
+
+    // ready must come back once nothing holds it low
+    if (!cmd_active && !fill_expected && table_valid && !ctl_sync && !sn_active) begin
+      if (idle_since < 0) idle_since = c;
+      if (c - idle_since > 24 && out.sw_ready !== 1'b1 && free_or_clean())
+        fail("sw_ready stays low with the engine idle");
+    end else begin
+      idle_since = -1;
+    end
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Registers
+  //--------------------------------------------------------------------
+
+  function bit [31:0] slots_value();
+    bit [31:0] value = '0;
+    for (int s = 0; s < slots; s++) begin
+      int state = st[s];
+      if (state == SLOT_DRAIN) state = SLOT_HELD;
+      value[8*s +: 3] = 3'(state);
+      if (st[s] != SLOT_FREE) value[8*s + 4 +: 4] = 4'(slot_ctx[s]);
+    end
+    return value;
+  endfunction
+
+  function bit [31:0] slots_normal(bit [31:0] value);
+    bit [31:0] result = '0;
+    for (int s = 0; s < 4; s++) begin
+      int state = int'(value[8*s +: 3]);
+      if (state == SLOT_DRAIN) state = SLOT_HELD;
+      result[8*s +: 3] = 3'(state);
+      result[8*s + 3] = value[8*s + 3];
+      if (state != SLOT_FREE) result[8*s + 4 +: 4] = value[8*s + 4 +: 4];
+    end
+    return result;
+  endfunction
+
+  // Rows that a drain may have read ahead of the L2 write channel
+  function void drain_lookahead(output longint corr, output longint unc);
+    corr = 0;
+    unc = 0;
+    for (int i = 0; i < slots; i++) begin
+      tce_drain d = slot_drain[i];
+      tce_image image = slot_image[i];
+      int first = 0;
+      if (d != null) begin
+        image = d.image;
+        first = d.next;
+      end
+      if (!(st[i] == SLOT_HELD || st[i] == SLOT_DRAIN)) continue;
+      for (int j = first; j < first + 10 && j < image.beat_count(); j++) begin
+        int s = image.beat_slice(j);
+        int mode;
+        if (s < 0) continue;
+        mode = inject_mode[i][s / 2];
+        if (d != null) mode = d.inject_mode[s / 2];
+        if (mode == 1) corr++;
+        if (mode == 2) unc++;
+      end
+    end
+    foreach (drains[i]) begin
+      if (!drains[i].abandoned || !drains[i].open_for_beats()) continue;
+      for (int j = drains[i].next; j < drains[i].next + 10 && j < drains[i].count; j++) begin
+        int s = drains[i].image.beat_slice(j);
+        if (s < 0) continue;
+        if (drains[i].inject_mode[s / 2] == 1) corr++;
+        if (drains[i].inject_mode[s / 2] == 2) unc++;
+      end
+    end
+  endfunction
+
+  function void register_cycle();
+    longint ahead_corr;
+    longint ahead_unc;
+    if (!judge) return;
+    drain_lookahead(ahead_corr, ahead_unc);
+    begin
+      bit [5:0] unsure = status_maybe;
+      if (ahead_corr > 0) unsure[ST_ECC_CORRECTED] = 1'b1;
+      if (ahead_unc > 0) unsure[ST_ECC_UNCORRECTABLE] = 1'b1;
+      t_status.set(c, {26'b0, status}, ~{26'b0, unsure});
+    end
+    t_running.set(c, {26'b0, cmd_active, matrix_enabled, 4'(running)});
+    t_slots.set(c, slots_value());
+    t_not_current.set(c, {16'b0, not_current_now()});
+    t_commands.set(c, 32'(commands_ended));
+    t_corrected.put(c, 32'(corrected_lo), 32'(corrected_hi + ahead_corr));
+    t_uncorrectable.put(c, 32'(uncorrectable_lo), 32'(uncorrectable_hi + ahead_unc));
+    t_lost.set(c, {16'b0, lost});
+    t_inject.set(c, {24'b0, inject_col, 1'b0, inject_repeat, inject_armed_mode});
+    for (int i = 0; i < CONTEXTS; i++) t_ctx_ctrl[i].set(c, {30'b0, full_eng[i], enable[i]});
+  endfunction
+
+  // irq_status follows STATUS and IRQ_ENABLE within a few cycles
+  function void irq_cycle(logic irq);
+    bit want = |(status & ~status_maybe & irq_enable);
+    bit unsure = |(status_maybe & irq_enable);
+    if (!judge) return;
+    if (ctl_sync) begin
+      if (c > ctl_reset_enter + 2 && irq !== 1'b0) fail("irq_status high during control reset");
+      irq_expect_since = -1;
+      return;
+    end
+    if (unsure) begin
+      irq_expect_since = -1;
+      return;
+    end
+    if (irq_expect_since < 0 || want != irq_expect) begin
+      irq_expect = want;
+      irq_expect_since = c;
+    end
+    if (c - irq_expect_since > 12 && irq !== irq_expect) fail($sformatf("irq_status %b, expected %b", irq, irq_expect));
+  endfunction
+
+  function bit [31:0] strobe_mask(bit [3:0] strb);
+    return {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+  endfunction
+
+  function void register_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb);
+    bit [31:0] mask = strobe_mask(strb);
+    bit [11:0] a = {addr[11:2], 2'b00};
+    bit [31:0] w = data & mask;
+    if (a >= 12'h100 && a < 12'h200) begin
+      int ctx = int'((a - 12'h100) / 16);
+      int word = int'(((a - 12'h100) % 16) / 4);
+      case (word)
+        0: begin
+          bit [31:0] old = {base[ctx][25:0], 6'b0};
+          bit [31:0] value = (old & ~mask) | (data & mask);
+          base[ctx][25:0] = value[31:6];
+        end
+        1: begin
+          bit [31:0] old = {16'b0, base[ctx][41:26]};
+          bit [31:0] value = (old & ~mask) | (data & mask);
+          base[ctx][41:26] = value[15:0];
+        end
+        2: begin
+          if (strb[0]) begin
+            if (data[0] && !enable[ctx] && ctx == running && !matrix_enabled) begin
+              enable_window = 1;
+              enable_window_end = c + 12;
+            end
+            enable[ctx] = data[0];
+            enable_maybe[ctx] = 0;
+          end
+          if (strb[3] && data[31] && strb[0]) begin
+            full_eng[ctx] = data[1];
+            full_ctl[ctx] = data[1];
+          end
+        end
+        default: ;
+      endcase
+      return;
+    end
+    case (a)
+      REG_CONTROL: if (strb[0]) begin
+        table_valid = data[0];
+        table_valid_at = c;
+      end
+      REG_STATUS: begin
+        status = status & ~w[5:0];
+        status_maybe = status_maybe & ~w[5:0];
+      end
+      REG_IRQ_ENABLE: if (strb[0]) irq_enable = data[5:0];
+      REG_ECC_INJECT: if (strb[0]) begin
+        inject_armed_mode = data[1:0] == 2'd3 ? 2'd0 : data[1:0];
+        inject_repeat = data[2];
+        inject_col = data[7:4];
+      end
+      REG_LOST: begin
+        lost = lost & ~w[15:0];
+        lost_maybe = lost_maybe & ~w[15:0];
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Registers that only the control domain writes, read exactly as they
+  // stood when the read was accepted
+  function bit ctl_register(bit [11:0] addr, output bit [31:0] value);
+    bit [11:0] a = {addr[11:2], 2'b00};
+    value = '0;
+    if (a >= 12'h100 && a < 12'h200) begin
+      int ctx = int'((a - 12'h100) / 16);
+      int word = int'(((a - 12'h100) % 16) / 4);
+      case (word)
+        0: value = {base[ctx][25:0], 6'b0};
+        1: value = {16'b0, base[ctx][41:26]};
+        2: return 0;
+        default: value = '0;
+      endcase
+      return 1;
+    end
+    case (a)
+      REG_ID: value = ID_VALUE;
+      REG_CONTROL: value = {31'b0, table_valid};
+      REG_IRQ_ENABLE: value = {26'b0, irq_enable};
+      REG_STATUS, REG_ECC_INJECT, REG_RUNNING, REG_SLOTS, REG_LOST, REG_ECC_CORRECTED,
+      REG_ECC_UNCORRECTABLE, REG_COMMANDS, REG_NOT_CURRENT: return 0;
+      default: value = '0;
+    endcase
+    return 1;
+  endfunction
+
+  function void register_read(bit [11:0] addr, bit [31:0] value, longint t);
+    late_read_t r;
+    r.addr = addr;
+    r.value = value;
+    r.when = t;
+    late_reads.push_back(r);
+  endfunction
+
+  // Check a read value against what the register held around the read
+  function void register_read_now(bit [11:0] addr, bit [31:0] value, longint t);
+    bit [11:0] a = {addr[11:2], 2'b00};
+    longint t0 = t - 14;
+    longint t1 = t + 8;
+    bit ok = 1;
+    bit [31:0] want = '0;
+    string name = $sformatf("%03h", a);
+    if (a >= 12'h100 && a < 12'h200) begin
+      int ctx = int'((a - 12'h100) / 16);
+      int word = int'(((a - 12'h100) % 16) / 4);
+      case (word)
+        0: want = {base[ctx][25:0], 6'b0};
+        1: want = {16'b0, base[ctx][41:26]};
+        2: begin
+          bit [31:0] mask = enable_maybe[ctx] ? 32'hFFFF_FFFE : 32'hFFFF_FFFF;
+          ok = t_ctx_ctrl[ctx].match(value, t0, t1, mask);
+          want = t_ctx_ctrl[ctx].now();
+        end
+        default: want = '0;
+      endcase
+      if (word != 2) ok = (value == want);
+      if (!ok) fail($sformatf("read of context %0d word %0d gave %08h, expected %08h", ctx, word, value, want));
+      return;
+    end
+    case (a)
+      REG_ID: begin want = ID_VALUE; ok = value == want; end
+      REG_CONTROL: begin want = {31'b0, table_valid}; ok = value == want; end
+      REG_IRQ_ENABLE: begin want = {26'b0, irq_enable}; ok = value == want; end
+      REG_STATUS: begin
+        want = t_status.now();
+        ok = t_status.match(value, t0, t1, ~{26'b0, status_maybe});
+      end
+      REG_ECC_INJECT: begin want = t_inject.now(); ok = t_inject.match(value, t0, t1); end
+      REG_RUNNING: begin want = t_running.now(); ok = t_running.match(value, t0, t1); end
+      REG_SLOTS: begin
+        want = t_slots.now();
+        ok = 0;
+        for (int i = 0; i < t_slots.when.size(); i++) begin
+          longint start = t_slots.when[i];
+          longint stop = (i + 1 < t_slots.when.size()) ? t_slots.when[i+1] - 1 : t1;
+          if (stop < t0 - 24 || start > t1) continue;
+          if (slots_normal(value) == slots_normal(t_slots.low[i])) ok = 1;
+        end
+      end
+      REG_LOST: begin
+        want = t_lost.now();
+        ok = t_lost.match(value, t0 - 8, t1, ~{16'b0, lost_maybe});
+      end
+      REG_ECC_CORRECTED: begin want = 32'(corrected_lo); ok = t_corrected.match(value, t0, t1); end
+      REG_ECC_UNCORRECTABLE: begin want = 32'(uncorrectable_lo); ok = t_uncorrectable.match(value, t0, t1); end
+      REG_COMMANDS: begin want = t_commands.now(); ok = t_commands.match(value, t0, t1); end
+      REG_NOT_CURRENT: begin want = t_not_current.now(); ok = t_not_current.match(value, t0, t1); end
+      default: begin want = '0; ok = value == 0; end
+    endcase
+    if (!ok) fail($sformatf("read of register %s gave %08h, expected %08h", name, value, want));
+  endfunction
+
+  function void end_of_cycle();
+    // the control copy of full mirrors the engine copy while the engine runs
+    if (!eng_sync && !ctl_sync)
+      for (int i = 0; i < CONTEXTS; i++) full_ctl[i] = full_eng[i];
+    while (late_reads.size() > 0 && late_reads[0].when + 10 <= c) begin
+      late_read_t r = late_reads.pop_front();
+      register_read_now(r.addr, r.value, r.when);
+    end
+    if (enable_window && c > enable_window_end) begin
+      enable_window = 0;
+      matrix_enabled = 1;
+      trap_armed = 1;
+    end
+    allocate_waiting();
+  endfunction
+endclass

@@ -1,0 +1,786 @@
+// Runs of the testbench
+
+  task automatic push_idle(int n);
+    lookup_t op = '0;
+    op.idle = 1;
+    repeat (n) bench.core.push(op);
+  endtask
+
+  task automatic push_look(lookup_t op);
+    bench.core.push(op);
+  endtask
+
+  // Read every tile, so the core waits until the whole context is back
+  task automatic push_read_all();
+    for (int t = 0; t < 8; t += 3) push_look(look(t, (t + 1) % 8, (t + 2) % 8, 3'b111, 0, 0, 16'h0));
+  endtask
+
+  task automatic wait_core_idle();
+    int guard = 0;
+    while (bench.core.queue.size() > 0 || bench.core.busy()) begin
+      @(stepped);
+      if (++guard > 20000) begin
+        model.fail("core lookups never completed");
+        return;
+      end
+    end
+    cycles(4);
+  endtask
+
+  // Wait until every beat of a context's drain is on its way, committed or not
+  task automatic wait_beats_sent(int ctx);
+    int guard = 0;
+    forever begin
+      int s = model.slot_of(ctx);
+      if (s < 0) break;
+      if (model.st[s] == SLOT_CLEAN) break;
+      if (model.st[s] == SLOT_DRAIN && model.is_finished(model.slot_drain[s])) break;
+      @(stepped);
+      if (++guard > 20000) begin
+        model.fail("drain never sent its beats");
+        return;
+      end
+    end
+  endtask
+
+  function automatic int pick_other(int lo, int hi, int avoid);
+    int ctx;
+    do ctx = bench.rng.range(lo, hi); while (ctx == avoid);
+    return ctx;
+  endfunction
+
+  //----------------------------------------------------------------------
+  // Sustained workload
+  //----------------------------------------------------------------------
+
+  task automatic run_workload();
+    start();
+    add_context(1, 100, 0);
+    add_context(2, 100, 0);
+    add_context(3, 70, 10);
+    add_context(4, 50, 20);
+    add_context(5, 15, 5);
+    add_context(6, 35, 30);
+    table_ready();
+    bench.core_on = 1;
+    bench.core.random_ops = 1;
+    bench.l2.read_min = 4;
+    bench.l2.read_max = 40;
+    bench.l2.credit_min = 2;
+    bench.l2.credit_max = 24;
+
+    // measure with the L2 always ready
+    progress("full contexts with the L2 always ready");
+    bench.l2.ready_percent = 100;
+    core_profile(8'hFF, 40, 0);
+    switch_to(1);
+    cycles(150);
+    switch_to(2);
+    wait_drained();
+    cycles(60);
+    switch_to(1);
+    cycles(150);
+
+    // mix of switches among six contexts
+    progress("sustained mix");
+    bench.l2.ready_percent = 85;
+    for (int i = 0; i < 26; i++) begin
+      int next = pick_other(1, 6, model.running);
+      int pick = bench.rng.below(100);
+      if (next <= 2) core_profile(8'hFF, 40, 0);
+      else if (next == 5) core_profile(8'h03, 30, 5);
+      else core_profile(8'hFF, 35, 5);
+      if (pick < 8 && model.running > 2) command(OP_SAVE, model.running, model.running);
+      else if (pick < 14) command(OP_FLUSH, pick_other(1, 6, model.running), 0);
+      else if (pick < 18 && model.running > 2) command(OP_RELEASE, model.running, model.running);
+      else begin
+        if (next <= 2) core_profile(8'hFF, 40, 0);
+        switch_to(next);
+      end
+      if (i % 5 == 0) begin
+        bench.axi_read(REG_RUNNING);
+        bench.axi_read(REG_NOT_CURRENT);
+        bench.axi_read(REG_COMMANDS);
+      end
+      cycles(bench.rng.range(60, 260));
+      if (i % 4 == 0) progress($sformatf("switch %0d, running context %0d", i, model.running));
+    end
+    bench.core_on = 0;
+    wait_done();
+    wait_drained();
+    cycles(40);
+    read_status_registers();
+    for (int ctx = 1; ctx <= 6; ctx++) reg_read(ctx_reg(ctx, 2));
+    figures(1);
+  endtask
+
+  //----------------------------------------------------------------------
+  // Stalls, grants and stale beats
+  //----------------------------------------------------------------------
+
+  task automatic run_hazards();
+    start();
+    add_context(1, 100, 0);
+    add_context(2, 80, 5);
+    add_context(3, 60, 10);
+    table_ready();
+    bench.core_on = 1;
+    bench.core.random_ops = 0;
+    switch_to(2);
+    push_read_all();
+    wait_core_idle();
+
+    // a read of pending tile 1 stalls, and the overwrite behind it must not pass
+    progress("stalled successors after a fetched restore");
+    bench.l2.read_min = 60;
+    bench.l2.read_max = 70;
+    push_idle(30);
+    push_look(look(1, 1, 1, 3'b001, 0, 0, 16'h0));
+    push_look(look(0, 0, 1, 3'b000, 1, 1, 16'hFFFF));
+    push_look(look(3, 3, 3, 3'b001, 0, 0, 16'h0));
+    push_look(look(0, 0, 3, 3'b000, 0, 1, 16'h0F0F));
+    push_read_all();
+    switch_to(1);
+    wait_core_idle();
+
+    // overwrite tiles 0 and 7 in the first cycle that grants them
+    progress("overwrite of tiles 0 and 7 after a switch-in from L2");
+    push_look(look(0, 0, 0, 3'b000, 1, 1, 16'hFFFF));
+    push_look(look(0, 0, 7, 3'b000, 1, 1, 16'hFFFF));
+    push_read_all();
+    switch_to(3);
+    wait_core_idle();
+
+    progress("overwrite of tiles 0 and 7 after a switch-in from staging");
+    bench.l2.read_min = 4;
+    bench.l2.read_max = 20;
+    push_look(look(0, 0, 0, 3'b000, 1, 1, 16'hFFFF));
+    push_look(look(0, 0, 7, 3'b000, 1, 1, 16'hFFFF));
+    push_read_all();
+    switch_to(1);
+    wait_core_idle();
+
+    progress("zeroing overwrite of tiles 0 and 7 after a switch-in from staging");
+    push_look(look(0, 0, 0, 3'b000, 0, 1, 16'hFFFF));
+    push_look(look(0, 0, 7, 3'b000, 0, 1, 16'hFFFF));
+    push_read_all();
+    switch_to(3);
+    wait_core_idle();
+
+    // a partial overwrite clears only the named slices
+    progress("partial overwrite 0x00FF then a read of the whole tile");
+    bench.l2.read_min = 40;
+    bench.l2.read_max = 60;
+    command(OP_FLUSH, 2, 0);
+    push_look(look(0, 0, 2, 3'b000, 1, 1, 16'h00FF));
+    push_look(look(2, 2, 2, 3'b001, 0, 0, 16'h0));
+    push_look(look(0, 0, 5, 3'b000, 1, 0, 16'hF00F));
+    push_read_all();
+    switch_to(2);
+    wait_core_idle();
+
+    // random traffic over the same contexts
+    progress("random lookups across switches");
+    bench.l2.read_min = 4;
+    bench.l2.read_max = 50;
+    bench.core.random_ops = 1;
+    core_profile(8'hFF, 45, 6);
+    for (int i = 0; i < 8; i++) begin
+      switch_to(pick_other(1, 3, model.running));
+      cycles(bench.rng.range(20, 200));
+    end
+    bench.core.random_ops = 0;
+    wait_core_idle();
+    switch_to(pick_other(1, 3, model.running));
+    wait_drained();
+    read_status_registers();
+    figures(0);
+  endtask
+
+  //----------------------------------------------------------------------
+  // Command order and the simple commands
+  //----------------------------------------------------------------------
+
+  task automatic run_switch_order();
+    start();
+    add_context(1, 90, 5);
+    add_context(2, 100, 0);
+    add_context(3, 40, 20);
+    add_context(4, 60, 0);
+    table_ready();
+    switch_to(1);
+
+    // the second SWITCH waits for every L2 read of the first
+    progress("second SWITCH at the first cycle sw_ready allows");
+    bench.l2.read_min = 40;
+    bench.l2.read_max = 55;
+    issue(OP_SWITCH, 1, 2);
+    bench.commands.push_back('{OP_SWITCH, 2, 1});
+    wait_done();
+    bench.l2.read_min = 4;
+    bench.l2.read_max = 20;
+
+    progress("SWITCH 1 to 1");
+    bench.core_on = 1;
+    bench.core.random_ops = 1;
+    core_profile(8'hFF, 40, 5);
+    cycles(80);
+    command(OP_SWITCH, 1, 1);
+    cycles(40);
+
+    progress("SAVE, FLUSH and RELEASE of the running context");
+    command(OP_SAVE, 1, 1);
+    cycles(60);
+    command(OP_FLUSH, 1, 0);
+    reg_read(REG_SLOTS);
+    cycles(60);
+    command(OP_FLUSH, 3, 0);
+    command(OP_RELEASE, 1, 1);
+    core_profile(8'h0F, 40, 5);
+    cycles(80);
+    switch_to(3);
+    cycles(60);
+    switch_to(1);
+    cycles(60);
+
+    progress("reserved operations");
+    for (int op = 5; op <= 7; op++) command(op, 1, 2);
+    reg_read(REG_STATUS);
+    reg_write(REG_STATUS, 32'h20);
+    reg_read(REG_STATUS);
+    reg_read(REG_COMMANDS);
+
+    progress("AXI write and read in one cycle");
+    bench.axi_write(REG_IRQ_ENABLE, 32'h0F);
+    bench.axi_read(REG_IRQ_ENABLE);
+    wait_axi();
+    reg_read(REG_IRQ_ENABLE);
+    bench.axi_write(ctx_reg(4, 0), 32'h1234_5678, 4'b0101);
+    bench.axi_read(ctx_reg(4, 0));
+    wait_axi();
+    reg_read(ctx_reg(4, 0));
+    reg_write(ctx_reg(4, 0), {bench.base_of(4)} << 6);
+    reg_read(12'h030);
+    reg_read(12'h3FC);
+    reg_write(REG_IRQ_ENABLE, 32'h3E);
+
+    progress("SWITCH that names another outgoing context");
+    cycles(40);
+    command(OP_SWITCH, 4, 2);
+    cycles(80);
+    switch_to(4);
+    cycles(60);
+    bench.core_on = 0;
+    wait_core_idle();
+
+    progress("FLUSH of a clean slot, then the context comes from L2");
+    switch_to(3);
+    wait_drained();
+    command(OP_FLUSH, 4, 0);
+    issue(OP_SWITCH, 3, 4);
+    if (model.rs_src != SRC_FETCH) model.fail("context came from staging after its FLUSH");
+    wait_done();
+    wait_drained();
+    read_status_registers();
+    figures(0);
+  endtask
+
+  //----------------------------------------------------------------------
+  // Five contexts on four slots
+  //----------------------------------------------------------------------
+
+  task automatic run_round_robin();
+    start();
+    add_context(1, 100, 0);
+    add_context(2, 70, 10);
+    add_context(3, 50, 20);
+    add_context(4, 85, 5);
+    add_context(5, 30, 30);
+    table_ready();
+    bench.core_on = 1;
+    bench.core.random_ops = 1;
+    core_profile(8'hFF, 40, 3);
+    bench.l2.ready_percent = 50;
+    for (int ctx = 1; ctx <= 5; ctx++) begin
+      switch_to(ctx);
+      cycles(70);
+    end
+    progress("round robin from staging");
+    for (int i = 0; i < 20; i++) begin
+      int next = model.running % 5 + 1;
+      issue(OP_SWITCH, model.running, next);
+      if (model.rs_src != SRC_STAGED) model.fail($sformatf("context %0d not restored from staging", next));
+      wait_done();
+      cycles(bench.rng.range(60, 80));
+      if (i % 5 == 4) progress($sformatf("%0d staged switches", i + 1));
+    end
+    bench.core_on = 0;
+    bench.l2.ready_percent = 100;
+    wait_core_idle();
+    wait_drained();
+    read_status_registers();
+    figures(0);
+  endtask
+
+  //----------------------------------------------------------------------
+  // Full and compacted save areas
+  //----------------------------------------------------------------------
+
+  task automatic run_formats();
+    tce_image empty;
+    start();
+    add_context(1, 100, 0);
+    add_context(2, 60, 10);
+    add_context(3, 100, 0);
+    empty = new(4);
+    add_image(empty);
+    table_ready();
+    bench.l2.ready_percent = 100;
+
+    progress("fetch of a full context, drain of 128 beats");
+    switch_to(1);
+    switch_to(2);
+    wait_drained();
+    reg_read(ctx_reg(1, 2));
+    command(OP_FLUSH, 1, 0);
+    switch_to(3);
+    progress("full context back from L2");
+    switch_to(1);
+    progress("context with no slice in use");
+    switch_to(4);
+    switch_to(2);
+
+    progress("full context that becomes compacted");
+    bench.core_on = 1;
+    bench.core.random_ops = 0;
+    push_look(look(0, 0, 6, 3'b000, 0, 1, 16'h0003));
+    push_look(look(0, 0, 1, 3'b000, 1, 1, 16'hFF00));
+    wait_core_idle();
+    switch_to(1);
+    push_look(look(0, 0, 6, 3'b000, 0, 1, 16'h0003));
+    wait_core_idle();
+    switch_to(3);
+    wait_drained();
+    reg_read(ctx_reg(1, 2));
+    command(OP_FLUSH, 1, 0);
+    switch_to(1);
+    switch_to(4);
+    wait_drained();
+    reg_read(ctx_reg(1, 2));
+    reg_read(ctx_reg(3, 2));
+    read_status_registers();
+    figures(0);
+    if (model.drain_full_cycles > 0) $display("FIGURE drain_cycles %0d", model.drain_full_cycles);
+  endtask
+
+  //----------------------------------------------------------------------
+  // Tagged credits, late commits and FLUSH
+  //----------------------------------------------------------------------
+
+  task automatic run_credits();
+    start();
+    add_context(1, 70, 10);
+    add_context(2, 100, 0);
+    add_context(3, 50, 10);
+    table_ready();
+    bench.l2.credit_min = 1;
+    bench.l2.credit_max = 40;
+    bench.l2.slow_addr.push_back(bench.base_of(1));
+    bench.l2.slow_delay = 400;
+    bench.core_on = 1;
+    bench.core.random_ops = 1;
+    core_profile(8'hFF, 40, 5);
+
+    progress("header of context 1 committed late, then FLUSH and fetch");
+    switch_to(1);
+    cycles(100);
+    switch_to(2);
+    wait_beats_sent(1);
+    command(OP_FLUSH, 1, 0);
+    issue(OP_SWITCH, 2, 1);
+    if (model.rs_src != SRC_FETCH) model.fail("context 1 came from staging after its FLUSH");
+    wait_done();
+    cycles(100);
+
+    progress("clean slot freed by FLUSH");
+    switch_to(3);
+    wait_drained();
+    command(OP_FLUSH, 1, 0);
+    issue(OP_SWITCH, 3, 1);
+    if (model.rs_src != SRC_FETCH) model.fail("context 1 came from staging after its FLUSH");
+    wait_done();
+
+    progress("credits held back for a whole full context");
+    bench.l2.slow_addr.delete();
+    bench.l2.credit_min = 150;
+    bench.l2.credit_max = 220;
+    switch_to(2);
+    cycles(100);
+    switch_to(3);
+    cycles(40);
+    switch_to(1);
+    cycles(40);
+    switch_to(2);
+    bench.l2.credit_min = 1;
+    bench.l2.credit_max = 30;
+    bench.core_on = 0;
+    wait_core_idle();
+    wait_drained();
+    read_status_registers();
+    figures(0);
+  endtask
+
+  //----------------------------------------------------------------------
+  // Compacted snapshots against the staged restore
+  //----------------------------------------------------------------------
+
+  function automatic tce_image row_pattern(int ctx, int kind);
+    tce_image image = new(ctx);
+    for (int k = 0; k < ROWS; k++) begin
+      bit keep = (kind == 0) ? (k % 2 == 0) : (k % 3 != 1);
+      if (!keep) continue;
+      for (int i = 0; i < 2; i++) begin
+        image.inuse[2*k + i] = 1;
+        image.data[2*k + i] = bench.rng.beat();
+      end
+    end
+    return image;
+  endfunction
+
+  task automatic check_staged_span(string what);
+    int want = 63 * model.rs_step + 1;
+    int span = int'(model.rs_last_write - model.rs_first_write + 1);
+    progress($sformatf("%s: staged restore took %0d cycles", what, span));
+    if (span != want) model.fail($sformatf("%s: staged restore took %0d cycles, expected %0d", what, span, want));
+  endtask
+
+  task automatic run_compacted();
+    start();
+    add_image(row_pattern(1, 0));
+    add_image(row_pattern(2, 1));
+    table_ready();
+    switch_to(2);
+    switch_to(1);
+    for (int i = 0; i < 3; i++) begin
+      progress("even rows out, rows 0,2,3,5,6,... in from staging");
+      issue(OP_SWITCH, 1, 2);
+      if (model.rs_src != SRC_STAGED) model.fail("context 2 not restored from staging");
+      wait_done();
+      check_staged_span("pattern 0,2,3,5,6 in");
+      cycles(20 + 30 * i);
+      progress("rows 0,2,3,5,6,... out, even rows in from staging");
+      issue(OP_SWITCH, 2, 1);
+      if (model.rs_src != SRC_STAGED) model.fail("context 1 not restored from staging");
+      wait_done();
+      check_staged_span("even rows in");
+      cycles(10 + 40 * i);
+    end
+    wait_drained();
+    read_status_registers();
+    if (model.staged_full_cycles > 0) $display("FIGURE staged_restore_cycles %0d", model.staged_full_cycles);
+    figures(0);
+  endtask
+
+  //----------------------------------------------------------------------
+  // Control reset alone
+  //----------------------------------------------------------------------
+
+  task automatic rewrite_table(int count);
+    for (int ctx = 1; ctx <= count; ctx++) begin
+      addr_t where = bench.base_of(ctx);
+      reg_write(ctx_reg(ctx, 0), {where[25:0], 6'b0});
+      reg_write(ctx_reg(ctx, 1), {16'b0, where[41:26]});
+      reg_write(ctx_reg(ctx, 2), 32'h1);
+    end
+  endtask
+
+  task automatic run_reset_ctl();
+    start();
+    add_context(1, 100, 0);
+    add_context(2, 60, 10);
+    add_context(3, 80, 5);
+    add_context(4, 40, 20);
+    table_ready();
+    bench.core_on = 1;
+    bench.core.random_ops = 1;
+    core_profile(8'h7F, 40, 0);
+    switch_to(1);
+    cycles(100);
+    switch_to(2);
+    wait_drained();
+    switch_to(3);
+    cycles(50);
+
+    progress("control reset while a fetch runs");
+    bench.l2.read_min = 30;
+    bench.l2.read_max = 50;
+    issue(OP_SWITCH, 3, 4);
+    cycles(20);
+    bench.ctl_reset_cycles = 6;
+    bench.commands.push_back('{OP_SWITCH, 4, 1});
+    bench.axi_read(REG_ID);
+    bench.axi_write(REG_IRQ_ENABLE, 32'h3F);
+    bench.axi_read(REG_IRQ_ENABLE);
+    cycles(4);
+    while (model.ctl_sync || bench.ctl_reset_cycles > 0) @(stepped);
+    progress("control domain out of reset");
+    wait_axi();
+    cycles(60);
+    if (model.total_done < model.total_accepted) wait_done();
+    reg_read(REG_CONTROL);
+    reg_read(REG_LOST);
+    reg_read(ctx_reg(1, 2));
+    reg_read(ctx_reg(1, 0));
+    cycles(100);
+    if (model.cmd_active) model.fail("SWITCH accepted before table_valid was set");
+
+    progress("table rewritten, full bits kept");
+    rewrite_table(4);
+    reg_read(ctx_reg(1, 2));
+    reg_read(ctx_reg(2, 2));
+    reg_write(REG_IRQ_ENABLE, 32'h3E);
+    table_ready();
+    wait_done();
+    progress("SWITCH after the control reset ended");
+    cycles(100);
+    switch_to(2);
+    cycles(60);
+
+    progress("control reset with no traffic");
+    bench.core_on = 0;
+    wait_core_idle();
+    wait_drained();
+    bench.ctl_reset_cycles = 5;
+    bench.axi_read(REG_SLOTS);
+    cycles(30);
+    wait_axi();
+    rewrite_table(4);
+    table_ready();
+    switch_to(3);
+    wait_drained();
+    read_status_registers();
+    figures(0);
+  endtask
+
+  //----------------------------------------------------------------------
+  // Engine reset alone
+  //----------------------------------------------------------------------
+
+  task automatic run_reset_eng();
+    start();
+    add_context(1, 100, 0);
+    add_context(2, 60, 10);
+    add_context(3, 80, 5);
+    add_context(4, 40, 20);
+    add_context(5, 70, 0);
+    table_ready();
+    bench.core_on = 1;
+    bench.core.random_ops = 1;
+    core_profile(8'hFF, 40, 3);
+    switch_to(1);
+    cycles(100);
+    switch_to(2);
+    wait_drained();
+    cycles(50);
+
+    progress("engine reset in mid-fetch with lookups of tile 7");
+    bench.l2.read_min = 50;
+    bench.l2.read_max = 70;
+    bench.core.random_ops = 0;
+    wait_core_idle();
+    issue(OP_SWITCH, 2, 3);
+    bench.core_on = 1;
+    bench.core.random_ops = 1;
+    core_profile(8'h80, 0, 0);
+    cycles(25);
+    bench.eng_reset_cycles = 6;
+    cycles(10);
+    while (model.eng_sync || model.fill_expected) @(stepped);
+    progress("engine out of reset and zero-filled");
+    cycles(30);
+    reg_read(REG_STATUS);
+    reg_read(REG_LOST);
+    reg_read(REG_RUNNING);
+    reg_read(REG_SLOTS);
+    reg_read(REG_NOT_CURRENT);
+    reg_read(REG_COMMANDS);
+    for (int ctx = 1; ctx <= 5; ctx++) reg_read(ctx_reg(ctx, 2));
+    reg_write(REG_LOST, 32'hFFFF);
+    reg_write(REG_STATUS, 32'h3F);
+    reg_read(REG_LOST);
+    reg_read(REG_STATUS);
+
+    progress("SWITCH out after the reset");
+    bench.core.random_ops = 0;
+    bench.core_on = 0;
+    wait_core_idle();
+    bench.l2.read_min = 4;
+    bench.l2.read_max = 20;
+    switch_to(4);
+    bench.core_on = 1;
+    bench.core.random_ops = 1;
+    core_profile(8'hFF, 40, 3);
+    cycles(120);
+    bench.core_on = 0;
+    wait_core_idle();
+    wait_drained();
+
+    progress("engine reset with no traffic, then a SWITCH in the first cycle");
+    cycles(40);
+    bench.eng_reset_cycles = 5;
+    bench.commands.push_back('{OP_SWITCH, 4, 5});
+    cycles(10);
+    wait_done();
+    if (model.rs_src != SRC_NONE) model.fail("restore still open");
+    reg_read(REG_LOST);
+    reg_read(ctx_reg(4, 2));
+    reg_read(REG_RUNNING);
+    bench.core_on = 1;
+    cycles(100);
+    bench.core_on = 0;
+    wait_core_idle();
+    switch_to(2);
+    wait_drained();
+    read_status_registers();
+    figures(0);
+  endtask
+
+  //----------------------------------------------------------------------
+  // ECC, poison and L2 errors
+  //----------------------------------------------------------------------
+
+  task automatic run_ecc();
+    tce_image image;
+    start();
+    add_context(1, 100, 0);
+    add_context(2, 100, 0);
+    add_context(3, 70, 10);
+    table_ready();
+    bench.l2.ready_percent = 100;
+    switch_to(1);
+
+    progress("one-shot single-bit injection");
+    reg_write(REG_ECC_INJECT, 32'h31);
+    reg_read(REG_ECC_INJECT);
+    switch_to(2);
+    reg_read(REG_ECC_INJECT);
+    switch_to(1);
+    reg_read(REG_ECC_CORRECTED);
+    reg_read(REG_STATUS);
+    cycles(20);
+    reg_write(REG_STATUS, 32'h02);
+    reg_read(REG_STATUS);
+
+    progress("injection on back-to-back rows");
+    reg_write(REG_ECC_INJECT, 32'h95);
+    switch_to(2);
+    reg_write(REG_ECC_INJECT, 32'h00);
+    switch_to(1);
+    reg_read(REG_ECC_CORRECTED);
+    wait_drained();
+    reg_read(REG_ECC_CORRECTED);
+
+    progress("double-bit injection before a staged restore");
+    reg_write(REG_ECC_INJECT, 32'hC2);
+    switch_to(2);
+    switch_to(1);
+    reg_read(REG_ECC_UNCORRECTABLE);
+    reg_read(REG_STATUS);
+    cycles(20);
+
+    progress("poison kept across switches");
+    switch_to(2);
+    wait_drained();
+    switch_to(1);
+    switch_to(2);
+    wait_drained();
+    command(OP_FLUSH, 1, 0);
+    switch_to(1);
+    reg_read(REG_STATUS);
+    reg_write(REG_STATUS, 32'h0E);
+
+    progress("L2 errors on a slice and on a header");
+    image = bench.make_image(3, 70, 10);
+    add_image(image);
+    bench.l2.err_addr.push_back(bench.base_of(3) + 3);
+    switch_to(3);
+    reg_read(REG_STATUS);
+    command(OP_FLUSH, 3, 0);
+    switch_to(2);
+    wait_drained();
+    command(OP_FLUSH, 3, 0);
+    bench.l2.err_addr.push_back(bench.base_of(3));
+    switch_to(3);
+    reg_read(REG_STATUS);
+    bench.core_on = 1;
+    bench.core.random_ops = 1;
+    core_profile(8'hFF, 50, 0);
+    cycles(100);
+    bench.core_on = 0;
+    wait_core_idle();
+    switch_to(1);
+    wait_drained();
+    read_status_registers();
+    figures(0);
+  endtask
+
+  //----------------------------------------------------------------------
+  // Disabled contexts and the trap
+  //----------------------------------------------------------------------
+
+  task automatic run_trap();
+    start();
+    add_context(1, 80, 5);
+    add_context(2, 60, 10);
+    program_context(6, 0, 0);
+    program_context(7, 0, 0);
+    table_ready();
+    switch_to(1);
+
+    progress("switch-in of a disabled context");
+    bench.core_on = 1;
+    bench.core.random_ops = 1;
+    core_profile(8'hFF, 40, 3);
+    switch_to(6);
+    cycles(80);
+    reg_read(REG_RUNNING);
+    reg_read(REG_NOT_CURRENT);
+
+    progress("the operating system enables the context");
+    reg_write(ctx_reg(6, 2), 32'h1);
+    cycles(150);
+    reg_read(REG_RUNNING);
+    switch_to(2);
+    cycles(60);
+    switch_to(6);
+    cycles(100);
+
+    progress("a second disabled context traps again");
+    switch_to(7);
+    cycles(60);
+    command(OP_SWITCH, 7, 7);
+    cycles(30);
+    reg_write(ctx_reg(7, 2), 32'h1);
+    cycles(80);
+    switch_to(1);
+    cycles(40);
+
+    progress("a staged context that is disabled comes back as zeros");
+    bench.core_on = 0;
+    wait_core_idle();
+    reg_write(ctx_reg(7, 2), 32'h0);
+    issue(OP_SWITCH, 1, 7);
+    if (model.rs_src != SRC_ZERO) model.fail("disabled context not zero-filled");
+    wait_done();
+    reg_read(REG_SLOTS);
+    bench.core_on = 1;
+    cycles(40);
+    reg_write(ctx_reg(7, 2), 32'h1);
+    cycles(60);
+    bench.core_on = 0;
+    wait_core_idle();
+    switch_to(2);
+    wait_drained();
+    read_status_registers();
+    figures(0);
+  endtask
