@@ -55,7 +55,6 @@ file copy -force $sdc $out/tce_top.sdc
 # gives. Zero latency stops the tool from charging its own clock tree estimate to every port.
 set_clock_latency 0 [all_clocks]
 
-# Build
 # Build for speed at high effort. At a given clock the balanced goal judged the clock out of
 # reach and relaxed every path (FLOW-042), while this goal meets it with SLVT well under the limit.
 synthesize -goal speed -effort high -stages $out/stages
@@ -73,7 +72,6 @@ report_self_check > $out/reports/self_check.txt
 
 # Count cells, flops, macros and Vt flavours
 set control_flops [lmap flop [all_registers -clock clk_ctl -cells] { get_full_name $flop }]
-
 set counts [dict create cells 0 flops 0 control_flops 0 gates 0 macros 0 cell_area 0.0 macro_area 0.0 L 0 R 0 SL 0]
 set areas [dict create]
 foreach cell [get_cells -hierarchical *] {
