@@ -7,6 +7,18 @@ proc log_step {text} {
   puts "\[flow\] $text"
 }
 
+# Source a stage hook of the tools in use, when the make include names a folder of them
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
+    return
+  }
+  set file $::env(FLOW_HOOKS)/$name.tcl
+  if {[file exists $file]} {
+    log_step "hook $file"
+    uplevel #0 [list source $file]
+  }
+}
+
 proc read_libraries {} {
   global kit_libs_ss kit_libs_ff kit_macro_libs
   define_corners ss ff

@@ -5,8 +5,9 @@ FLOW_DIR := $(BUILD)/flow/$(FLOW_RUN)
 FLOW_THREADS ?= 4
 FLOW_NETLIST ?= $(BUILD)/synth/tce_top.v
 FLOW_SDC := constraints/tce_func.sdc
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(BUILD)/kit/kit.tcl
-FLOW_ENV = BUILD=$(BUILD) FLOW_RUN_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+FLOW_HOOKS ?=
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(BUILD)/kit/kit.tcl $(if $(FLOW_HOOKS),$(sort $(wildcard $(FLOW_HOOKS)/*.tcl)))
+FLOW_ENV = BUILD=$(BUILD) FLOW_RUN_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(FLOW_HOOKS)
 PLACED_DEF := $(FLOW_DIR)/6_place.def
 FLOW_PICTURE := $(FLOW_DIR)/layout.png
 

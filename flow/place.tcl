@@ -5,6 +5,7 @@ source flow/common.tcl
 open_stage 3_scan_swap
 
 # Place for timing with the clocks still ideal
+run_hook place
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 log_step "global placement done"

@@ -5,6 +5,7 @@ source flow/common.tcl
 open_stage 5_scan_stitch
 
 # Legalize, repair setup at the slow corner, and legalize again
+run_hook place_detail
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
