@@ -84,6 +84,45 @@ foreach layer_name {M4 M5 M6 M7} {
   }
 }
 
+# Count the M4 to M5 vias that join each macro to the straps
+set cuts {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M4"} {
+        lappend cuts [list $net_name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+}
+set fewest ""
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_box [$inst getBBox]
+  set count(VDD) 0
+  set count(VSS) 0
+  foreach cut $cuts {
+    lassign $cut net_name x y
+    if {$x > [$macro_box xMin] && $x < [$macro_box xMax] && $y > [$macro_box yMin] && $y < [$macro_box yMax]} {
+      incr count($net_name)
+    }
+  }
+  set least [expr {min($count(VDD), $count(VSS))}]
+  if {$fewest eq "" || $least < $fewest} {
+    set fewest $least
+    set fewest_name [$inst getName]
+  }
+}
+log_step "macro supply: at least $fewest M4 to M5 vias a net on every macro (fewest on $fewest_name)"
+if {$fewest == 0} {
+  error "macro $fewest_name has a supply pin with no via to the M5 straps"
+}
+
 # Check that every supply pin reaches the grid
 check_power_grid -net VDD
 check_power_grid -net VSS
