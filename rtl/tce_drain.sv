@@ -82,16 +82,11 @@ module tce_drain #(
     assign row_live[row] = live[2*row] | live[2*row+1];
   end
 
-  always_comb begin
-    first_row = 6'd0;
-    first_found = 1'b0;
-    for (int row = 63; row >= 0; row--) begin
-      if (rows_left[row]) begin
-        first_row = 6'(row);
-        first_found = 1'b1;
-      end
-    end
-  end
+  tce_first_set #(.WIDTH(64)) u_first (
+    .bits  (rows_left),
+    .found (first_found),
+    .index (first_row)
+  );
 
   // Issue
   logic [3:0] reserved;

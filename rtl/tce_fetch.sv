@@ -103,16 +103,11 @@ module tce_fetch #(
   logic [6:0] first_slice;
   logic       first_found;
 
-  always_comb begin
-    first_slice = 7'd0;
-    first_found = 1'b0;
-    for (int slice = 127; slice >= 0; slice--) begin
-      if (remaining[slice]) begin
-        first_slice = 7'(slice);
-        first_found = 1'b1;
-      end
-    end
-  end
+  tce_first_set #(.WIDTH(128)) u_first (
+    .bits  (remaining),
+    .found (first_found),
+    .index (first_slice)
+  );
 
   // Command start and header
   logic         response_valid;
