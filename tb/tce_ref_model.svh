@@ -78,6 +78,9 @@ class tce_ref_model;
   int running;
   bit trap_armed;
   bit base_stall[8];
+  bit base_unsure[8];
+  bit stall_predicted[8];
+  longint onset_from;
   bit enable_window;
   longint enable_window_end;
   bit trap_loose;
@@ -280,6 +283,8 @@ class tce_ref_model;
     held_counter = 0;
     power_up = 1;
     reset_lookup_limit = -100;
+    onset_from = -1;
+    foreach (stall_predicted[i]) stall_predicted[i] = 0;
     trap_loose = 0;
     idle_since = -1;
     irq_expect_since = -1;
@@ -605,6 +610,20 @@ class tce_ref_model;
     return mask;
   endfunction
 
+  // Measure the latency from a lookup that starts a run of stalls to the
+  // first cycle in which haz_stall rises for it
+  function void measure_latency();
+    if (onset_from < 0) return;
+    if (out.haz_stall === 1'b1 && c > onset_from) begin
+      int latency = int'(c - onset_from);
+      if (latency > hazard_latency) hazard_latency = latency;
+      onset_from = -1;
+    end else if (c - onset_from > 6) begin
+      hazard_latency = 7;
+      onset_from = -1;
+    end
+  endfunction
+
   // Evaluate the lookup of cycle c-2 in its stage (cycle c-1) and compare the
   // answer with haz_stall and trap_valid of cycle c.
   function void lookup_cycle(output bit stalled_for_core);
@@ -618,7 +637,10 @@ class tce_ref_model;
     int tile;
 
     stalled_for_core = out.haz_stall === 1'b1;
+    measure_latency();
     base_stall[presented % 8] = 0;
+    base_unsure[presented % 8] = 0;
+    stall_predicted[presented % 8] = 0;
     if (!judge) return;
     if (eng_sync) begin
       if (look.haz_valid) stalls_seen++;
@@ -677,14 +699,32 @@ class tce_ref_model;
     end
     r5 = base_stall[(presented + 7) % 8] || base_stall[(presented + 6) % 8];
 
-    if (r1_maybe && !(r2 || r3 || r4 || r5)) begin
-      stall = out.haz_stall === 1'b1;
-      if (!stall) begin
-        matrix_enabled = 1;
-        enable_window = 0;
-        trap_armed = 1;
+    // While an enable write is on its way, the stall of rule 1, and of rule 5
+    // behind it, follows the engine's answer.
+    begin
+      int before1 = int'((presented + 7) % 8);
+      int before2 = int'((presented + 6) % 8);
+      bit r5_sure = (base_stall[before1] && !base_unsure[before1]) || (base_stall[before2] && !base_unsure[before2]);
+      bit r5_unsure = (base_stall[before1] && base_unsure[before1]) || (base_stall[before2] && base_unsure[before2]);
+      if ((r1_maybe || r5_unsure) && !(r2 || r3 || r4 || r5_sure) && (r1_maybe || !r1)) begin
+        bit answer = out.haz_stall === 1'b1;
+        if (!answer) begin
+          if (r1_maybe) begin
+            matrix_enabled = 1;
+            enable_window = 0;
+            trap_armed = 1;
+          end
+          r1 = 0;
+          r5 = 0;
+          base_stall[before1] = 0;
+          base_stall[before2] = 0;
+        end else begin
+          r5 = r5_unsure;
+          base_unsure[presented % 8] = r1_maybe;
+        end
+      end else if (r1_maybe) begin
+        base_unsure[presented % 8] = !(r2 || r3 || r4);
       end
-      r1 = stall;
     end
     base_flag = r1 || r2 || r3 || r4;
     stall = base_flag || r5;
@@ -707,10 +747,12 @@ class tce_ref_model;
                      out.haz_stall, stall, presented, look.haz_tile_a, look.haz_tile_b, look.haz_tile_c,
                      look.haz_read, look.haz_write, look.haz_overwrite, look.haz_rows, r1, r2, r3, r4, r5));
     end
-    if (stall) begin
-      stalls_seen++;
-      if (hazard_latency < 2) hazard_latency = 2;
-    end
+    if (stall) stalls_seen++;
+    if (stall && onset_from < 0 && !stall_predicted[(presented + 7) % 8] && !stall_predicted[(presented + 6) % 8] &&
+        !stall_predicted[(presented + 5) % 8] && !stall_predicted[(presented + 4) % 8])
+      onset_from = presented;
+    stall_predicted[presented % 8] = stall;
+    measure_latency();
 
     expect_trap = stall && !matrix_enabled && trap_armed;
     if (trap_loose) begin

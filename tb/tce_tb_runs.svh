@@ -15,6 +15,14 @@
     for (int t = 0; t < 8; t += 3) push_look(look(t, (t + 1) % 8, (t + 2) % 8, 3'b111, 0, 0, 16'h0));
   endtask
 
+  // Stop the core and drop the lookups that it still had to replay
+  task automatic core_stop();
+    bench.core_on = 0;
+    while (bench.core.busy()) @(stepped);
+    cycles(4);
+    bench.core.queue.delete();
+  endtask
+
   task automatic wait_core_idle();
     int guard = 0;
     while (bench.core.queue.size() > 0 || bench.core.busy()) begin
@@ -105,7 +113,7 @@
       cycles(bench.rng.range(60, 260));
       if (i % 4 == 0) progress($sformatf("switch %0d, running context %0d", i, model.running));
     end
-    bench.core_on = 0;
+    core_stop();
     wait_done();
     wait_drained();
     cycles(40);
@@ -270,8 +278,7 @@
     cycles(80);
     switch_to(4);
     cycles(60);
-    bench.core_on = 0;
-    wait_core_idle();
+    core_stop();
 
     progress("FLUSH of a clean slot, then the context comes from L2");
     switch_to(3);
@@ -314,9 +321,8 @@
       cycles(bench.rng.range(60, 80));
       if (i % 5 == 4) progress($sformatf("%0d staged switches", i + 1));
     end
-    bench.core_on = 0;
     bench.l2.ready_percent = 100;
-    wait_core_idle();
+    core_stop();
     wait_drained();
     read_status_registers();
     figures(0);
@@ -423,8 +429,7 @@
     switch_to(2);
     bench.l2.credit_min = 1;
     bench.l2.credit_max = 30;
-    bench.core_on = 0;
-    wait_core_idle();
+    core_stop();
     wait_drained();
     read_status_registers();
     figures(0);
@@ -526,7 +531,7 @@
     progress("control domain out of reset");
     wait_axi();
     cycles(60);
-    if (model.total_done < model.total_accepted) wait_done();
+    while (model.cmd_active) @(stepped);
     reg_read(REG_CONTROL);
     reg_read(REG_LOST);
     reg_read(ctx_reg(1, 2));
@@ -547,8 +552,7 @@
     cycles(60);
 
     progress("control reset with no traffic");
-    bench.core_on = 0;
-    wait_core_idle();
+    core_stop();
     wait_drained();
     bench.ctl_reset_cycles = 5;
     bench.axi_read(REG_SLOTS);
@@ -612,8 +616,7 @@
 
     progress("SWITCH out after the reset");
     bench.core.random_ops = 0;
-    bench.core_on = 0;
-    wait_core_idle();
+    core_stop();
     bench.l2.read_min = 4;
     bench.l2.read_max = 20;
     switch_to(4);
@@ -621,8 +624,7 @@
     bench.core.random_ops = 1;
     core_profile(8'hFF, 40, 3);
     cycles(120);
-    bench.core_on = 0;
-    wait_core_idle();
+    core_stop();
     wait_drained();
 
     progress("engine reset with no traffic, then a SWITCH in the first cycle");
@@ -637,8 +639,7 @@
     reg_read(REG_RUNNING);
     bench.core_on = 1;
     cycles(100);
-    bench.core_on = 0;
-    wait_core_idle();
+    core_stop();
     switch_to(2);
     wait_drained();
     read_status_registers();
@@ -716,8 +717,7 @@
     bench.core.random_ops = 1;
     core_profile(8'hFF, 50, 0);
     cycles(100);
-    bench.core_on = 0;
-    wait_core_idle();
+    core_stop();
     switch_to(1);
     wait_drained();
     read_status_registers();
@@ -766,8 +766,7 @@
     cycles(40);
 
     progress("a staged context that is disabled comes back as zeros");
-    bench.core_on = 0;
-    wait_core_idle();
+    core_stop();
     reg_write(ctx_reg(7, 2), 32'h0);
     issue(OP_SWITCH, 1, 7);
     if (model.rs_src != SRC_ZERO) model.fail("disabled context not zero-filled");
@@ -777,8 +776,7 @@
     cycles(40);
     reg_write(ctx_reg(7, 2), 32'h1);
     cycles(60);
-    bench.core_on = 0;
-    wait_core_idle();
+    core_stop();
     switch_to(2);
     wait_drained();
     read_status_registers();
