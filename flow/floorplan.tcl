@@ -406,7 +406,8 @@ foreach unit $units x $lefts {
       put_macro $rob_macro($east) [expr {$x + $rob_width + $rob_channel}] $tier_a R0
     }
   }
-  log_step [format "%-5s %-12s x %7.2f to %7.2f (wanted from %7.2f)" $kind $members $x [expr {$x + $width}] $wanted]
+  set origin [expr {$wanted < $core_lx ? "packed" : [format "wanted from %.2f" $wanted]}]
+  log_step [format "%-5s %-12s x %7.2f to %7.2f (%s)" $kind $members $x [expr {$x + $width}] $origin]
 }
 log_step [format "tier A at y = %.2f um, tier B at y = %.2f um, reorder buffer at y = %.2f um" $tier_a $tier_b $tier_a]
 
