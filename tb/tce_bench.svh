@@ -125,10 +125,10 @@ class tce_bench;
     end
   endfunction
 
-  function void step(dut_out_t o);
+  // ctl_edge tells that the edge which ends this cycle is also a clk_ctl edge
+  function void step(dut_out_t o, bit ctl_edge);
     bit stall_core;
     lookup_t done_op;
-    bit ctl_edge = (c % 2 == 0);
 
     now_in = drive;
     if (trace_from >= 0 && c >= trace_from && c <= trace_to) trace(o);

@@ -556,7 +556,8 @@ class tce_ref_model;
       if (!sn_all_considered && c >= considered_at(ROWS - 1)) begin
         sn_all_considered = 1;
         sn_held_at = c + 6;
-        if (sn_need == '1) snapshot_full_cycles = int'(sn_last_req - sn_first_req + 1);
+        if (sn_need == '1 && int'(sn_last_req - sn_first_req + 1) > snapshot_full_cycles)
+          snapshot_full_cycles = int'(sn_last_req - sn_first_req + 1);
       end
     end
     if (sn_active && sn_all_considered && c >= sn_held_at && sn_slot >= 0 && st[sn_slot] == SLOT_FILL) begin
@@ -587,7 +588,7 @@ class tce_ref_model;
       if (!must_stall && guesses[i].stalled) begin
         bit boundary = 0;
         for (int k = 0; k < ROWS; k++)
-          if (guesses[i].rows[k] && considered_at(k) == guesses[i].stage) boundary = 1;
+          if (guesses[i].rows[k] && considered_at(k) > guesses[i].stage - sn_step) boundary = 1;
         if (!boundary) fail($sformatf("lookup at stage %0d stalled on rows already considered", guesses[i].stage));
       end
     end
@@ -680,12 +681,12 @@ class tce_ref_model;
     r3 = look.haz_write && !look.haz_overwrite && (pending & named) != 0;
     r4 = 0;
     r4_maybe = 0;
-    if (sn_active && !sn_all_considered && rows != 0) begin
+    if (sn_active && rows != 0) begin
       if (sn_start >= 0) begin
         for (int k = 0; k < ROWS; k++) begin
           if (!rows[k]) continue;
           if (considered_at(k) > c - 1) r4 = 1;
-          else if (considered_at(k) == c - 1) r4_maybe = 1;
+          else if (considered_at(k) > c - 1 - sn_step) r4_maybe = 1;
         end
         if (r4) r4_maybe = 0;
       end else begin
@@ -1503,7 +1504,8 @@ class tce_ref_model;
         slot_held_order[sn_slot] = ++held_counter;
         slot_held_at[sn_slot] = c;
       end
-      verify_guesses();
+      if (sn_start >= 0) verify_guesses();
+      guesses.delete();
       sn_active = 0;
     end
     if (op == OP_FLUSH && cmd_flush_slot >= 0) begin

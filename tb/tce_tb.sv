@@ -183,15 +183,23 @@ module tce_tb;
     axi_rready <= d.axi_rready;
   endtask
 
-  always @(posedge clk_eng) begin
+  // Sample the outputs in the middle of each cycle and apply the next inputs a
+  // little after the following rising edge. Inputs that change at the edge
+  // itself would race with the gated clocks in a cycle-based simulator.
+  always begin
+    @(negedge clk_eng);
     if (started) begin
-      bench.step(sample());
-      apply(bench.drive);
+      bench.step(sample(), !clk_ctl);
       if (model.errors >= model.max_errors) finish_run("too many errors");
       if (bench.c > limit) begin
         model.fail($sformatf("watchdog: test %s still running at cycle %0d", test, bench.c));
         finish_run("watchdog");
       end
+    end
+    @(posedge clk_eng);
+    #(period_ns / 8.0);
+    if (started) begin
+      apply(bench.drive);
       -> stepped;
     end
   end

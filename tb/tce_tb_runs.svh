@@ -251,6 +251,13 @@
     switch_to(1);
     cycles(60);
 
+    progress("RESTORE drops the tile file");
+    command(OP_SAVE, 1, 1);
+    command(OP_RESTORE, 1, 3);
+    cycles(60);
+    command(OP_RESTORE, 3, 1);
+    cycles(60);
+
     progress("reserved operations");
     for (int op = 5; op <= 7; op++) command(op, 1, 2);
     reg_read(REG_STATUS);
