@@ -153,6 +153,7 @@ class tce_ref_model;
   int cmd_out;
   int cmd_in;
   longint cmd_accept;
+  longint cmd_last_event;
   bit cmd_immediate;
   int cmd_flush_slot;
   bit cmd_restore;
@@ -185,6 +186,11 @@ class tce_ref_model;
   int drain_full_cycles;
   int drain_full_seen;
   int drains_done;
+  int late_beats;
+  int abandoned_drains;
+  int staged_restores;
+  int fetched_restores;
+  int zero_restores;
 
   // contexts
   tce_image truth[CONTEXTS];
@@ -276,6 +282,11 @@ class tce_ref_model;
     drain_full_cycles = 0;
     drain_full_seen = 0;
     drains_done = 0;
+    late_beats = 0;
+    abandoned_drains = 0;
+    staged_restores = 0;
+    fetched_restores = 0;
+    zero_restores = 0;
     fetch_rows = 0;
     commands_ended = 0;
     total_accepted = 0;
@@ -547,6 +558,7 @@ class tce_ref_model;
       else if (!sn_need[k]) fail($sformatf("snapshot requested row %0d, which holds nothing to save", k));
       if (sn_first_req < 0) sn_first_req = c;
       sn_last_req = c;
+      event_at(c + 6);
       stage_row_write(sn_slot, k);
     end
     if (sn_active && sn_start >= 0) begin
@@ -555,6 +567,7 @@ class tce_ref_model;
         fail($sformatf("snapshot did not request row %0d", k));
       if (!sn_all_considered && c >= considered_at(ROWS - 1)) begin
         sn_all_considered = 1;
+        event_at(c + 6);
         sn_held_at = c + 6;
         if (sn_need == '1 && int'(sn_last_req - sn_first_req + 1) > snapshot_full_cycles)
           snapshot_full_cycles = int'(sn_last_req - sn_first_req + 1);
@@ -837,6 +850,7 @@ class tce_ref_model;
         k = int'(offset / rs_step);
         if (rs_src == SRC_STAGED) count_staged_row(k);
         expected_we = (rs_src == SRC_RESET) ? 2'b11 : pending[2*k +: 2];
+        event_at(c);
         if (expected_we != 0 && (out.rest_valid !== 1'b1 || out.rest_row !== 6'(k)))
           fail($sformatf("restore row %0d missing in its cycle", k));
       end
@@ -860,6 +874,7 @@ class tce_ref_model;
     rs_last_row = k;
     if (rs_first_write < 0) rs_first_write = c;
     rs_last_write = c;
+    event_at(c);
     if (k == 0) rs_row0_written = 1;
     if (k == ROWS - 1) rs_row63_written = 1;
 
@@ -1082,6 +1097,7 @@ class tce_ref_model;
       uncommitted--;
       if (slot_count[id] < 0) fail("credit for a slot with no uncommitted beat");
       if (slot_count[id] == 0) slot_quiet_since[id] = c;
+      if (cmd_active && cmd_flush_slot == id) event_at(c);
     end
 
     if (out.l2w_valid === 1'b1 && in.l2w_ready) begin
@@ -1098,6 +1114,7 @@ class tce_ref_model;
       if (d != null) begin
         accepted = beat_matches(d, out.l2w_addr, out.l2w_data, out.l2w_poison, why);
         if (!accepted) d.closed = 1;
+        else late_beats++;
       end
       if (!accepted) begin
         d = slot_drain[id];
@@ -1206,6 +1223,7 @@ class tce_ref_model;
       end else begin
         tag_out[tag] = 0;
         reads_out--;
+        event_at(c);
         j = tag_beat[tag];
         if (rs_active && rs_src == SRC_FETCH) begin
           if (!rs_full && j == 0) begin
@@ -1310,7 +1328,10 @@ class tce_ref_model;
   endfunction
 
   function void take_slot(int s, int ctx, tce_image image);
-    if (is_open(slot_drain[s])) slot_drain[s].abandoned = 1;
+    if (is_open(slot_drain[s])) begin
+      slot_drain[s].abandoned = 1;
+      abandoned_drains++;
+    end
     slot_drain[s] = null;
     st[s] = SLOT_FILL;
     slot_ctx[s] = ctx;
@@ -1339,6 +1360,7 @@ class tce_ref_model;
     cmd_out = out_ctx;
     cmd_in = in_ctx;
     cmd_accept = c;
+    cmd_last_event = c;
     cmd_immediate = 0;
     cmd_flush_slot = -1;
     cmd_restore = 0;
@@ -1424,6 +1446,9 @@ class tce_ref_model;
         if (!truth_known[in_ctx]) note($sformatf("context %0d fetched without a known image", in_ctx));
       end
       rs_step = (slots == 2 && rs_src == SRC_STAGED && snapshot && op == OP_SWITCH) ? 2 : 1;
+      if (rs_src == SRC_STAGED) staged_restores++;
+      if (rs_src == SRC_FETCH) fetched_restores++;
+      if (rs_src == SRC_ZERO) zero_restores++;
     end
 
     if (snapshot) begin
@@ -1478,8 +1503,20 @@ class tce_ref_model;
     take_slot(s, sn_ctx, sn_image);
   endfunction
 
+  function void event_at(longint t);
+    if (cmd_active && t > cmd_last_event) cmd_last_event = t;
+  endfunction
+
   function void finish_command(tce_tile_file tiles);
     int op = cmd_op;
+    // The bench's own bound: a command ends soon after its last port event,
+    // allowing two cycles for each trailing row that a fetch had no need to write.
+    if (!cmd_immediate) begin
+      longint slack = 4;
+      if (cmd_restore && rs_src == SRC_FETCH) slack += 2 * (ROWS - 1 - rs_last_row);
+      if (c > cmd_last_event + slack)
+        fail($sformatf("sw_done %0d cycles after the command's last port event", c - cmd_last_event));
+    end
     if (cmd_restore) begin
       if (pending != 0) fail($sformatf("command ended with slices still pending (%032h)", pending));
       if (reads_out != 0) fail("command ended with L2 reads outstanding");

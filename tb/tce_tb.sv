@@ -416,9 +416,13 @@ module tce_tb;
       default: model.fail($sformatf("unknown test %s", test));
     endcase
     cycles(20);
-    progress($sformatf("%0d lookups executed, %0d replays, %0d stalls, %0d grants, %0d drains, %0d L2 writes, %0d L2 reads",
-                       bench.core.executed, bench.core.replays, model.stalls_seen, model.grants_seen,
-                       model.drains_done, bench.l2.writes_seen, bench.l2.reads_seen));
+    progress($sformatf("%0d lookups executed, %0d replays, %0d stalls, %0d grants",
+                       bench.core.executed, bench.core.replays, model.stalls_seen, model.grants_seen));
+    progress($sformatf("%0d restores from staging, %0d from L2, %0d zero-filled, %0d commands",
+                       model.staged_restores, model.fetched_restores, model.zero_restores, model.total_done));
+    progress($sformatf("%0d drains, %0d abandoned with %0d late beats, %0d L2 writes, %0d L2 reads",
+                       model.drains_done, model.abandoned_drains, model.late_beats, bench.l2.writes_seen,
+                       bench.l2.reads_seen));
     finish_run("");
   end
 endmodule

@@ -92,7 +92,7 @@
     // mix of switches among six contexts
     progress("sustained mix");
     bench.l2.ready_percent = 85;
-    for (int i = 0; i < 26; i++) begin
+    for (int i = 0; i < 44; i++) begin
       int next = pick_other(1, 6, model.running);
       int pick = bench.rng.below(100);
       if (next <= 2) core_profile(8'hFF, 40, 0);
@@ -193,7 +193,7 @@
     bench.l2.read_max = 50;
     bench.core.random_ops = 1;
     core_profile(8'hFF, 45, 6);
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       switch_to(pick_other(1, 3, model.running));
       cycles(bench.rng.range(20, 200));
     end
@@ -320,7 +320,7 @@
       cycles(70);
     end
     progress("round robin from staging");
-    for (int i = 0; i < 20; i++) begin
+    for (int i = 0; i < 30; i++) begin
       int next = model.running % 5 + 1;
       issue(OP_SWITCH, model.running, next);
       if (model.rs_src != SRC_STAGED) model.fail($sformatf("context %0d not restored from staging", next));
