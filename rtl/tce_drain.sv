@@ -114,7 +114,7 @@ module tce_drain #(
   assign issue_any = issue_header | issue_row;
   assign issue_beats = issue_header ? 2'b01 : (issue_row ? candidate_live : 2'b00);
   assign candidate_take = ~candidate_valid | issue_row;
-  assign issue_offset = issue_header ? 8'd0 : (full ? {1'b0, candidate_row, ~candidate_live[0]} : beat_count);
+  assign issue_offset = header_pending ? 8'd0 : (full ? {1'b0, candidate_row, ~candidate_live[0]} : beat_count);
 
   assign read_request = issue_row;
   assign read_slot = slot;

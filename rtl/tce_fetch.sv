@@ -13,7 +13,7 @@ module tce_fetch #(
   input  logic [6:0]   rows_considered,
 
   // scoreboard
-  output logic [6:0]   query_slice,
+  output logic [127:0] query_select,
   input  logic         query_pending,
   input  logic [3:0]   query_version,
 
@@ -27,8 +27,7 @@ module tce_fetch #(
   input  logic [511:0] l2r_rsp_data,
   input  logic         l2r_rsp_err,
 
-  // release to the restore port
-  output logic         early_valid,
+  // release to the restore port, a cycle before its check, data at the check
   output logic         early_data,
   output logic         release_valid,
   output logic [5:0]   release_row,
@@ -69,11 +68,14 @@ module tce_fetch #(
   logic [7:0]   live_count;
   logic         decide_valid;
   logic [6:0]   decide_slice;
+  logic [127:0] decide_select;
   logic [41:0]  decide_address;
   logic [7:0]   decided_below;
   logic         walker_empty;
 
   // Tags
+  logic [7:0]   issue_count;
+  logic [7:0]   free_count;
   logic [6:0]   next_tag;
   logic [7:0]   tags_used;
   logic         tag_free;
@@ -82,6 +84,12 @@ module tce_fetch #(
   logic [ROB_ENTRIES-1:0][3:0] tag_version;
 
   logic request_free;
+  logic [1:0]  queue_count;
+  logic        queue_push;
+  logic        queue_pop;
+  logic [41:0] push_address;
+  logic [41:0] second_address;
+  logic [6:0]  second_tag;
   logic header_issue;
   logic slice_issue;
   logic slice_skip;
@@ -90,10 +98,12 @@ module tce_fetch #(
   logic header_free;
   logic release_free;
 
-  assign request_free = ~l2r_req_valid | l2r_req_ready;
+  // Count tags from registers alone, so the issue does not wait on a sum
+  assign next_tag = issue_count[6:0];
+  assign tags_used = issue_count - free_count;
   assign tag_free = (tags_used < 8'(ROB_ENTRIES));
   assign header_issue = active & header_request & request_free & tag_free;
-  assign query_slice = decide_slice;
+  assign query_select = decide_select;
   assign slice_issue = decide_valid & query_pending & request_free & tag_free & ~header_issue;
   assign slice_skip = decide_valid & ~query_pending;
   assign decide_move = ~decide_valid | slice_issue | slice_skip;
@@ -206,6 +216,7 @@ module tce_fetch #(
   always_ff @(posedge clk) begin
     if (decide_move && pick_valid) begin
       decide_slice <= pick_slice;
+      decide_select <= 128'd1 << pick_slice;
       decide_address <= base + {34'd0, pick_offset};
     end
   end
@@ -220,22 +231,35 @@ module tce_fetch #(
     end
   end
 
-  // Request register
+  // Two-entry request queue, so that l2r_req_ready only pops it
+
+  assign request_free = (queue_count != 2'd2);
+  assign queue_push = header_issue | slice_issue;
+  assign queue_pop = l2r_req_valid & l2r_req_ready;
+  assign push_address = header_issue ? base : decide_address;
+  assign l2r_req_valid = (queue_count != 2'd0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      l2r_req_valid <= 1'b0;
-    end else if (request_free) begin
-      l2r_req_valid <= header_issue | slice_issue;
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (header_issue) begin
-      l2r_req_addr <= base;
-      l2r_req_tag <= next_tag;
-    end else if (slice_issue) begin
-      l2r_req_addr <= decide_address;
-      l2r_req_tag <= next_tag;
+    if ((queue_count == 2'd0) || ((queue_count == 2'd1) && queue_pop)) begin
+      if (queue_push) begin
+        l2r_req_addr <= push_address;
+        l2r_req_tag <= next_tag;
+      end
+    end else if (queue_pop) begin
+      l2r_req_addr <= second_address;
+      l2r_req_tag <= second_tag;
+    end
+    if (queue_push) begin
+      second_address <= push_address;
+      second_tag <= next_tag;
     end
   end
 
@@ -321,13 +345,14 @@ module tce_fetch #(
   // Tag bookkeeping
   always_ff @(posedge clk) begin
     if (reset) begin
-      next_tag <= 7'd0;
+      issue_count <= 8'd0;
+      free_count <= 8'd0;
       release_tag <= 7'd0;
-      tags_used <= 8'd0;
     end else begin
       if (header_issue || slice_issue) begin
-        next_tag <= next_tag + 7'd1;
+        issue_count <= issue_count + 8'd1;
       end
+      free_count <= free_count + 8'(header_free) + 8'(release_free);
       // Slices are released in the order of their tags, which skip the header's
       if (start) begin
         release_tag <= next_tag;
@@ -336,7 +361,6 @@ module tce_fetch #(
       end else if (emit_fetched) begin
         release_tag <= release_tag + 7'd1;
       end
-      tags_used <= tags_used + 8'(header_issue | slice_issue) - 8'(header_free) - 8'(release_free);
     end
   end
 
@@ -363,15 +387,15 @@ module tce_fetch #(
   end
 
   // Release pipeline: decision, buffer read, buffer output, capture
-  logic [3:1]      stage_valid;
+  logic [2:1]      stage_valid;
   logic [2:1]      stage_read;
-  logic [3:1][5:0] stage_row;
-  logic [3:1][1:0] stage_write;
-  logic [3:1][1:0] stage_poison;
-  logic [3:1][1:0] stage_in_use;
-  logic [3:1][1:0] stage_zero;
-  logic [3:1][7:0] stage_version;
-  logic [3:1][1:0] stage_exact;
+  logic [2:1][5:0] stage_row;
+  logic [2:1][1:0] stage_write;
+  logic [2:1][1:0] stage_poison;
+  logic [2:1][1:0] stage_in_use;
+  logic [2:1][1:0] stage_zero;
+  logic [2:1][7:0] stage_version;
+  logic [2:1][1:0] stage_exact;
   logic [6:0]      read_tag;
 
   logic [1:0] next_write;
@@ -421,19 +445,19 @@ module tce_fetch #(
       stage_valid <= '0;
       stage_read <= '0;
     end else begin
-      stage_valid <= {stage_valid[2:1], emit_pair | emit_zero | emit_fetched};
+      stage_valid <= {stage_valid[1], emit_pair | emit_zero | emit_fetched};
       stage_read <= {stage_read[1], emit_fetched};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_row <= {stage_row[2:1], slice_now[6:1]};
-    stage_write <= {stage_write[2:1], next_write};
-    stage_poison <= {stage_poison[2:1], next_poison};
-    stage_in_use <= {stage_in_use[2:1], next_in_use};
-    stage_zero <= {stage_zero[2:1], next_zero};
-    stage_version <= {stage_version[2:1], next_version};
-    stage_exact <= {stage_exact[2:1], next_exact};
+    stage_row <= {stage_row[1], slice_now[6:1]};
+    stage_write <= {stage_write[1], next_write};
+    stage_poison <= {stage_poison[1], next_poison};
+    stage_in_use <= {stage_in_use[1], next_in_use};
+    stage_zero <= {stage_zero[1], next_zero};
+    stage_version <= {stage_version[1], next_version};
+    stage_exact <= {stage_exact[1], next_exact};
     read_tag <= release_tag;
   end
 
@@ -461,21 +485,29 @@ module tce_fetch #(
     );
   end
 
-  assign early_valid = stage_valid[2];
   assign early_data = stage_read[2];
-  assign release_valid = stage_valid[3];
-  assign release_row = stage_row[3];
-  assign release_write = stage_write[3];
-  assign release_poison = stage_poison[3];
-  assign release_in_use = stage_in_use[3];
-  assign release_zero = stage_zero[3];
-  assign release_version = stage_version[3];
-  assign release_exact = stage_exact[3];
+  assign release_valid = stage_valid[2];
+  assign release_row = stage_row[2];
+  assign release_write = stage_write[2];
+  assign release_poison = stage_poison[2];
+  assign release_in_use = stage_in_use[2];
+  assign release_zero = stage_zero[2];
+  assign release_version = stage_version[2];
+  assign release_exact = stage_exact[2];
 
   // End of the fetch: every slice released and every read returned
   logic finished;
+  logic release_last;
 
-  assign finished = active & header_done & release_slice[7] & (stage_valid == 3'd0) & (tags_used == 8'd0) & ~l2r_req_valid;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_last <= 1'b0;
+    end else begin
+      release_last <= stage_valid[2];
+    end
+  end
+
+  assign finished = active & header_done & release_slice[7] & (stage_valid == 2'd0) & ~release_last & (tags_used == 8'd0) & ~l2r_req_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin

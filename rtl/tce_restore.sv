@@ -36,8 +36,7 @@ module tce_restore (
   output logic [15:0]   decoded_corrected,
   output logic [15:0]   decoded_uncorrectable,
 
-  // fetched slices, one cycle ahead and then at the port check
-  input  logic          fetch_early_valid,
+  // fetched slices, one cycle ahead of the port check, data at the check
   input  logic          fetch_early_data,
   input  logic          fetch_valid,
   input  logic [5:0]    fetch_row,
@@ -50,7 +49,7 @@ module tce_restore (
   input  logic [1:0]    fetch_exact,
 
   // scoreboard
-  output logic [5:0]    check_row,
+  output logic [63:0]   check_rows,
   output logic [1:0]    check_write,
   output logic [1:0]    check_exact,
   output logic [7:0]    check_version,
@@ -121,7 +120,22 @@ module tce_restore (
 
   assign issue_now = start_delay[3] | (running & ~skip);
   assign issue_row = start_delay[3] ? 6'd0 : next_row;
-  assign issue_live = staged_in_use[2*issue_row +: 2] & ~staged_zero[2*issue_row +: 2];
+
+  // Fetch the bitmaps of the row a cycle before it is issued
+  logic [5:0] upcoming_row;
+  logic [1:0] issue_in_use;
+  logic [1:0] issue_zero;
+  logic [1:0] issue_poison;
+
+  assign upcoming_row = start_delay[2] ? 6'd0 : (issue_now ? issue_row + 6'd1 : next_row);
+
+  always_ff @(posedge clk) begin
+    issue_in_use <= staged_in_use[2*upcoming_row +: 2];
+    issue_zero <= staged_zero[2*upcoming_row +: 2];
+    issue_poison <= staged_poison[2*upcoming_row +: 2];
+  end
+
+  assign issue_live = issue_in_use & ~issue_zero;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -152,30 +166,30 @@ module tce_restore (
   assign row_query = issue_row;
 
   // Row tokens beside the read path
-  logic [6:1]      token_valid;
+  logic [5:1]      token_valid;
   logic [6:1]      token_read;
-  logic [6:1][5:0] token_row;
-  logic [6:1][1:0] token_in_use;
-  logic [6:1][1:0] token_zero;
-  logic [6:1][1:0] token_poison;
-  logic [6:1][7:0] token_version;
+  logic [5:1][5:0] token_row;
+  logic [5:1][1:0] token_in_use;
+  logic [5:1][1:0] token_zero;
+  logic [5:1][1:0] token_poison;
+  logic [5:1][7:0] token_version;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       token_valid <= '0;
       token_read <= '0;
     end else begin
-      token_valid <= {token_valid[5:1], issue_now};
+      token_valid <= {token_valid[4:1], issue_now};
       token_read <= {token_read[5:1], read_request};
     end
   end
 
   always_ff @(posedge clk) begin
-    token_row <= {token_row[5:1], issue_row};
-    token_in_use <= {token_in_use[5:1], staged_in_use[2*issue_row +: 2]};
-    token_zero <= {token_zero[5:1], staged_zero[2*issue_row +: 2]};
-    token_poison <= {token_poison[5:1], staged_poison[2*issue_row +: 2]};
-    token_version <= {token_version[5:1], row_versions};
+    token_row <= {token_row[4:1], issue_row};
+    token_in_use <= {token_in_use[4:1], issue_in_use};
+    token_zero <= {token_zero[4:1], issue_zero};
+    token_poison <= {token_poison[4:1], issue_poison};
+    token_version <= {token_version[4:1], row_versions};
   end
 
   // Zero restore of a disabled context
@@ -211,67 +225,121 @@ module tce_restore (
     end
   end
 
-  // Port candidate
-  logic       staged_now;
-  logic [1:0] staged_live;
-  logic [1:0] staged_bad;
-  logic       candidate_valid;
-  logic [5:0] candidate_row;
-  logic [1:0] candidate_write;
-  logic [1:0] candidate_poison;
-  logic [1:0] candidate_in_use;
-  logic [1:0] candidate_zero;
-  logic [1:0] write_mask;
+  // Port candidate, registered from its source one cycle ahead of the check
+  logic       staged_next;
+  logic       source_valid;
+  logic       source_fill;
+  logic       source_last;
+  logic [5:0] source_row;
+  logic [1:0] source_write;
+  logic [1:0] source_exact;
+  logic [7:0] source_version;
+  logic [1:0] source_in_use;
+  logic [1:0] source_zero;
+  logic [1:0] source_poison;
 
-  assign staged_now = token_valid[6];
-  assign staged_live = token_in_use[6] & ~token_zero[6];
-  assign staged_bad[0] = token_read[6] & |decoded_uncorrectable[7:0];
-  assign staged_bad[1] = token_read[6] & |decoded_uncorrectable[15:8];
+  assign staged_next = token_valid[5];
 
   always_comb begin
-    candidate_valid = 1'b0;
-    candidate_row = 6'd0;
-    candidate_write = 2'b00;
-    candidate_poison = 2'b00;
-    candidate_in_use = 2'b00;
-    candidate_zero = 2'b00;
-    check_exact = 2'b00;
-    check_version = 8'd0;
+    source_valid = 1'b0;
+    source_fill = 1'b0;
+    source_last = 1'b0;
+    source_row = 6'd0;
+    source_write = 2'b00;
+    source_exact = 2'b00;
+    source_version = 8'd0;
+    source_in_use = 2'b00;
+    source_zero = 2'b00;
+    source_poison = 2'b00;
     if (fill_busy) begin
-      candidate_valid = 1'b1;
-      candidate_row = fill_row;
-      candidate_write = 2'b11;
-    end else if (staged_now) begin
-      candidate_valid = 1'b1;
-      candidate_row = token_row[6];
-      candidate_write = 2'b11;
-      candidate_poison = staged_live & (token_poison[6] | staged_bad);
-      candidate_in_use = token_in_use[6];
-      candidate_zero = token_zero[6];
-      check_exact = 2'b11;
-      check_version = token_version[6];
+      source_valid = 1'b1;
+      source_fill = 1'b1;
+      source_row = fill_row;
+      source_write = 2'b11;
+    end else if (staged_next) begin
+      source_valid = 1'b1;
+      source_last = (token_row[5] == 6'd63);
+      source_row = token_row[5];
+      source_write = 2'b11;
+      source_exact = 2'b11;
+      source_version = token_version[5];
+      source_in_use = token_in_use[5];
+      source_zero = token_zero[5];
+      source_poison = token_poison[5];
     end else if (zero_now) begin
-      candidate_valid = 1'b1;
-      candidate_row = zero_row;
-      candidate_write = 2'b11;
+      source_valid = 1'b1;
+      source_last = (zero_row == 6'd63);
+      source_row = zero_row;
+      source_write = 2'b11;
     end else if (fetch_valid) begin
-      candidate_valid = 1'b1;
-      candidate_row = fetch_row;
-      candidate_write = fetch_write;
-      candidate_poison = fetch_poison;
-      candidate_in_use = fetch_in_use;
-      candidate_zero = fetch_zero;
-      check_exact = fetch_exact;
-      check_version = fetch_version;
+      source_valid = 1'b1;
+      source_row = fetch_row;
+      source_write = fetch_write;
+      source_exact = fetch_exact;
+      source_version = fetch_version;
+      source_in_use = fetch_in_use;
+      source_zero = fetch_zero;
+      source_poison = fetch_poison;
     end
   end
 
-  // The zero fill after a reset writes without a check, since the scoreboard is empty
-  assign check_row = candidate_row;
-  assign check_write = fill_busy ? 2'b00 : candidate_write;
-  assign write_mask = fill_busy ? 2'b11 : check_ok;
+  logic       candidate_valid;
+  logic       candidate_fill;
+  logic       candidate_staged;
+  logic       candidate_zero_row;
+  logic       candidate_last;
+  logic [5:0] candidate_row;
+  logic [63:0] candidate_select;
+  logic [1:0] candidate_write;
+  logic [1:0] candidate_exact;
+  logic [7:0] candidate_version;
+  logic [1:0] candidate_in_use;
+  logic [1:0] candidate_zero;
+  logic [1:0] candidate_saved_poison;
+  logic [1:0] candidate_poison;
+  logic [1:0] staged_bad;
+  logic [1:0] write_mask;
 
-  assign tracker_write = fill_busy ? 2'b00 : check_ok;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_valid <= 1'b0;
+      candidate_fill <= 1'b0;
+      candidate_staged <= 1'b0;
+      candidate_zero_row <= 1'b0;
+      candidate_write <= 2'b00;
+    end else begin
+      candidate_valid <= source_valid;
+      candidate_fill <= source_fill;
+      candidate_staged <= ~fill_busy & staged_next;
+      candidate_zero_row <= ~fill_busy & ~staged_next & zero_now;
+      candidate_write <= source_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_last <= source_last;
+    candidate_row <= source_row;
+    candidate_select <= 64'd1 << source_row;
+    candidate_exact <= source_exact;
+    candidate_version <= source_version;
+    candidate_in_use <= source_in_use;
+    candidate_zero <= source_zero;
+    candidate_saved_poison <= source_poison;
+  end
+
+  // Staged slices found uncorrectable in this cycle are poisoned
+  assign staged_bad[0] = candidate_staged & token_read[6] & |decoded_uncorrectable[7:0];
+  assign staged_bad[1] = candidate_staged & token_read[6] & |decoded_uncorrectable[15:8];
+  assign candidate_poison = candidate_saved_poison | (staged_bad & candidate_in_use & ~candidate_zero);
+
+  // The zero fill after a reset writes without a check, since the scoreboard is empty
+  assign check_rows = candidate_select;
+  assign check_write = candidate_fill ? 2'b00 : candidate_write;
+  assign check_exact = candidate_exact;
+  assign check_version = candidate_version;
+  assign write_mask = candidate_fill ? 2'b11 : check_ok;
+
+  assign tracker_write = candidate_fill ? 2'b00 : check_ok;
   assign tracker_in_use = candidate_in_use;
   assign tracker_zero = candidate_zero;
   assign tracker_poison = candidate_poison;
@@ -290,9 +358,9 @@ module tce_restore (
     end else begin
       we_q <= write_mask;
       rest_poison <= write_mask & candidate_poison;
-      port_staged <= staged_now & ~fill_busy;
-      staged_done <= staged_now & ~fill_busy & (token_row[6] == 6'd63);
-      zero_done <= zero_now & ~fill_busy & ~staged_now & (zero_row == 6'd63);
+      port_staged <= candidate_staged;
+      staged_done <= candidate_staged & candidate_last;
+      zero_done <= candidate_zero_row & candidate_last;
     end
   end
 
@@ -316,7 +384,7 @@ module tce_restore (
         take_fetched[column] <= 1'b0;
       end else begin
         take_staged[column] <= token_valid[5] & token_read[5] & token_in_use[5][column / 8] & ~token_zero[5][column / 8];
-        take_fetched[column] <= fetch_early_valid & fetch_early_data;
+        take_fetched[column] <= fetch_valid & fetch_early_data;
       end
     end
 
@@ -339,8 +407,8 @@ module tce_restore (
   end
 
   // Sources never meet at the port
-  assert property (@(posedge clk) disable iff (reset) !(staged_now && fetch_valid));
-  assert property (@(posedge clk) disable iff (reset) !(staged_now && zero_running));
+  assert property (@(posedge clk) disable iff (reset) !(staged_next && fetch_valid));
+  assert property (@(posedge clk) disable iff (reset) !(staged_next && zero_running));
   assert property (@(posedge clk) disable iff (reset) !(zero_running && fetch_valid));
 
   // A staged slice reaches rest_data exactly five cycles after its staging read

@@ -19,7 +19,7 @@ module tce_scoreboard (
   input  logic [6:0]  rows_considered,
   input  logic        switch_in,
 
-  // side effects of a lookup that passes, to the tracker
+  // side effects of a lookup that passed in the cycle before, to the tracker
   output logic        lookup_update,
   output logic [2:0]  update_tile,
   output logic [15:0] update_rows,
@@ -27,7 +27,7 @@ module tce_scoreboard (
   output logic        disabled_stall,
 
   // restore-port write check
-  input  logic [5:0]  check_row,
+  input  logic [63:0] check_rows,
   input  logic [1:0]  check_write,
   input  logic [1:0]  check_exact,
   input  logic [7:0]  check_version,
@@ -36,7 +36,7 @@ module tce_scoreboard (
   // versions for the staged restore and pending state for the fetch
   input  logic [5:0]  row_query,
   output logic [7:0]  row_versions,
-  input  logic [6:0]  slice_query,
+  input  logic [127:0] slice_select,
   output logic        slice_pending,
   output logic [3:0]  slice_version
 );
@@ -129,10 +129,21 @@ module tce_scoreboard (
 
   assign haz_stall = stall_q | reset;
 
-  assign lookup_update = passes;
-  assign update_tile = tile_c;
-  assign update_rows = rows;
-  assign update_zeroing = ~writes & overwrites;
+  // Flag updates reach the tracker one cycle later, off the stall path
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_update <= 1'b0;
+    end else begin
+      lookup_update <= passes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_tile <= tile_c;
+    update_rows <= rows;
+    update_zeroing <= ~writes & overwrites;
+  end
+
   assign disabled_stall = lookup_valid & ~matrix_enabled;
 
   // Grants of overwrites to pending slices
@@ -141,16 +152,34 @@ module tce_scoreboard (
   end
 
   // Restore check, after any grant of the same cycle
+  // The row arrives one-hot, so the selects are AND-OR trees
+  logic [1:0] check_match;
+
   for (genvar half = 0; half < 2; half++) begin : g_check
-    logic [6:0] slice;
-    assign slice = {check_row, 1'(half)};
-    assign check_ok[half] = check_write[half] & pending[slice] & ~grant[slice] & (~check_exact[half] | (version[slice] == check_version[4*half +: 4]));
+    logic [63:0] open_rows;
+    logic [3:0]  row_version;
+
+    for (genvar row = 0; row < 64; row++) begin : g_row
+      assign open_rows[row] = pending[2*row+half] & ~grant[2*row+half];
+    end
+
+    always_comb begin
+      row_version = 4'd0;
+      for (int row = 0; row < 64; row++) begin
+        row_version = row_version | (version[2*row+half] & {4{check_rows[row]}});
+      end
+    end
+
+    assign check_match[half] = check_write[half] & (~check_exact[half] | (row_version == check_version[4*half +: 4]));
+    assign check_ok[half] = check_match[half] & |(open_rows & check_rows);
   end
 
   // Pending bits and versions
   for (genvar slice = 0; slice < 128; slice++) begin : g_state
+    // Pending and not granted is already in the update, so the restore
+    // needs only the row and the version match here
     logic restored;
-    assign restored = (check_row == 6'(slice / 2)) & check_ok[slice % 2];
+    assign restored = check_rows[slice / 2] & check_match[slice % 2];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -164,7 +193,13 @@ module tce_scoreboard (
   end
 
   assign row_versions = {version[{row_query, 1'b1}], version[{row_query, 1'b0}]};
-  assign slice_pending = pending[slice_query];
-  assign slice_version = version[slice_query];
+  always_comb begin
+    slice_version = 4'd0;
+    for (int slice = 0; slice < 128; slice++) begin
+      slice_version = slice_version | (version[slice] & {4{slice_select[slice]}});
+    end
+  end
+
+  assign slice_pending = |(pending & slice_select);
 
 endmodule

@@ -45,9 +45,20 @@ module tce_snapshot (
   logic [127:0] live;
   logic [63:0]  row_live;
 
-  // Slot bitmaps of the context being saved
+  // Slot bitmaps of the context being saved, taken a cycle after acceptance
+  // when the tracker holds every lookup that came before the command
+  logic take;
+
   always_ff @(posedge clk) begin
-    if (capture) begin
+    if (reset) begin
+      take <= 1'b0;
+    end else begin
+      take <= capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
       saved_in_use <= in_use_next | poison_next;
       saved_poison <= poison_next;
     end
@@ -222,7 +233,7 @@ module tce_snapshot (
   assign slice_zero[1] = &column_zero[15:8];
 
   always_ff @(posedge clk) begin
-    if (capture) begin
+    if (take) begin
       saved_zero <= zero_next & in_use_next & ~poison_next;
     end else if (zero_valid) begin
       saved_zero[2*zero_row] <= saved_zero[2*zero_row] | (slice_zero[0] & saved_in_use[2*zero_row] & ~saved_poison[2*zero_row]);

@@ -374,14 +374,14 @@ module tce_top #(
   logic         update_zeroing;
   logic         disabled_stall;
   logic [6:0]   rows_considered;
-  logic [5:0]   check_row;
+  logic [63:0]  check_rows;
   logic [1:0]   check_write;
   logic [1:0]   check_exact;
   logic [7:0]   check_version;
   logic [1:0]   check_ok;
   logic [5:0]   row_query;
   logic [7:0]   row_versions;
-  logic [6:0]   slice_query;
+  logic [127:0] slice_select;
   logic         slice_pending;
   logic [3:0]   slice_version;
   logic [1:0]   tracker_write;
@@ -398,7 +398,7 @@ module tce_top #(
     .update_rows    (update_rows),
     .update_zeroing (update_zeroing),
     .disabled_stall (disabled_stall),
-    .restore_row    (check_row),
+    .restore_rows   (check_rows),
     .restore_write  (tracker_write),
     .restore_in_use (tracker_in_use),
     .restore_zero   (tracker_zero),
@@ -441,14 +441,14 @@ module tce_top #(
     .update_rows     (update_rows),
     .update_zeroing  (update_zeroing),
     .disabled_stall  (disabled_stall),
-    .check_row       (check_row),
+    .check_rows      (check_rows),
     .check_write     (check_write),
     .check_exact     (check_exact),
     .check_version   (check_version),
     .check_ok        (check_ok),
     .row_query       (row_query),
     .row_versions    (row_versions),
-    .slice_query     (slice_query),
+    .slice_select    (slice_select),
     .slice_pending   (slice_pending),
     .slice_version   (slice_version)
   );
@@ -527,7 +527,6 @@ module tce_top #(
   );
 
   // Fetch
-  logic         fetch_early_valid;
   logic         fetch_early_data;
   logic         release_valid;
   logic [5:0]   release_row;
@@ -550,7 +549,7 @@ module tce_top #(
     .start_base      (fetch_base),
     .start_full      (fetch_full),
     .rows_considered (rows_considered),
-    .query_slice     (slice_query),
+    .query_select    (slice_select),
     .query_pending   (slice_pending),
     .query_version   (slice_version),
     .l2r_req_valid   (l2r_req_valid_raw),
@@ -561,7 +560,6 @@ module tce_top #(
     .l2r_rsp_tag     (l2r_rsp_tag),
     .l2r_rsp_data    (l2r_rsp_data),
     .l2r_rsp_err     (l2r_rsp_err),
-    .early_valid     (fetch_early_valid),
     .early_data      (fetch_early_data),
     .release_valid   (release_valid),
     .release_row     (release_row),
@@ -607,7 +605,6 @@ module tce_top #(
     .decoded_data          (decoded_data),
     .decoded_corrected     (decoded_corrected),
     .decoded_uncorrectable (decoded_uncorrectable),
-    .fetch_early_valid     (fetch_early_valid),
     .fetch_early_data      (fetch_early_data),
     .fetch_valid           (release_valid),
     .fetch_row             (release_row),
@@ -618,7 +615,7 @@ module tce_top #(
     .fetch_zero            (release_zero),
     .fetch_version         (release_version),
     .fetch_exact           (release_exact),
-    .check_row             (check_row),
+    .check_rows            (check_rows),
     .check_write           (check_write),
     .check_exact           (check_exact),
     .check_version         (check_version),

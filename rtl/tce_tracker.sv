@@ -12,7 +12,7 @@ module tce_tracker (
   input  logic         disabled_stall,
 
   // restore-port writes
-  input  logic [5:0]   restore_row,
+  input  logic [63:0]  restore_rows,
   input  logic [1:0]   restore_write,
   input  logic [1:0]   restore_in_use,
   input  logic [1:0]   restore_zero,
@@ -42,6 +42,43 @@ module tce_tracker (
   logic [127:0] in_use;
   logic [127:0] zero;
   logic [127:0] poison;
+  logic         clear_flags;
+  logic         release_q;
+
+  // Lookup updates arrive a cycle late, so the switch-in clear and the
+  // release are applied a cycle late too, after the updates of lookups
+  // that came before the command.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_flags <= 1'b0;
+      release_q <= 1'b0;
+    end else begin
+      clear_flags <= switch_in;
+      release_q <= release_flags;
+    end
+  end
+
+  // Restore writes, applied a cycle later like the lookup updates
+  logic [63:0] write_rows;
+  logic [1:0]  write_mask;
+  logic [1:0]  write_in_use;
+  logic [1:0]  write_zero;
+  logic [1:0]  write_poison;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_mask <= 2'b00;
+    end else begin
+      write_mask <= restore_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_rows <= restore_rows;
+    write_in_use <= restore_in_use;
+    write_zero <= restore_zero;
+    write_poison <= restore_poison;
+  end
 
   // Next flags from lookups and restore writes
   for (genvar slice = 0; slice < 128; slice++) begin : g_flags
@@ -49,8 +86,10 @@ module tce_tracker (
     logic restored;
 
     assign looked = lookup_update & (update_tile == 3'(slice / 16)) & update_rows[slice % 16];
-    assign restored = (restore_row == 6'(slice / 2)) & restore_write[slice % 2];
+    assign restored = write_rows[slice / 2] & write_mask[slice % 2];
 
+    // No restore write can meet a command's acceptance, so the next state
+    // that the snapshot captures leaves restore writes out
     always_comb begin
       in_use_next[slice] = in_use[slice];
       zero_next[slice] = zero[slice];
@@ -59,20 +98,20 @@ module tce_tracker (
         in_use_next[slice] = 1'b1;
         zero_next[slice] = update_zeroing;
         poison_next[slice] = 1'b0;
-      end else if (restored) begin
-        in_use_next[slice] = restore_in_use[slice % 2];
-        zero_next[slice] = restore_zero[slice % 2];
-        poison_next[slice] = restore_poison[slice % 2];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (reset || switch_in) begin
+      if (reset || clear_flags) begin
         in_use[slice] <= 1'b0;
         zero[slice] <= 1'b0;
         poison[slice] <= 1'b0;
+      end else if (restored) begin
+        in_use[slice] <= write_in_use[slice % 2];
+        zero[slice] <= write_zero[slice % 2];
+        poison[slice] <= write_poison[slice % 2];
       end else begin
-        in_use[slice] <= in_use_next[slice] & ~release_flags;
+        in_use[slice] <= in_use_next[slice] & ~release_q;
         zero[slice] <= zero_next[slice];
         poison[slice] <= poison_next[slice];
       end
