@@ -1,0 +1,341 @@
+Testbench
+=========
+
+The testbench ``tce_tb`` checks ``tce_top`` at its ports against the Interface
+page. It holds one instance of the design, ``dut``, with its default
+parameters, and models of everything around it: the tile file, the core's
+issue logic, the L2 and a system-bus master. A reference model, written from
+the Interface page and not from the RTL, predicts every output that the page
+defines and compares it with the design in every cycle. The testbench never
+reaches inside ``dut``, uses no DPI and writes no files.
+
+Running the testbench
+---------------------
+
+You run every run at four staging slots with ``make bench``, and the runs that
+apply to two staging slots with ``make bench-slots2``. Each target builds the
+testbench once with Verilator (into ``build/tb`` or ``build/tb-slots2``), runs
+each run from the project's root with ``+period_ns=0.714`` added last, and
+ends with a line ``N passed, N failed``. It fails when any run fails.
+
+To repeat one run, start the binary from the project's root::
+
+   build/tb/tce_tb +test=hazards +seed=1 +period_ns=0.714
+
+A run passes when the last line that it prints is ``BENCH PASS``. A failed
+check prints ``ERROR cycle N:`` with the cycle and the signal, and the run
+stops with ``BENCH FAIL`` after twelve errors, or at its end. Every run has a
+watchdog of 200,000 cycles, and each wait inside a run has its own limit.
+
+=================== ===========================================================
+Plusarg             Meaning
+=================== ===========================================================
+``+test=NAME``      run to start (default ``workload``)
+``+seed=N``         seed of the testbench's own random generator (default 1)
+``+period_ns=P``    period of ``clk_eng``; ``clk_ctl`` has twice the period and
+                    rises with every second rising edge of ``clk_eng``
+``+trace_from=N``   print the ports of each cycle from cycle N
+``+trace_to=M``     last traced cycle (default N+200)
+``+max_errors=N``   errors before a run stops (default 12)
+=================== ===========================================================
+
+The four-state simulator runs the same two files with the RTL and the macro
+and cell models, with ``--top tce_tb`` and the same plusargs. The tool pages
+in ``tools/`` give its command.
+
+How the testbench works
+-----------------------
+
+One process advances the whole testbench once a cycle. It samples every output
+at the falling edge of ``clk_eng``, lets the reference model and the
+surrounding models take that cycle, and applies the inputs of the next cycle
+an eighth of a period after the next rising edge. The AXI4-Lite inputs and
+``rst_ctl_n`` change only after rising edges of ``clk_ctl``. Inputs must not
+change at the rising edge itself, because in a cycle-based simulator they race
+with the design's gated clocks, which then take some of them a cycle early.
+Scan inputs are held at 0.
+
+=========================== ===================================================
+File                        Contents
+=========================== ===================================================
+``tb/tce_tb.sv``            top: clocks, ``dut``, sampling and driving, the
+                            helper tasks and the selection of the run
+``tb/tce_tb_runs.svh``      the runs
+``tb/tce_tb_pkg.sv``        package: constants, the port structures, and the
+                            classes below
+``tb/tce_ref_model.svh``    reference model
+``tb/tce_bench.svh``        the step of each cycle, the command driver and the
+                            AXI4-Lite master
+``tb/tce_tile_file.svh``    tile file, which returns a row two cycles after
+                            its request and applies restore and core writes
+``tb/tce_core_model.svh``   core, which presents a lookup a cycle and replays
+                            from the first stalled one
+``tb/tce_l2_model.svh``     L2 with tagged credits, commit and read delays,
+                            reads in any order and error injection
+``tb/tce_image.svh``        context image, header and save-area layout
+``tb/tce_track.svh``        history of register values for reads
+``tb/tce_rng.svh``          random generator seeded from ``+seed``
+``tb/bench.mk``             the ``bench`` and ``bench-slots2`` targets
+=========================== ===================================================
+
+The reference model keeps the true image of every context, the tracker flags
+and pending bits of the running context, the slots with their images, counts
+and drains, the context table and the registers. It takes the saved image of
+a context when the command that snapshots it is accepted, because the rows
+that a snapshot has not yet considered cannot change before it reads them.
+The L2 model makes a write visible only at its credit, so a read that the
+engine issues before a commit returns the older data.
+
+Before a command, the core stops presenting lookups, and it resumes in the
+cycle after the transfer (three cycles after a RELEASE). From the moment the
+testbench wants to issue a command until 16 cycles after its transfer, the L2
+holds its credits back, unless no slot could be taken without a drain ending.
+A slot that turns clean in that window would otherwise make the choice of the
+snapshot's slot depend on a cycle that the ports do not show.
+
+What is checked
+---------------
+
+================== ============================================================
+Ports              Checks
+================== ============================================================
+``snap_``          Row k is requested in cycle S+k of a snapshot exactly when
+                   it holds a slice that must be saved, and never outside a
+                   snapshot. S follows from the first request, and no request
+                   comes before the cycle after the transfer.
+``rest_``          ``rest_valid`` equals the OR of ``rest_we``, and
+                   ``rest_we`` and ``rest_poison`` are 0 without it. Each
+                   written slice is pending and carries the saved data and
+                   poison, or zeros. Staged restores and zero fills keep the
+                   cadence R+k and write every pending slice of each row.
+                   Fetched rows go in increasing order, only after their
+                   slices and header have arrived. No row is written before
+                   the snapshot of the same command has considered it. At
+                   ``sw_done`` no slice is pending and the tile file holds
+                   the image, except the slices that the core wrote.
+``haz_stall``      The value in cycle n+2 equals the model's answer for the
+                   lookup of cycle n, in every cycle: rules 1 to 5, 0 after no
+                   lookup, 1 in reset.
+``trap_``          ``trap_valid`` comes with the first stalled lookup while the
+                   matrix state is disabled, once, with the running context.
+``sw_``            ``sw_ready`` is low in reset, from the cycle after a
+                   transfer until ``sw_done``, while ``table_valid`` is clear,
+                   during a control reset and until the zero fill after an
+                   engine reset ends. It must be high after 24 idle cycles
+                   when a free or clean slot exists. Each accepted command gets
+                   one ``sw_done``: in the next cycle for the commands that end
+                   at once, otherwise not before its conditions hold and at
+                   most four cycles after its last port event, plus two cycles
+                   for each trailing row that a fetch did not need to write.
+``l2w_``           A beat that waits holds its address, slot, data and poison.
+                   Beat j of a drain goes to base+j with the header or the
+                   slice and the slice's poison. A drain starts only from a
+                   held slot whose own beats and whose context's beats are all
+                   committed, the flushed slot or the oldest eligible one
+                   first. At most 128 beats are uncommitted.
+``l2r_``           Reads come only during a fetch, inside the save area, the
+                   header before any slice, each beat once, with a tag that is
+                   not outstanding, never for a slice that a grant has
+                   cleared, and none after a bad header.
+``axi_``           ``awready`` rises with ``wready``, each response comes in
+                   the control cycle after acceptance, holds until it is taken
+                   and is OKAY. Readies are low and responses absent in a
+                   control reset.
+registers          Control-domain registers are compared exactly, with the
+                   value before a write of the same cycle. Values that come
+                   from the engine may match any value that the model held
+                   from 14 cycles before to 8 cycles after the read.
+``irq_status``     Equal to the OR of STATUS and IRQ_ENABLE once that has been
+                   stable for 12 cycles, and low in a control reset.
+reset              The ready and stall overrides hold from the edge that
+                   enters reset, registered valids are low from the next
+                   cycle, and every control output is known afterwards. The
+                   zero fill writes 64 rows, one a cycle, with ``rest_we`` =
+                   11.
+================== ============================================================
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Run
+     - Stimulus
+     - Findings
+   * - ``workload``
+     - Six contexts, two full and four compacted, one of them sparse, with a
+       lookup every cycle. Full contexts first switch with the L2 always ready,
+       to measure the figures. Then 44 random operations (mostly SWITCH, with
+       SAVE, FLUSH and RELEASE), the L2 ready in 85% of cycles, commits after 2
+       to 24 cycles and reads after 4 to 40 cycles in any order.
+     - figures, power
+   * - ``hazards``
+     - A read of pending tile 1 and an overwrite of it one cycle later after a
+       fetched restore starts. Overwrites and zeroing overwrites of tiles 0 and
+       7 from the first cycle after a switch-in from L2 and from staging. An
+       overwrite of pending tile 2 with rows 0x00FF, then a read of the whole
+       tile. Then 16 random switches with random lookups.
+     - R1, R2, R3
+   * - ``switch_order``
+     - A second SWITCH held at ``sw_valid`` while the first is still fetched.
+       SWITCH 1 to 1, SAVE, FLUSH and RELEASE of the running context, RESTORE,
+       the reserved operations, an AXI write and read in one cycle, byte
+       enables, unmapped addresses, a SWITCH that names another outgoing
+       context, and a FLUSH of a clean slot followed by a fetch.
+     - R4, R17
+   * - ``round_robin``
+     - Five contexts on four slots, a switch every 70 cycles, the L2 ready half
+       the time. After the first five, every switch must restore from staging,
+       and drains are abandoned with late beats.
+     - R5, S2
+   * - ``formats``
+     - A full context fetched, drained in 128 beats, flushed and fetched back,
+       a context with no slice in use, and a full context that becomes
+       compacted.
+     - R6
+   * - ``credits``
+     - The header of one context committed 400 cycles late, then a FLUSH and an
+       immediate fetch, a FLUSH of a clean slot, and commits after 150 to 220
+       cycles so that a full drain fills every credit.
+     - R7, S1
+   * - ``compacted``
+     - A context of even rows and one of rows 0, 2, 3, 5, 6 and so on switch
+       three times each way, each restored from staging in 64 cycles (127 at
+       two slots) while the other is snapshotted.
+     - R8
+   * - ``reset_ctl``
+     - A control reset during a fetch, with a SWITCH, an AXI read and an AXI
+       write waiting for the first cycle after it. The table is rewritten
+       without bit 31 and must keep every ``full`` bit. Then a control reset
+       with no traffic.
+     - R9, S4
+   * - ``reset_eng``
+     - An engine reset in mid-fetch with a lookup of tile 7 every cycle, then
+       LOST, the table, RUNNING and STATUS, a SWITCH out of the disabled
+       context, an engine reset with no traffic and a SWITCH waiting for the
+       first cycle after it, and a switch-in of a lost context.
+     - R10, R11, S3, S6
+   * - ``ecc``
+     - A one-shot single-bit injection (one corrected word), injection on 64
+       back-to-back rows, a double-bit injection before a staged restore, the
+       poisoned slice kept through staging, a drain and L2, and L2 errors on a
+       slice and on a header.
+     - R12, R13, S5
+   * - ``trap``
+     - A switch-in of a disabled context, the single trap, the enable by AXI, a
+       second disabled context that traps again, and a staged context that is
+       disabled and comes back as zeros.
+     - trap
+
+At two staging slots ``bench-slots2`` leaves out ``round_robin``, which needs
+four slots to keep five contexts staged.
+
+Figures
+-------
+
+The workload run prints the four figures. The hazard latency is taken from
+the first lookup of every run of stalls that follows at least four lookups
+without a stall, as the cycles until ``haz_stall`` rises, and the figure is
+the largest. The other three are spans from the first to the last row or beat,
+inclusive, and each is the largest seen.
+
+============================ ======================================= ========== ======== ========
+Figure                       Measured over                           Target     4 slots  2 slots
+============================ ======================================= ========== ======== ========
+``snapshot_cycles``          snapshots of a full context             64         64       127
+``drain_cycles``             drains of a full context while the L2   128        128      128
+                             was ready in every cycle and no staged
+                             restore paused them
+``staged_restore_cycles``    staged restores of a full context with  64         64       127
+                             row 0 and row 63 written
+``hazard_latency_cycles``    the whole run                           at most 3  2        2
+============================ ======================================= ========== ======== ========
+
+At two slots the staged SWITCH of the workload runs its snapshot and restore
+at half rate, which gives 127.
+
+Results on the RTL
+------------------
+
+Every run passes on the RTL at both slot counts in Verilator. The eleven runs
+at four slots take about 1.6 s of wall time together, and the ten runs at two
+slots about 1.2 s. In the four-state simulator every run ends with
+``BENCH PASS`` and no check of the testbench fails, but the simulator exits 1
+because assertions of the RTL (``tce_staging.sv`` line 198, ``tce_restore.sv``
+lines 94 and 395 to 396) fail at the first three rising edges, while the reset
+synchronizers are still unknown.
+
+A first version of the testbench changed its inputs at the rising edge. In
+Verilator that made the design look a cycle late on ``sw_ready``,
+``haz_stall`` and ``sw_done`` and a cycle early on the tile data and on
+``l2w_ready``, while the four-state simulator passed. The current timing
+removes this race, and both simulators agree.
+
+Where the Interface page is silent
+----------------------------------
+
+The testbench assumes the following. A design that takes the other choice
+fails the check named.
+
+1. The first lookup that sees a switch-in (all slices pending, the new matrix
+   state) is the one presented in the cycle after the transfer. For RELEASE,
+   the core leaves two idle cycles first.
+2. Row k of a snapshot counts as considered for the lookup that is evaluated
+   in cycle S+k or later. For a lookup evaluated in the cycle in which row k
+   is considered (the two cycles of row k at half rate), either answer is
+   accepted and the model follows it.
+3. Until the first request of a snapshot fixes S, answers of rule 4 that S
+   would decide follow the engine and are checked once S is known. When the
+   snapshot requests no row they stay unchecked.
+4. At two slots a SWITCH that restores from staging runs its snapshot and its
+   restore at half rate, with row k in cycles S+2k and R+2k. Every other
+   snapshot and restore runs at full rate.
+5. A fetched row may be written in two cycles, one slice in each, as long as
+   rows never go back and no pending slice is left behind a later row.
+6. Lookups presented while the engine is in reset, up to the last cycle
+   before it leaves reset, are answered with a stall. The trap after an engine
+   reset may come with any of those answers or with the first stall of rule 1.
+7. A staged slice that is not live is written as zeros with ``rest_poison``
+   low, even when its staging word is uncorrectable. ECC counts and status of
+   staging rows never written since power-up are not checked.
+8. A drain may read a row with two live slices once or twice, and may read up
+   to ten beats ahead of the L2 write channel, so the ECC counters are
+   checked against a range.
+9. A drain uses the base captured when the command that filled its slot was
+   accepted. The runs never change the base of a staged context.
+10. A table write takes effect in the engine by the time its write response
+    is seen, and the runs issue commands only after that. An enable of the
+    running context reaches the matrix state within 12 engine cycles of the
+    write's acceptance.
+11. Unused register bits read as 0, bit 31 of CTX_CTRL reads as 0, and a write
+    with bit 31 takes ``full`` from bit 1 only when byte 0 is enabled too.
+12. ECC_INJECT is written while no snapshot runs, and the next row written is
+    the first requested row of the next snapshot.
+13. A control reset leaves the matrix state of the running context alone.
+14. The L2 drops uncommitted beats at an engine reset. The contexts that they
+    belong to are lost anyway.
+15. A fetch may issue a read for a slice granted up to two cycles before the
+    read first appears on the port.
+16. ``sw_done`` comes within four cycles of the command's last port event (two
+    more for each trailing row that a fetch did not write). This bound is the
+    testbench's own.
+
+Known weaknesses
+----------------
+
+* SLOTS is checked with HELD and DRAIN taken as one state, and without the
+  context field of free slots. NOT_CURRENT, RUNNING, STATUS and the counters
+  are checked only when a run reads them.
+* The order of drains is checked only against an older held slot that has
+  been eligible for 12 cycles, and against a flushed slot after 12 cycles.
+* The latency of drains and fetches is free, so a mutant that only delays them
+  is caught only through ``sw_done``, the figures or a watchdog.
+* The data of poisoned slices and the context number in a fetched header are
+  not checked, and neither is ``scan_out``.
+* The saturating ECC counters and the wrapping command counter never reach
+  their limits.
+* Contexts lost in an engine reset are not restored again with their old
+  images, so their L2 contents after the reset are not checked.
+* Only overlapping resets at power-up are run.
