@@ -61,6 +61,7 @@ class tce_bench;
   bit [31:0] last_read;
   longint trace_from;
   longint trace_to;
+  int poll_percent;
 
   function new(longint unsigned seed, int slot_setting);
     rng = new(seed);
@@ -95,6 +96,7 @@ class tce_bench;
     last_read = '0;
     trace_from = -1;
     trace_to = -1;
+    poll_percent = 6;
   endfunction
 
   // Print the ports of one cycle, for debugging a run
@@ -348,6 +350,8 @@ class tce_bench;
     drive.axi_wstrb = w_op.strb;
     drive.axi_bready = rng.chance(bready_percent);
 
+    // read a register now and then, so the status logic is seen during traffic
+    if (r_state == 0 && axi_reads.size() == 0 && rng.chance(poll_percent)) axi_read(poll_address());
     if (r_state == 0 && axi_reads.size() > 0) begin
       r_op = axi_reads.pop_front();
       r_state = 1;
@@ -355,6 +359,23 @@ class tce_bench;
     drive.axi_arvalid = (r_state == 1);
     drive.axi_araddr = r_op.addr;
     drive.axi_rready = rng.chance(rready_percent);
+  endfunction
+
+  function bit [11:0] poll_address();
+    case (rng.below(12))
+      0: return REG_STATUS;
+      1: return REG_RUNNING;
+      2: return REG_SLOTS;
+      3: return REG_LOST;
+      4: return REG_COMMANDS;
+      5: return REG_NOT_CURRENT;
+      6: return REG_ECC_CORRECTED;
+      7: return REG_ECC_UNCORRECTABLE;
+      8: return REG_ECC_INJECT;
+      9: return ctx_reg(rng.below(CONTEXTS), 2);
+      10: return ctx_reg(rng.below(CONTEXTS), rng.below(2));
+      default: return REG_CONTROL;
+    endcase
   endfunction
 
   function void axi_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
