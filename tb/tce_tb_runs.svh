@@ -647,6 +647,18 @@
     bench.core_on = 1;
     cycles(100);
     core_stop();
+
+    // the outgoing context of an accepted SWITCH must be lost as well
+    progress("engine reset in the cycle after a SWITCH is accepted");
+    issue(OP_SWITCH, 5, 1);
+    bench.eng_reset_cycles = 6;
+    cycles(10);
+    while (model.eng_sync || model.fill_expected) @(stepped);
+    cycles(20);
+    reg_read(REG_LOST);
+    reg_read(ctx_reg(5, 2));
+    reg_read(ctx_reg(1, 2));
+    switch_to(5);
     switch_to(2);
     wait_drained();
     read_status_registers();
