@@ -26,3 +26,5 @@ $(SYNTH_DIR)/tce_top.v: $(SYNTH_DIR)/.inputs $(KIT_DIR)/.built
 synth: $(SYNTH_DIR)/tce_top.v
 
 .PHONY: synth synth-inputs
+
+-include tools/checks.mk
