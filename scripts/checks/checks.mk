@@ -3,9 +3,13 @@
 CHECKS_DIR := $(BUILD)/checks
 CHECKS := slvt straps scan xprop latency layers
 CHECK_FINAL_DIR ?= $(BUILD)/flow/final
-CHECK_DEF ?= $(firstword $(wildcard $(CHECK_FINAL_DIR)/tce_top.def) $(PLACED_DEF))
 CHECK_GDS ?= $(CHECK_FINAL_DIR)/tce_top.gds
-CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+
+# Take the final layout, or else the latest stage of the current run
+CHECK_STAGES := 11_final 10_droute 9_groute 8_repair 7_cts 6_place
+CHECK_DEF ?= $(firstword $(wildcard $(CHECK_FINAL_DIR)/tce_top.def) \
+  $(foreach stage,$(CHECK_STAGES),$(wildcard $(FLOW_DIR)/$(stage).def)))
+CHECK_CHAINS ?= $(dir $(realpath $(CHECK_DEF)))scan_chains.txt
 CHECK_NETLIST := $(CHECKS_DIR)/tce_top.v
 CHECK_PYTHON ?= python3
 CASES := tests/cases
