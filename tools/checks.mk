@@ -6,7 +6,7 @@ include scripts/checks/checks.mk
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the
 # real build folder with its inputs one folder below.
 EQUIV_DIR = $(realpath $(BUILD))/checks/equiv
-EQUIV_NETLIST ?= $(CHECK_NETLIST)
+EQUIV_NETLIST ?= $(firstword $(wildcard $(basename $(realpath $(CHECK_DEF))).v) $(CHECK_NETLIST))
 EQUIV_RTL ?= rtl
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_THREADS := 4
