@@ -210,6 +210,13 @@ def main():
         clocks = {clock for _, clock, _ in chains}
         if not clocks <= {"clk_eng", "clk_ctl"}:
             raise ValueError(f"chains on unknown clocks: {', '.join(sorted(clocks - {'clk_eng', 'clk_ctl'}))}")
+        scan_flops = re.findall(r"^\s*SDF\w+\s+(\\\S+|\w+)\s*\(", text, re.M)
+        other_flops = re.findall(r"^\s*(?:DFF|ASYNC_DFF)\w*\s+(\\\S+|\w+)\s*\(", text, re.M)
+        listed = sum(length for _, _, length in chains)
+        print(f"scan: {len(scan_flops)} scan flops in the netlist, {listed} in the chains; "
+              f"{len(other_flops)} flops without scan" + (f": {', '.join(other_flops)}" if 0 < len(other_flops) <= 8 else ""))
+        if len(scan_flops) != listed:
+            raise ValueError(f"the chains hold {listed} flops and the netlist {len(scan_flops)} scan flops")
         flavours = sorted({vt for vt in re.findall(r"_ASAP7_75t_(L|R|SL)\b", text)}) or ["R"]
         models_path = os.path.join(options.work, "cells.v")
         count = write_models(options.kit_models, options.cell_models, flavours, models_path)
