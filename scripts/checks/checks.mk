@@ -5,10 +5,11 @@ CHECKS := slvt straps scan xprop latency layers
 CHECK_FINAL_DIR ?= $(BUILD)/flow/final
 CHECK_GDS ?= $(CHECK_FINAL_DIR)/tce_top.gds
 
-# Take the final layout, or else the latest stage of the current run
+# Take the latest stage of the current run, or else the final layout. The final folder
+# can still point at an older run, which would not match the RTL and the chain list.
 CHECK_STAGES := 11_final 10_droute 9_groute 8_repair 7_cts 6_place
-CHECK_DEF ?= $(firstword $(wildcard $(CHECK_FINAL_DIR)/tce_top.def) \
-  $(foreach stage,$(CHECK_STAGES),$(wildcard $(FLOW_DIR)/$(stage).def)))
+CHECK_DEF ?= $(firstword $(foreach stage,$(CHECK_STAGES),$(wildcard $(FLOW_DIR)/$(stage).def)) \
+  $(wildcard $(CHECK_FINAL_DIR)/tce_top.def))
 CHECK_CHAINS ?= $(dir $(realpath $(CHECK_DEF)))scan_chains.txt
 CHECK_NETLIST := $(CHECKS_DIR)/tce_top.v
 CHECK_PYTHON ?= python3
