@@ -82,7 +82,9 @@ def main():
             unknown[master] = unknown.get(master, 0) + 1
     cells = sum(counts.values())
 
-    print(f"slvt: {len(masters)} instances, {macros} macros, {physical} fill, tap and decap cells left out")
+    print(f"slvt: {len(masters)} instances; counted are the standard cells of the three Vt flavours, "
+          f"tie cells, clock gates and clock buffers among them; left out are {macros} macros and "
+          f"{physical} fill, tap and decap cells")
     for vt, name in (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT")):
         share = 100.0 * counts[vt] / cells if cells else 0.0
         print(f"slvt: {name:4} {counts[vt]:7d} cells {share:5.1f}%")
