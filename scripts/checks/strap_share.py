@@ -151,9 +151,14 @@ def main():
         core = [min(int(r[0]) for r in rows), min(int(r[1]) for r in rows),
                 max(int(r[0]) + int(r[2]) * int(r[4]) for r in rows), max(heights) + height]
         tracks = {}
-        for axis, start, count, step, layer in re.findall(
-                r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)\s*;", text, re.M):
+        track_lines = re.findall(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)\s*;",
+                                 text, re.M)
+        for axis, start, count, step, layer in track_lines:
             tracks.setdefault((layer, axis), set()).update(int(start) + k * int(step) for k in range(int(count)))
+        if len(track_lines) != len(re.findall(r"^TRACKS\s", text, re.M)):
+            raise ValueError("a TRACKS line of another form, such as one with masks, cannot be read")
+        if len(rows) != len(re.findall(r"^ROW\s", text, re.M)):
+            raise ValueError("a ROW line of another form cannot be read")
         wires, nets = read_special_wires(text)
     except (OSError, ValueError, IndexError) as error:
         print(f"straps: cannot be read: {error}")
