@@ -11,7 +11,6 @@ import time
 import simulation
 
 TIMEOUT = 900
-FLAVOURS = ("L", "R", "SL")
 
 
 def read_chains(path):
@@ -227,19 +226,20 @@ def main():
         print("scan: FAIL")
         return 1
 
-    values = {"clk_eng": "1'b0", "clk_ctl": "1'b0", "rst_eng_n": "1'b1", "rst_ctl_n": "1'b1",
-              "scan_en": "1'b1", "scan_mode": "1'b1"}
+    # Hold the resets off and every other input at 0, with scan_mode and scan_en set
+    values = {"rst_eng_n": "1'b1", "rst_ctl_n": "1'b1", "scan_en": "1'b1", "scan_mode": "1'b1"}
     declarations = []
     for direction, width, name in ports:
+        kind = f"logic {width} {name}" if width else f"logic {name}"
         if direction == "input":
-            declarations.append(f"  logic {width} {name} = {values.get(name, chr(39) + '0')};".replace("  ", " ", 1))
+            declarations.append(f"  {kind} = {values.get(name, chr(39) + '0')};")
         else:
-            declarations.append(f"  logic {width} {name};".replace("  ", " ", 1))
+            declarations.append(f"  {kind};")
     longest = max(length for _, _, length in chains)
     bench = BENCH.format(chains=len(chains), shifts=2 * longest,
                          lengths=", ".join(str(length) for _, _, length in chains),
                          clocks=", ".join("1" if clock == "clk_ctl" else "0" for _, clock, _ in chains),
-                         declarations="\n".join("  " + line.strip() for line in declarations), top=top)
+                         declarations="\n".join(declarations), top=top)
     bench_path = os.path.join(options.work, "tce_scan_tb.sv")
     with open(bench_path, "w") as handle:
         handle.write(bench)
