@@ -175,6 +175,7 @@ class tce_ref_model;
   longint slot_held_at[SLOTS];
   longint slot_quiet_since[SLOTS];
   longint flush_at;
+  int flush_busy_slot;
   longint held_counter;
   tce_drain slot_drain[SLOTS];
   tce_drain drains[$];
@@ -396,6 +397,7 @@ class tce_ref_model;
   function bit [15:0] not_current_now();
     bit [15:0] mask = '0;
     if (matrix_enabled) mask[running] = 1'b1;
+    if (sn_active && sn_slot < 0) mask[sn_ctx] = 1'b1;
     for (int s = 0; s < slots; s++)
       if (st[s] == SLOT_FILL || st[s] == SLOT_HELD || st[s] == SLOT_DRAIN) mask[slot_ctx[s]] = 1'b1;
     return mask;
@@ -1188,7 +1190,8 @@ class tce_ref_model;
   // when it has been eligible long enough for the engine to have seen it.
   function void check_drain_order(int id);
     if (flush_front >= 0) begin
-      if (id != flush_front && c > flush_at + 12)
+      if (id != flush_front && id != flush_busy_slot && c > flush_at + 12 && slot_count[flush_front] == 0 &&
+          c > slot_quiet_since[flush_front] + 12 && !beats_of_context(slot_ctx[flush_front], flush_front))
         fail($sformatf("drain of slot %0d started ahead of the flushed slot %0d", id, flush_front));
       return;
     end
@@ -1327,7 +1330,23 @@ class tce_ref_model;
     return choose_slot(out_ctx) >= 0;
   endfunction
 
+  // A held slot may already have beats in the drain FIFO that the port has
+  // not shown yet, so keep a record that can take them as late beats.
+  function void abandon_unseen(int s);
+    tce_drain d;
+    if (st[s] != SLOT_HELD || slot_drain[s] != null) return;
+    d = new(s, slot_image[s], slot_base[s]);
+    for (int k = 0; k < ROWS; k++) begin
+      d.inject_mode[k] = inject_mode[s][k];
+      d.inject_column[k] = inject_column[s][k];
+    end
+    d.abandoned = 1;
+    drains.push_back(d);
+    while (drains.size() > 16) void'(drains.pop_front());
+  endfunction
+
   function void take_slot(int s, int ctx, tce_image image);
+    abandon_unseen(s);
     if (is_open(slot_drain[s])) begin
       slot_drain[s].abandoned = 1;
       abandoned_drains++;
@@ -1342,6 +1361,7 @@ class tce_ref_model;
   endfunction
 
   function void free_slot(int s);
+    abandon_unseen(s);
     if (is_open(slot_drain[s])) slot_drain[s].abandoned = 1;
     slot_drain[s] = null;
     st[s] = SLOT_FREE;
@@ -1386,6 +1406,7 @@ class tce_ref_model;
       end
       cmd_flush_slot = s;
       flush_at = c;
+      flush_busy_slot = (out.l2w_valid === 1'b1) ? int'(out.l2w_id) : -1;
       if (st[s] == SLOT_HELD) flush_front = s;
       return;
     end

@@ -287,6 +287,23 @@
     cycles(60);
     core_stop();
 
+    // two held slots wait behind a stalled drain, and the younger is flushed
+    // it needs three slots besides the one that drains
+    if (SLOTS >= 4) begin
+      progress("FLUSH moves a held slot ahead of an older one");
+      wait_drained();
+      bench.l2.ready_low = 1;
+      switch_to(1);
+      switch_to(2);
+      switch_to(3);
+      cycles(20);
+      issue(OP_FLUSH, 2, 0);
+      cycles(30);
+      bench.l2.ready_low = 0;
+      wait_done();
+      wait_drained();
+    end
+
     progress("FLUSH of a clean slot, then the context comes from L2");
     switch_to(3);
     wait_drained();
