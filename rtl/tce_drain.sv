@@ -334,7 +334,7 @@ module tce_drain #(
     end
   end
 
-  assign l2w_valid = l2w_valid_q & ~reset;
+  assign l2w_valid = l2w_valid_q;
 
   // Reservations from issue until the beat leaves the output register
   always_ff @(posedge clk) begin

@@ -78,8 +78,8 @@ module tce_regs #(
   logic [CONTEXTS-1:0][15:0] base_high;
 
   // Handshakes: ready for one cycle once both address and data are valid
-  assign write_now = awready_q & axi_awvalid & axi_wvalid;
-  assign read_now = arready_q & axi_arvalid;
+  assign write_now = awready_q & axi_awvalid & axi_wvalid & ~reset;
+  assign read_now = arready_q & axi_arvalid & ~reset;
   assign write_word = axi_awaddr[11:2];
   assign read_word = axi_araddr[11:2];
 
@@ -105,9 +105,9 @@ module tce_regs #(
     end
   end
 
-  assign axi_awready = awready_q & ~reset;
-  assign axi_wready = awready_q & ~reset;
-  assign axi_arready = arready_q & ~reset;
+  assign axi_awready = awready_q;
+  assign axi_wready = awready_q;
+  assign axi_arready = arready_q;
   assign axi_bresp = 2'b00;
   assign axi_rresp = 2'b00;
 
@@ -265,6 +265,6 @@ module tce_regs #(
     end
   end
 
-  assign irq_status = irq_q & ~reset;
+  assign irq_status = irq_q;
 
 endmodule

@@ -50,6 +50,7 @@ module tce_restore (
 
   // scoreboard
   output logic [63:0]   check_rows,
+  output logic [5:0]    check_row,
   output logic [1:0]    check_write,
   output logic [1:0]    check_exact,
   output logic [7:0]    check_version,
@@ -64,7 +65,6 @@ module tce_restore (
   output logic [1:0]    tracker_poison,
 
   // restore port
-  output logic          rest_valid,
   output logic [5:0]    rest_row,
   output logic [1:0]    rest_we,
   output logic [1:0]    rest_poison,
@@ -334,6 +334,7 @@ module tce_restore (
 
   // The zero fill after a reset writes without a check, since the scoreboard is empty
   assign check_rows = candidate_select;
+  assign check_row = candidate_row;
   assign check_write = candidate_fill ? 2'b00 : candidate_write;
   assign check_exact = candidate_exact;
   assign check_version = candidate_version;
@@ -368,8 +369,7 @@ module tce_restore (
     rest_row <= candidate_row;
   end
 
-  assign rest_we = we_q & {2{~reset}};
-  assign rest_valid = |rest_we;
+  assign rest_we = we_q;
 
   // Data mux, select flops replicated per column
   logic [15:0] take_staged;

@@ -16,7 +16,7 @@ module tce_scoreboard (
   output logic        haz_stall,
 
   input  logic        matrix_enabled,
-  input  logic [6:0]  rows_considered,
+  input  logic [6:0]  rows_considered_next,
   input  logic        switch_in,
 
   // side effects of a lookup that passed in the cycle before, to the tracker
@@ -28,6 +28,7 @@ module tce_scoreboard (
 
   // restore-port write check
   input  logic [63:0] check_rows,
+  input  logic [5:0]  check_row,
   input  logic [1:0]  check_write,
   input  logic [1:0]  check_exact,
   input  logic [7:0]  check_version,
@@ -44,15 +45,17 @@ module tce_scoreboard (
   logic [127:0]      pending;
   logic [127:0][3:0] version;
 
-  // Input register
+  // Input register, with tiles decoded and the snapshot rule compared here
   logic        lookup_valid;
-  logic [2:0]  tile_a;
-  logic [2:0]  tile_b;
   logic [2:0]  tile_c;
+  logic [7:0]  select_a;
+  logic [7:0]  select_b;
+  logic [7:0]  select_c;
   logic [2:0]  reads;
   logic        writes;
   logic        overwrites;
   logic [15:0] rows;
+  logic [7:0]  row_ahead;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -63,13 +66,21 @@ module tce_scoreboard (
   end
 
   always_ff @(posedge clk) begin
-    tile_a <= haz_tile_a;
-    tile_b <= haz_tile_b;
     tile_c <= haz_tile_c;
+    select_a <= 8'd1 << haz_tile_a;
+    select_b <= 8'd1 << haz_tile_b;
+    select_c <= 8'd1 << haz_tile_c;
     reads <= haz_read;
     writes <= haz_write;
     overwrites <= haz_overwrite;
     rows <= haz_rows;
+  end
+
+  // A row is ahead of the snapshot when the count of the lookup's cycle does not pass it
+  for (genvar row = 0; row < 8; row++) begin : g_ahead
+    always_ff @(posedge clk) begin
+      row_ahead[row] <= ({1'b0, haz_tile_c, 3'(row)} >= rows_considered_next);
+    end
   end
 
   // Lookup
@@ -79,7 +90,6 @@ module tce_scoreboard (
   logic        write_hazard;
   logic        snapshot_hazard;
   logic [7:0]  row_named;
-  logic [7:0]  row_ahead;
   logic        primary;
   logic        stall;
   logic        primary_1;
@@ -92,13 +102,18 @@ module tce_scoreboard (
     assign tile_pending[tile] = |pending[16*tile +: 16];
   end
 
-  assign pending_c = pending[16*tile_c +: 16];
-  assign read_hazard = (reads[0] & tile_pending[tile_a]) | (reads[1] & tile_pending[tile_b]) | (reads[2] & tile_pending[tile_c]);
+  always_comb begin
+    pending_c = 16'd0;
+    for (int tile = 0; tile < 8; tile++) begin
+      pending_c = pending_c | (pending[16*tile +: 16] & {16{select_c[tile]}});
+    end
+  end
+
+  assign read_hazard = (reads[0] & |(select_a & tile_pending)) | (reads[1] & |(select_b & tile_pending)) | (reads[2] & |(select_c & tile_pending));
   assign write_hazard = writes & ~overwrites & |(pending_c & rows);
 
   for (genvar row = 0; row < 8; row++) begin : g_row
     assign row_named[row] = rows[2*row] | rows[2*row+1];
-    assign row_ahead[row] = ({1'b0, tile_c, 3'(row)} >= rows_considered);
   end
 
   assign snapshot_hazard = (writes | overwrites) & |(row_named & row_ahead);
@@ -127,7 +142,7 @@ module tce_scoreboard (
     end
   end
 
-  assign haz_stall = stall_q | reset;
+  assign haz_stall = stall_q;
 
   // Flag updates reach the tracker one cycle later, off the stall path
   always_ff @(posedge clk) begin
@@ -148,19 +163,24 @@ module tce_scoreboard (
 
   // Grants of overwrites to pending slices
   for (genvar slice = 0; slice < 128; slice++) begin : g_grant
-    assign grant[slice] = passes & overwrites & (tile_c == 3'(slice / 16)) & rows[slice % 16] & pending[slice];
+    assign grant[slice] = passes & overwrites & select_c[slice / 16] & rows[slice % 16] & pending[slice];
   end
 
-  // Restore check, after any grant of the same cycle
-  // The row arrives one-hot, so the selects are AND-OR trees
+  // Restore check. The row arrives one-hot and in binary, and the grant of
+  // the same cycle is applied last, since its stall is the latest signal.
   logic [1:0] check_match;
+  logic [1:0] check_open;
+  logic [1:0] check_conflict;
+  logic       grant_now;
+
+  assign grant_now = lookup_valid & ~stall & overwrites;
 
   for (genvar half = 0; half < 2; half++) begin : g_check
-    logic [63:0] open_rows;
+    logic [63:0] pending_rows;
     logic [3:0]  row_version;
 
     for (genvar row = 0; row < 64; row++) begin : g_row
-      assign open_rows[row] = pending[2*row+half] & ~grant[2*row+half];
+      assign pending_rows[row] = pending[2*row+half];
     end
 
     always_comb begin
@@ -171,7 +191,9 @@ module tce_scoreboard (
     end
 
     assign check_match[half] = check_write[half] & (~check_exact[half] | (row_version == check_version[4*half +: 4]));
-    assign check_ok[half] = check_match[half] & |(open_rows & check_rows);
+    assign check_open[half] = |(pending_rows & check_rows);
+    assign check_conflict[half] = (tile_c == check_row[5:3]) & rows[{check_row[2:0], 1'(half)}];
+    assign check_ok[half] = check_match[half] & check_open[half] & ~(check_conflict[half] & grant_now);
   end
 
   // Pending bits and versions

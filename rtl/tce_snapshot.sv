@@ -22,8 +22,9 @@ module tce_snapshot (
   input  logic [5:0]    snap_row,
   input  logic [1023:0] snap_data,
 
-  // lookups compare their rows against this count
+  // lookups compare their rows against this count, the second for the next cycle
   output logic [6:0]    rows_considered,
+  output logic [6:0]    rows_considered_next,
 
   // staging write
   output logic          write_request,
@@ -121,6 +122,15 @@ module tce_snapshot (
   end
 
   assign rows_considered = active ? considered_count : 7'd64;
+
+  always_comb begin
+    rows_considered_next = rows_considered;
+    if (capture) begin
+      rows_considered_next = 7'd0;
+    end else if (consider_now) begin
+      rows_considered_next = (consider_row == 6'd63) ? 7'd64 : considered_count + 7'd1;
+    end
+  end
 
   // Request port
   always_ff @(posedge clk) begin

@@ -93,6 +93,8 @@ module tce_switch_ctrl #(
   logic [SLOTS-1:0][41:0]  slot_base;
   logic [SLOTS-1:0][127:0] slot_poison;
   logic [SLOTS-1:0]        slot_full;
+  logic [SLOTS-1:0]        slot_all_live;
+  logic                    saved_all_live;
   logic [SLOTS-1:0]        slot_issued;
   logic [SLOTS-1:0][SLOTS-1:0] older;
   logic [SLOTS-1:0]        holds;
@@ -113,8 +115,8 @@ module tce_switch_ctrl #(
   logic out_staged;
   logic long_command;
 
-  assign sw_ready = ready_q & ~reset;
-  assign accept = sw_valid & sw_ready;
+  assign sw_ready = ready_q;
+  assign accept = sw_valid & ready_q & ~reset;
   assign op_switch = (sw_op == 3'd0) & (sw_out_ctx != sw_in_ctx);
   assign op_save = (sw_op == 3'd1);
   assign op_restore = (sw_op == 3'd2);
@@ -166,10 +168,27 @@ module tce_switch_ctrl #(
       restoring <= op_switch | op_restore;
       out_ctx <= sw_out_ctx;
       in_ctx <= sw_in_ctx;
-      out_base <= table_base[sw_out_ctx];
-      in_base <= table_base[sw_in_ctx];
       in_enable <= table_enable[sw_in_ctx];
       in_full <= full_bits[sw_in_ctx];
+    end
+  end
+
+  // Read the bases in the cycle after acceptance, from the captured context
+  // numbers, so that the wide table mux is not behind the command port
+  logic accepted;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      accepted <= 1'b0;
+    end else begin
+      accepted <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accepted) begin
+      out_base <= table_base[out_ctx];
+      in_base <= table_base[in_ctx];
     end
   end
 
@@ -249,7 +268,7 @@ module tce_switch_ctrl #(
     end
   end
 
-  assign plan_go = busy & ~planned & ~command_flush & (~command_snapshot | target_found);
+  assign plan_go = busy & ~accepted & ~planned & ~command_flush & (~command_snapshot | target_found);
 
   // Flush of a staged context
   logic       flush_clean;
@@ -346,7 +365,7 @@ module tce_switch_ctrl #(
     end
   end
 
-  assign sw_done = sw_done_q & ~reset;
+  assign sw_done = sw_done_q;
 
   // Start pulses, one cycle after the plan
   always_ff @(posedge clk) begin
@@ -376,6 +395,9 @@ module tce_switch_ctrl #(
   assign staged_in_use = slot_in_use[staged_slot[SLOT_BITS-1:0]];
   assign staged_zero = slot_zero[staged_slot[SLOT_BITS-1:0]];
   assign staged_poison = slot_poison[staged_slot[SLOT_BITS-1:0]];
+
+  // A context is saved full when all 128 slices are live and nonzero
+  assign saved_all_live = &(saved_in_use & ~saved_zero);
 
   // Slot state
   for (genvar index = 0; index < SLOTS; index++) begin : g_slot
@@ -427,9 +449,10 @@ module tce_switch_ctrl #(
         slot_in_use[index] <= saved_in_use;
         slot_zero[index] <= saved_zero;
         slot_poison[index] <= saved_poison;
+        slot_all_live[index] <= saved_all_live;
       end
       if (drain_go && (drain_pick == 2'(index))) begin
-        slot_full[index] <= &(slot_in_use[index] & ~slot_zero[index]);
+        slot_full[index] <= slot_all_live[index];
       end
     end
 
@@ -481,7 +504,7 @@ module tce_switch_ctrl #(
     if (drain_go) begin
       drain_ctx <= owner[drain_pick[SLOT_BITS-1:0]];
       drain_base <= slot_base[drain_pick[SLOT_BITS-1:0]];
-      drain_full <= &(slot_in_use[drain_pick[SLOT_BITS-1:0]] & ~slot_zero[drain_pick[SLOT_BITS-1:0]]);
+      drain_full <= slot_all_live[drain_pick[SLOT_BITS-1:0]];
     end
     for (int index = 0; index < SLOTS; index++) begin
       if ((state[index] == DRAIN) && slot_issued[index] && (outstanding[index] == 8'd0)) begin
@@ -500,7 +523,8 @@ module tce_switch_ctrl #(
       not_current <= '0;
     end else begin
       for (int context_index = 0; context_index < CONTEXTS; context_index++) begin
-        not_current[context_index] <= matrix_enabled & (running_ctx == 4'(context_index));
+        // The outgoing context counts from acceptance, before its slot is chosen
+        not_current[context_index] <= (matrix_enabled & (running_ctx == 4'(context_index))) | (busy & command_snapshot & ~planned & (out_ctx == 4'(context_index)));
         for (int index = 0; index < SLOTS; index++) begin
           if (((state[index] == FILL) || (state[index] == HELD) || (state[index] == DRAIN)) && (owner[index] == 4'(context_index))) begin
             not_current[context_index] <= 1'b1;

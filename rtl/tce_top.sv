@@ -103,24 +103,62 @@ module tce_top #(
 
   // Resets and clock-gate test enable
   logic eng_reset;
+  logic eng_port_reset;
   logic ctl_reset;
+  logic ctl_port_reset;
   logic eng_gate_test;
 
   tce_reset_sync u_eng_reset (
-    .clk       (clk_eng),
-    .rst_n     (rst_eng_n),
-    .scan_mode (scan_mode),
-    .reset     (eng_reset)
+    .clk        (clk_eng),
+    .rst_n      (rst_eng_n),
+    .scan_mode  (scan_mode),
+    .reset      (eng_reset),
+    .port_reset (eng_port_reset)
   );
 
   tce_reset_sync u_ctl_reset (
-    .clk       (clk_ctl),
-    .rst_n     (rst_ctl_n),
-    .scan_mode (scan_mode),
-    .reset     (ctl_reset)
+    .clk        (clk_ctl),
+    .rst_n      (rst_ctl_n),
+    .scan_mode  (scan_mode),
+    .reset      (ctl_reset),
+    .port_reset (ctl_port_reset)
   );
 
   assign eng_gate_test = scan_en | eng_reset;
+
+  // Port overrides: no ready and no valid while a domain is in reset
+  logic awready_raw;
+  logic bvalid_raw;
+  logic rvalid_raw;
+  logic wready_raw;
+  logic arready_raw;
+  logic irq_raw;
+  logic sw_ready_raw;
+  logic sw_done_raw;
+  logic haz_stall_raw;
+  logic [1:0] rest_we_raw;
+  logic [1:0] rest_poison_raw;
+  logic l2w_valid_raw;
+  logic trap_raw;
+  logic snap_rd_valid_raw;
+  logic l2r_req_valid_raw;
+
+  assign axi_awready = awready_raw & ~ctl_port_reset;
+  assign axi_wready = wready_raw & ~ctl_port_reset;
+  assign axi_arready = arready_raw & ~ctl_port_reset;
+  assign axi_bvalid = bvalid_raw & ~ctl_port_reset;
+  assign axi_rvalid = rvalid_raw & ~ctl_port_reset;
+  assign irq_status = irq_raw & ~ctl_port_reset;
+  assign sw_ready = sw_ready_raw & ~eng_port_reset;
+  assign sw_done = sw_done_raw & ~eng_port_reset;
+  assign haz_stall = haz_stall_raw | eng_port_reset;
+  assign rest_we = rest_we_raw & {2{~eng_port_reset}};
+  assign rest_poison = rest_poison_raw & {2{~eng_port_reset}};
+  assign rest_valid = |rest_we;
+  assign l2w_valid = l2w_valid_raw & ~eng_port_reset;
+  assign trap_valid = trap_raw & ~eng_port_reset;
+  assign snap_rd_valid = snap_rd_valid_raw & ~eng_port_reset;
+  assign l2r_req_valid = l2r_req_valid_raw & ~eng_port_reset;
 
   // Chains are stitched after synthesis, so scan_in has no load yet
   assign scan_out = '0;
@@ -162,23 +200,23 @@ module tce_top #(
     .clk                 (clk_ctl),
     .reset               (ctl_reset),
     .axi_awvalid         (axi_awvalid),
-    .axi_awready         (axi_awready),
+    .axi_awready         (awready_raw),
     .axi_awaddr          (axi_awaddr),
     .axi_wvalid          (axi_wvalid),
-    .axi_wready          (axi_wready),
+    .axi_wready          (wready_raw),
     .axi_wdata           (axi_wdata),
     .axi_wstrb           (axi_wstrb),
-    .axi_bvalid          (axi_bvalid),
+    .axi_bvalid          (bvalid_raw),
     .axi_bready          (axi_bready),
     .axi_bresp           (axi_bresp),
     .axi_arvalid         (axi_arvalid),
-    .axi_arready         (axi_arready),
+    .axi_arready         (arready_raw),
     .axi_araddr          (axi_araddr),
-    .axi_rvalid          (axi_rvalid),
+    .axi_rvalid          (rvalid_raw),
     .axi_rready          (axi_rready),
     .axi_rdata           (axi_rdata),
     .axi_rresp           (axi_rresp),
-    .irq_status          (irq_status),
+    .irq_status          (irq_raw),
     .table_valid         (table_valid),
     .table_base          (table_base),
     .table_enable        (table_enable),
@@ -239,7 +277,7 @@ module tce_top #(
     .read_error            (read_error),
     .header_error          (header_error),
     .bad_command           (bad_command),
-    .command_done          (sw_done),
+    .command_done          (sw_done_raw),
     .full_update           (full_update),
     .full_ctx              (full_ctx),
     .full_value            (full_value),
@@ -305,11 +343,11 @@ module tce_top #(
     .clk              (clk_eng),
     .reset            (eng_reset),
     .sw_valid         (sw_valid),
-    .sw_ready         (sw_ready),
+    .sw_ready         (sw_ready_raw),
     .sw_op            (sw_op),
     .sw_out_ctx       (sw_out_ctx),
     .sw_in_ctx        (sw_in_ctx),
-    .sw_done          (sw_done),
+    .sw_done          (sw_done_raw),
     .ctl_reset        (ctl_reset),
     .table_valid      (table_valid),
     .table_base       (table_base),
@@ -375,6 +413,8 @@ module tce_top #(
   logic         disabled_stall;
   logic [6:0]   rows_considered;
   logic [63:0]  check_rows;
+  logic [5:0]   check_row;
+  logic [6:0]   rows_considered_next;
   logic [1:0]   check_write;
   logic [1:0]   check_exact;
   logic [7:0]   check_version;
@@ -388,7 +428,6 @@ module tce_top #(
   logic [1:0]   tracker_in_use;
   logic [1:0]   tracker_zero;
   logic [1:0]   tracker_poison;
-  logic         trap_raw;
 
   tce_tracker u_tracker (
     .clk            (clk_eng),
@@ -419,7 +458,7 @@ module tce_top #(
     .trap_ctx       (trap_ctx)
   );
 
-  assign trap_valid = trap_raw & ~eng_reset;
+
 
   tce_scoreboard u_scoreboard (
     .clk             (clk_eng),
@@ -432,9 +471,9 @@ module tce_top #(
     .haz_write       (haz_write),
     .haz_overwrite   (haz_overwrite),
     .haz_rows        (haz_rows),
-    .haz_stall       (haz_stall),
+    .haz_stall       (haz_stall_raw),
     .matrix_enabled  (matrix_enabled),
-    .rows_considered (rows_considered),
+    .rows_considered_next (rows_considered_next),
     .switch_in       (switch_in),
     .lookup_update   (lookup_update),
     .update_tile     (update_tile),
@@ -442,6 +481,7 @@ module tce_top #(
     .update_zeroing  (update_zeroing),
     .disabled_stall  (disabled_stall),
     .check_rows      (check_rows),
+    .check_row       (check_row),
     .check_write     (check_write),
     .check_exact     (check_exact),
     .check_version   (check_version),
@@ -459,7 +499,6 @@ module tce_top #(
   logic [5:0]    write_row;
   logic [1023:0] staging_write_data;
   logic [127:0]  staging_write_check;
-  logic          snap_rd_valid_raw;
 
   tce_snapshot u_snapshot (
     .clk             (clk_eng),
@@ -478,6 +517,7 @@ module tce_top #(
     .snap_row        (snap_row),
     .snap_data       (snap_data),
     .rows_considered (rows_considered),
+    .rows_considered_next (rows_considered_next),
     .write_request   (write_request),
     .write_slot      (write_slot),
     .write_row       (write_row),
@@ -492,7 +532,7 @@ module tce_top #(
     .saved_poison    (saved_poison)
   );
 
-  assign snap_rd_valid = snap_rd_valid_raw & ~eng_reset;
+
 
   // Staging and its read path
   logic          restore_read;
@@ -537,7 +577,6 @@ module tce_top #(
   logic [1:0]   release_zero;
   logic [7:0]   release_version;
   logic [1:0]   release_exact;
-  logic         l2r_req_valid_raw;
 
   tce_fetch #(
     .ROB_ENTRIES (ROB_ENTRIES)
@@ -575,7 +614,7 @@ module tce_top #(
     .header_error    (header_error)
   );
 
-  assign l2r_req_valid = l2r_req_valid_raw & ~eng_reset;
+
 
   // Restore
   tce_restore u_restore (
@@ -616,6 +655,7 @@ module tce_top #(
     .fetch_version         (release_version),
     .fetch_exact           (release_exact),
     .check_rows            (check_rows),
+    .check_row             (check_row),
     .check_write           (check_write),
     .check_exact           (check_exact),
     .check_version         (check_version),
@@ -626,10 +666,9 @@ module tce_top #(
     .tracker_in_use        (tracker_in_use),
     .tracker_zero          (tracker_zero),
     .tracker_poison        (tracker_poison),
-    .rest_valid            (rest_valid),
     .rest_row              (rest_row),
-    .rest_we               (rest_we),
-    .rest_poison           (rest_poison),
+    .rest_we               (rest_we_raw),
+    .rest_poison           (rest_poison_raw),
     .rest_data             (rest_data)
   );
 
@@ -660,7 +699,7 @@ module tce_top #(
     .decoded_valid         (decoded_valid),
     .decoded_data          (decoded_data),
     .decoded_uncorrectable (decoded_uncorrectable),
-    .l2w_valid             (l2w_valid),
+    .l2w_valid             (l2w_valid_raw),
     .l2w_ready             (l2w_ready),
     .l2w_addr              (l2w_addr),
     .l2w_id                (l2w_id),
