@@ -39,9 +39,9 @@ Plusarg             Meaning
 ``+max_errors=N``   errors before a run stops (default 12)
 =================== ===========================================================
 
-The four-state simulator runs the same two files with the RTL and the macro
-and cell models, with ``--top tce_tb`` and the same plusargs. The tool pages
-in ``tools/`` give its command.
+The four-state simulator that ``tools/`` names runs the same two files with
+the RTL and the macro and cell models. Give it ``tce_tb`` as the top and the
+same plusargs.
 
 How the testbench works
 -----------------------
@@ -145,8 +145,9 @@ registers          Control-domain registers are compared exactly, with the
                    value before a write of the same cycle. Values that come
                    from the engine may match any value that the model held
                    from 14 cycles before to 8 cycles after the read.
-``irq_status``     Equal to the OR of STATUS and IRQ_ENABLE once that has been
-                   stable for 12 cycles, and low in a control reset.
+``irq_status``     High exactly when a STATUS bit enabled in IRQ_ENABLE is set,
+                   once that has been stable for 12 cycles, and low in a
+                   control reset.
 reset              The ready and stall overrides hold from the edge that
                    enters reset, registered valids are low from the next
                    cycle, and every control output is known afterwards. The
@@ -183,7 +184,8 @@ Runs
        SWITCH 1 to 1, SAVE, FLUSH and RELEASE of the running context, RESTORE,
        the reserved operations, an AXI write and read in one cycle, byte
        enables, unmapped addresses, a SWITCH that names another outgoing
-       context, and a FLUSH of a clean slot followed by a fetch.
+       context, and a FLUSH of a clean slot followed by a fetch. At four slots, a FLUSH of a held slot
+       behind a stalled drain, which must drain before an older held slot.
      - R4, R17
    * - ``round_robin``
      - Five contexts on four slots, a switch every 70 cycles, the L2 ready half
@@ -259,13 +261,34 @@ at half rate, which gives 127.
 Results on the RTL
 ------------------
 
-Every run passes on the RTL at both slot counts in Verilator. The eleven runs
-at four slots take about 1.6 s of wall time together, and the ten runs at two
-slots about 1.2 s. In the four-state simulator every run ends with
-``BENCH PASS`` and no check of the testbench fails, but the simulator exits 1
-because assertions of the RTL (``tce_staging.sv`` line 198, ``tce_restore.sv``
-lines 94 and 395 to 396) fail at the first three rising edges, while the reset
-synchronizers are still unknown.
+The runs were last made on the RTL of commit 8b0a363. At four slots ten of
+the eleven runs pass in Verilator, and ``reset_eng`` fails. At two slots nine
+of the ten runs pass, with the same failure. All runs together take about
+1.6 s of wall time at four slots and 1.0 s at two.
+
+=============== ======== ================================================================
+Run             Result   First failure
+=============== ======== ================================================================
+``reset_eng``   FAIL     Cycle 1977 (4 slots): LOST reads 0x12 where 0x32 is expected.
+                         The engine reset begins four cycles after the SWITCH 5 to 1 of
+                         cycle 1867, and context 5, whose newest image was only in the
+                         tile file, is neither marked in LOST nor disabled (CTX_CTRL of
+                         context 5 reads 1). Its next switch-in then fetches an old
+                         image from L2 (cycle 1997, ``l2r_req_valid`` with no fetch
+                         expected).
+other runs      PASS
+=============== ======== ================================================================
+
+The same gap shows in NOT_CURRENT reads during traffic with other seeds
+(``round_robin`` with ``+seed=4``: 0x24 instead of 0x26 three cycles after a
+SWITCH 1 to 2), where the outgoing context is missing until its slot is
+filled.
+
+In the four-state simulator every run ends with ``BENCH PASS`` on the same
+RTL except ``reset_eng``, but the simulator exits 1 in every run, because
+assertions of the RTL (``tce_staging.sv`` line 198, ``tce_restore.sv`` line
+94 and lines 395 to 396) fail at the first three rising edges, while the
+reset synchronizers are still unknown.
 
 A first version of the testbench changed its inputs at the rising edge. In
 Verilator that made the design look a cycle late on ``sw_ready``,
@@ -321,6 +344,12 @@ fails the check named.
 16. ``sw_done`` comes within four cycles of the command's last port event (two
     more for each trailing row that a fetch did not write). This bound is the
     testbench's own.
+17. The outgoing context of an accepted SWITCH or SAVE counts in NOT_CURRENT
+    from the cycle after acceptance, also while its snapshot waits for a
+    slot, because its newest image is then only in the tile file.
+18. When the flushed slot cannot start (its own beats or its context's beats
+    are uncommitted), another held slot may drain first, and the drain whose
+    beat was waiting on the port at the FLUSH may finish first.
 
 Known weaknesses
 ----------------
