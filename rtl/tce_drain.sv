@@ -69,7 +69,7 @@ module tce_drain #(
   logic [63:0] rows_left;
   logic [7:0]  beat_count;
 
-  // Candidate row
+  // Pick the next row that holds a live slice
   logic        candidate_valid;
   logic [5:0]  candidate_row;
   logic [1:0]  candidate_live;
@@ -88,7 +88,7 @@ module tce_drain #(
     .index (first_row)
   );
 
-  // Issue
+  // Issue the header or a row against free beats and credits
   logic [3:0] reserved;
   logic [8:0] total_outstanding;
   logic [1:0] beats_needed;
@@ -176,7 +176,7 @@ module tce_drain #(
     end
   end
 
-  // Tokens beside the read path: issue, bank, macro, capture, transport, syndrome, correction
+  // Carry each read's beats beside the read path, six stages to the correction register
   logic [6:1]       token_valid;
   logic [6:1]       token_header;
   logic [6:1][1:0]  token_beats;
@@ -202,7 +202,7 @@ module tce_drain #(
     token_address <= {token_address[5:1], base + {34'd0, issue_offset}};
   end
 
-  // Beats from the correction stage
+  // Form the beats at the correction stage
   logic [1:0]        fifo_write;
   logic [1:0][511:0] beat_data;
   logic [1:0][41:0]  beat_address;
@@ -223,7 +223,7 @@ module tce_drain #(
   assign beat_poison[0] = ~token_header[6] & (token_poison[6][0] | |decoded_uncorrectable[7:0]);
   assign beat_poison[1] = token_poison[6][1] | |decoded_uncorrectable[15:8];
 
-  // Output FIFO
+  // Queue the beats for the L2 port
   localparam int INDEX = $clog2(ENTRIES + 1);
 
   logic [ENTRIES-1:0][511:0] fifo_data;
@@ -296,7 +296,7 @@ module tce_drain #(
     end
   end
 
-  // Head entry, an AND-OR mux over the entries
+  // Select the head entry with an AND-OR mux
   logic [511:0] head_data;
   logic [41:0]  head_address;
   logic [1:0]   head_slot;
@@ -317,7 +317,7 @@ module tce_drain #(
     end
   end
 
-  // Output register, held until the beat transfers
+  // Hold the output register until the beat transfers
   tce_stage_reg #(.WIDTH(512)) u_output (
     .clk       (clk),
     .gate_test (gate_test),
@@ -336,7 +336,7 @@ module tce_drain #(
 
   assign l2w_valid = l2w_valid_q;
 
-  // Reservations from issue until the beat leaves the output register
+  // Reserve beats from issue until they leave the output register
   always_ff @(posedge clk) begin
     if (reset) begin
       reserved <= 4'd0;
@@ -345,7 +345,7 @@ module tce_drain #(
     end
   end
 
-  // Beats of each slot issued and not yet committed
+  // Count each slot's beats from issue to commit
   for (genvar index = 0; index < STAGING_SLOTS; index++) begin : g_outstanding
     logic added;
     logic credited;
@@ -374,7 +374,7 @@ module tce_drain #(
     end
   end
 
-  // Read data arrives with its token
+  // Check that read data arrives with its token
   assert property (@(posedge clk) disable iff (reset) (token_valid[6] && !token_header[6]) |-> decoded_valid);
 
 endmodule

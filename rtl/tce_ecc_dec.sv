@@ -24,7 +24,7 @@ module tce_ecc_dec (
   logic        check_error;
   logic        any_error;
 
-  // Syndrome stage
+  // Compute the syndrome
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_expected
     localparam logic [63:0] MASK = hsiao_row(3'(bit_index));
     assign expected[bit_index] = ^(data_in & MASK);
@@ -48,7 +48,7 @@ module tce_ecc_dec (
     end
   end
 
-  // Correction stage
+  // Correct one bit and flag two
   for (genvar index = 0; index < 64; index++) begin : g_flip
     localparam logic [7:0] COLUMN = hsiao_column(index);
     assign flip[index] = (syndrome == COLUMN);

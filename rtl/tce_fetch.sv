@@ -50,7 +50,7 @@ module tce_fetch #(
   logic        full;
   logic [41:0] base;
 
-  // Header state
+  // Track the header
   logic         header_request;
   logic         header_waiting;
   logic         header_done;
@@ -59,7 +59,7 @@ module tce_fetch #(
   logic [127:0] header_zero;
   logic         header_bad;
 
-  // Issue walker: priority pick, address, pending check
+  // Walk the live slices: pick, address, pending check
   logic [127:0] remaining;
   logic [127:0] issued;
   logic         pick_valid;
@@ -73,7 +73,7 @@ module tce_fetch #(
   logic [7:0]   decided_below;
   logic         walker_empty;
 
-  // Tags
+  // Allocate tags in order
   logic [7:0]   issue_count;
   logic [7:0]   free_count;
   logic [6:0]   next_tag;
@@ -119,7 +119,7 @@ module tce_fetch #(
     .index (first_slice)
   );
 
-  // Command start and header
+  // Start a fetch and read its header
   logic         response_valid;
   logic [6:0]   response_tag;
   logic         response_error;
@@ -178,7 +178,7 @@ module tce_fetch #(
     end
   end
 
-  // Walker
+  // Advance the walker
   always_ff @(posedge clk) begin
     if (reset) begin
       remaining <= 128'd0;
@@ -231,7 +231,7 @@ module tce_fetch #(
     end
   end
 
-  // Two-entry request queue, so that l2r_req_ready only pops it
+  // Queue two requests, so that l2r_req_ready only pops them
 
   assign request_free = (queue_count != 2'd2);
   assign queue_push = header_issue | slice_issue;
@@ -263,7 +263,7 @@ module tce_fetch #(
     end
   end
 
-  // Responses
+  // Register the responses
   always_ff @(posedge clk) begin
     if (reset) begin
       response_valid <= 1'b0;
@@ -291,7 +291,7 @@ module tce_fetch #(
     );
   end
 
-  // Release walker
+  // Release slices in order
   logic [7:0]   release_slice;
   logic [6:0]   release_tag;
   logic [6:0]   slice_now;
@@ -342,7 +342,7 @@ module tce_fetch #(
     end
   end
 
-  // Tag bookkeeping
+  // Keep the tag counts
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_count <= 8'd0;
@@ -386,7 +386,7 @@ module tce_fetch #(
     end
   end
 
-  // Release pipeline: decision, buffer read, buffer output, capture
+  // Pass each release through the buffer read
   logic [2:1]      stage_valid;
   logic [2:1]      stage_read;
   logic [2:1][5:0] stage_row;
@@ -461,7 +461,7 @@ module tce_fetch #(
     read_tag <= release_tag;
   end
 
-  // Reorder buffer
+  // Write and read the reorder buffer
   logic [511:0] buffer_data;
 
   for (genvar macro = 0; macro < 8; macro++) begin : g_buffer
@@ -495,7 +495,7 @@ module tce_fetch #(
   assign release_version = stage_version[2];
   assign release_exact = stage_exact[2];
 
-  // End of the fetch: every slice released and every read returned
+  // End the fetch when every slice is released and every read has returned
   logic finished;
   logic release_last;
 

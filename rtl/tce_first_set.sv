@@ -16,7 +16,7 @@ module tce_first_set #(
   logic [GROUPS-1:0]      group_lower;
   logic [GROUPS-1:0]      group_pick;
 
-  // Lowest bit inside each group of eight
+  // Find the lowest bit inside each group of eight
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic [7:0] slice;
     logic [7:1] pick;
@@ -34,7 +34,7 @@ module tce_first_set #(
     assign group_index[group][2] = pick[4] | pick[5] | pick[6] | pick[7];
   end
 
-  // Lowest group, then its bit
+  // Pick the lowest group, then its bit
   for (genvar group = 0; group < GROUPS; group++) begin : g_pick
     if (group == 0) begin : g_first
       assign group_lower[group] = 1'b0;

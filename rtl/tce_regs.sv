@@ -77,7 +77,7 @@ module tce_regs #(
   logic [CONTEXTS-1:0][25:0] base_low;
   logic [CONTEXTS-1:0][15:0] base_high;
 
-  // Handshakes: ready for one cycle once both address and data are valid
+  // Raise ready for one cycle once both address and data are valid
   assign write_now = awready_q & axi_awvalid & axi_wvalid & ~reset;
   assign read_now = arready_q & axi_arvalid & ~reset;
   assign write_word = axi_awaddr[11:2];
@@ -111,7 +111,7 @@ module tce_regs #(
   assign axi_bresp = 2'b00;
   assign axi_rresp = 2'b00;
 
-  // Local registers
+  // Write the local registers
   logic        table_write;
   logic [3:0]  table_ctx;
   logic [1:0]  table_field;
@@ -164,7 +164,7 @@ module tce_regs #(
         table_enable[table_ctx] <= axi_wdata[0];
       end
 
-      // A context that the engine reset lost is disabled and marked
+      // Disable and mark every context that the engine reset lost
       if (engine_reset) begin
         table_enable <= table_enable & ~mirror;
         lost <= lost | mirror;
@@ -176,7 +176,7 @@ module tce_regs #(
     assign table_base[index] = {base_high[index], base_low[index]};
   end
 
-  // Mirrors of the engine, frozen while the engine is in reset
+  // Mirror the engine, frozen while the engine is in reset
   always_ff @(posedge clk) begin
     if (reset) begin
       mirror <= '0;
@@ -190,7 +190,7 @@ module tce_regs #(
     end
   end
 
-  // Pulses for the engine, held one control cycle with their data
+  // Pulse the engine's writes, held one control cycle with their data
   always_ff @(posedge clk) begin
     if (reset) begin
       status_write <= 1'b0;
@@ -212,7 +212,7 @@ module tce_regs #(
     end
   end
 
-  // Read data
+  // Return the read data
   logic [31:0] read_value;
   logic [3:0]  read_ctx;
 
@@ -254,7 +254,7 @@ module tce_regs #(
     end
   end
 
-  // Interrupt
+  // Raise the interrupt
   logic irq_q;
 
   always_ff @(posedge clk) begin

@@ -71,7 +71,7 @@ module tce_restore (
   output logic [1023:0] rest_data
 );
 
-  // Decoders on the read path
+  // Decode the read path
   logic [15:0] column_valid;
 
   for (genvar column = 0; column < 16; column++) begin : g_decode
@@ -93,7 +93,7 @@ module tce_restore (
 
   assert property (@(posedge clk) column_valid == {16{column_valid[0]}});
 
-  // Staged row cadence, row k read one cycle before the snapshot writes row k
+  // Issue staged rows one cycle ahead of the snapshot's writes of the same rows
   logic [3:1] start_delay;
   logic       running;
   logic       half_rate;
@@ -165,7 +165,7 @@ module tce_restore (
   assign read_row = issue_row;
   assign row_query = issue_row;
 
-  // Row tokens beside the read path
+  // Carry each row's flags beside the read path
   logic [5:1]      token_valid;
   logic [6:1]      token_read;
   logic [5:1][5:0] token_row;
@@ -192,7 +192,7 @@ module tce_restore (
     token_version <= {token_version[4:1], row_versions};
   end
 
-  // Zero restore of a disabled context
+  // Restore a disabled context as zeros
   logic       zero_running;
   logic [5:0] zero_row;
   logic       zero_now;
@@ -212,7 +212,7 @@ module tce_restore (
     end
   end
 
-  // Zero fill of every row after an engine reset
+  // Fill every row with zeros after an engine reset
   logic [5:0] fill_row;
 
   always_ff @(posedge clk) begin
@@ -225,7 +225,7 @@ module tce_restore (
     end
   end
 
-  // Port candidate, registered from its source one cycle ahead of the check
+  // Register the port candidate from its source one cycle ahead of the check
   logic       staged_next;
   logic       source_valid;
   logic       source_fill;
@@ -327,7 +327,7 @@ module tce_restore (
     candidate_saved_poison <= source_poison;
   end
 
-  // Staged slices found uncorrectable in this cycle are poisoned
+  // Poison staged slices that the decoder finds uncorrectable
   assign staged_bad[0] = candidate_staged & token_read[6] & |decoded_uncorrectable[7:0];
   assign staged_bad[1] = candidate_staged & token_read[6] & |decoded_uncorrectable[15:8];
   assign candidate_poison = candidate_saved_poison | (staged_bad & candidate_in_use & ~candidate_zero);
@@ -345,7 +345,7 @@ module tce_restore (
   assign tracker_zero = candidate_zero;
   assign tracker_poison = candidate_poison;
 
-  // Port registers
+  // Drive the port registers
   logic [1:0] we_q;
   logic       port_staged;
 
@@ -371,7 +371,7 @@ module tce_restore (
 
   assign rest_we = we_q;
 
-  // Data mux, select flops replicated per column
+  // Select the data, with the select flops repeated per column
   logic [15:0] take_staged;
   logic [15:0] take_fetched;
 
@@ -406,12 +406,12 @@ module tce_restore (
     );
   end
 
-  // Sources never meet at the port
+  // Check that sources never meet at the port
   assert property (@(posedge clk) disable iff (reset) !(staged_next && fetch_valid));
   assert property (@(posedge clk) disable iff (reset) !(staged_next && zero_running));
   assert property (@(posedge clk) disable iff (reset) !(zero_running && fetch_valid));
 
-  // A staged slice reaches rest_data exactly five cycles after its staging read
+  // Check that a staged slice reaches rest_data exactly five cycles after its staging read
   assert property (@(posedge clk) disable iff (reset) (token_valid[2] && token_read[2]) |-> macro_read);
   assert property (@(posedge clk) disable iff (reset) $past(token_valid[2] && token_read[2], 5) |-> port_staged);
 

@@ -45,7 +45,7 @@ module tce_scoreboard (
   logic [127:0]      pending;
   logic [127:0][3:0] version;
 
-  // Input register, with tiles decoded and the snapshot rule compared here
+  // Register the lookup, decode its tiles and compare its rows with the snapshot
   logic        lookup_valid;
   logic [2:0]  tile_c;
   logic [7:0]  select_a;
@@ -76,14 +76,14 @@ module tce_scoreboard (
     rows <= haz_rows;
   end
 
-  // A row is ahead of the snapshot when the count of the lookup's cycle does not pass it
+  // Mark rows that the snapshot will not have considered in the lookup's cycle
   for (genvar row = 0; row < 8; row++) begin : g_ahead
     always_ff @(posedge clk) begin
       row_ahead[row] <= ({1'b0, haz_tile_c, 3'(row)} >= rows_considered_next);
     end
   end
 
-  // Lookup
+  // Evaluate the stall rules
   logic [7:0]  tile_pending;
   logic [15:0] pending_c;
   logic        read_hazard;
@@ -144,7 +144,7 @@ module tce_scoreboard (
 
   assign haz_stall = stall_q;
 
-  // Flag updates reach the tracker one cycle later, off the stall path
+  // Send flag updates to the tracker a cycle later, off the stall path
   always_ff @(posedge clk) begin
     if (reset) begin
       lookup_update <= 1'b0;
@@ -161,7 +161,7 @@ module tce_scoreboard (
 
   assign disabled_stall = lookup_valid & ~matrix_enabled;
 
-  // Grants of overwrites to pending slices
+  // Grant overwrites of pending slices
   for (genvar slice = 0; slice < 128; slice++) begin : g_grant
     assign grant[slice] = passes & overwrites & select_c[slice / 16] & rows[slice % 16] & pending[slice];
   end
@@ -196,7 +196,7 @@ module tce_scoreboard (
     assign check_ok[half] = check_match[half] & check_open[half] & ~(check_conflict[half] & grant_now);
   end
 
-  // Pending bits and versions
+  // Update the pending bits and versions
   for (genvar slice = 0; slice < 128; slice++) begin : g_state
     // Pending and not granted is already in the update, so the restore
     // needs only the row and the version match here

@@ -46,7 +46,7 @@ module tce_snapshot (
   logic [127:0] live;
   logic [63:0]  row_live;
 
-  // Slot bitmaps of the context being saved, taken a cycle after acceptance
+  // Take the bitmaps of the saved context a cycle after acceptance,
   // when the tracker holds every lookup that came before the command
   logic take;
 
@@ -71,7 +71,7 @@ module tce_snapshot (
     assign row_live[row] = live[2*row] | live[2*row+1];
   end
 
-  // Row cadence
+  // Consider one row a cycle, or every other cycle at half rate
   logic       running;
   logic       half_rate;
   logic       skip;
@@ -107,7 +107,7 @@ module tce_snapshot (
     end
   end
 
-  // Rule-4 window, from acceptance to the last row considered
+  // Count the rows considered, from acceptance to the last row
   always_ff @(posedge clk) begin
     if (reset) begin
       active <= 1'b0;
@@ -132,7 +132,7 @@ module tce_snapshot (
     end
   end
 
-  // Request port
+  // Request the rows
   always_ff @(posedge clk) begin
     if (reset) begin
       snap_rd_valid <= 1'b0;
@@ -145,7 +145,7 @@ module tce_snapshot (
     snap_rd_row <= consider_row;
   end
 
-  // Row tokens from the request register to the staging write register
+  // Carry each row from the request register to the staging write register
   logic [5:1]      token_valid;
   logic [4:1]      token_request;
   logic [5:1][5:0] token_row;
@@ -164,7 +164,7 @@ module tce_snapshot (
     token_row <= {token_row[4:1], consider_row};
   end
 
-  // Port register
+  // Capture the returned rows
   logic [1023:0] port_data;
   logic          port_valid;
 
@@ -189,7 +189,7 @@ module tce_snapshot (
   assign write_request = token_request[4] & port_valid;
   assign write_row = token_row[4];
 
-  // Zero detection, encode and error injection into the staging write register
+  // Detect zeros, encode and inject errors into the staging write register
   logic [15:0] column_zero;
   logic        zero_valid;
   logic [5:0]  zero_row;
@@ -236,7 +236,7 @@ module tce_snapshot (
     zero_row <= write_row;
   end
 
-  // Slices found zero join the zero bitmap one cycle after the write register
+  // Add slices found zero to the zero bitmap a cycle after the write register
   logic [1:0] slice_zero;
 
   assign slice_zero[0] = &column_zero[7:0];
@@ -259,7 +259,7 @@ module tce_snapshot (
     end
   end
 
-  // The tile file returns each requested row two cycles later
+  // Check that the tile file returns each requested row two cycles later
   assert property (@(posedge clk) disable iff (reset) token_request[3] |-> (snap_valid && (snap_row == token_row[3])));
 
 endmodule

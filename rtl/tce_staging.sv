@@ -50,7 +50,7 @@ module tce_staging #(
     assign read_hit[0] = read_request;
   end
 
-  // Bank controls, one copy per tier
+  // Register the bank controls, one copy per tier
   logic [BANKS-1:0][1:0]      bank_enable;
   logic [BANKS-1:0][1:0]      bank_write;
   logic [BANKS-1:0][1:0][6:0] bank_address;
@@ -73,7 +73,7 @@ module tce_staging #(
     end
   end
 
-  // Column contents: 16 data columns, then the check bits of the even and of the odd columns
+  // Lay out 16 data columns, then the check bits of the even and of the odd columns
   logic [COLUMNS-1:0][63:0] column_write;
 
   for (genvar column = 0; column < 16; column++) begin : g_data_write
@@ -85,7 +85,7 @@ module tce_staging #(
     assign column_write[17][8*pair +: 8] = write_check[8*(2*pair+1) +: 8];
   end
 
-  // Macros and capture registers
+  // Place the macros and their capture registers
   logic [BANKS-1:0][COLUMNS-1:0]       read_now;
   logic [BANKS-1:0][COLUMNS-1:0][63:0] macro_data;
   logic [BANKS-1:0][COLUMNS-1:0][63:0] capture;
@@ -128,7 +128,7 @@ module tce_staging #(
     assign macro_read = read_now[0][0];
   end
 
-  // Bank mux and transport
+  // Select the bank into the transport register
   logic [COLUMNS-1:0]       transport_load;
   logic [COLUMNS-1:0][63:0] transport;
   logic                     captured;
@@ -193,7 +193,7 @@ module tce_staging #(
     assign read_check[8*(2*pair+1) +: 8] = transport[17][8*pair +: 8];
   end
 
-  // A snapshot write and a read must never meet in one bank
+  // Check that a snapshot write and a read never meet in one bank
   if (BANKS == 2) begin : g_bank_check
     assert property (@(posedge clk) disable iff (reset) !(write_request && read_request && (write_row[0] == read_row[0])));
   end else begin : g_single_check

@@ -66,7 +66,7 @@ module tce_status #(
   assign enable_ctx = write_ctx;
   assign enable_value = write_data[0];
 
-  // Error counts of one row, counted a cycle later
+  // Count the errors of a row, added a cycle later
   logic       count_valid;
   logic [4:0] corrected_row;
   logic [4:0] uncorrectable_row;
@@ -96,7 +96,7 @@ module tce_status #(
     uncorrectable_add <= uncorrectable_row;
   end
 
-  // Counters
+  // Update the counters
   logic [32:0] corrected_sum;
   logic [32:0] uncorrectable_sum;
 
@@ -119,7 +119,7 @@ module tce_status #(
     end
   end
 
-  // Sticky status, a set in the cycle of a clear wins
+  // Keep the sticky status, where a set in the cycle of a clear wins
   logic [5:0] status_set;
 
   assign status_set[0] = 1'b0;
@@ -137,7 +137,7 @@ module tce_status #(
     end
   end
 
-  // Error injection, cleared by a control reset and kept through an engine reset
+  // Hold the error injection, cleared by a control reset and kept through an engine reset
   always_ff @(posedge clk) begin
     if (ctl_reset) begin
       inject_mode <= 2'd0;
@@ -152,7 +152,7 @@ module tce_status #(
     end
   end
 
-  // Format bits, reloaded from the control copy during an engine reset
+  // Keep the format bits, reloaded from the control copy during an engine reset
   always_ff @(posedge clk) begin
     if (reset) begin
       full_bits <= ctl_reset ? '0 : full_control;

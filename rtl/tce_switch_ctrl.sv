@@ -103,7 +103,7 @@ module tce_switch_ctrl #(
     assign holds[index] = (state[index] == HELD) | (state[index] == DRAIN) | (state[index] == CLEAN);
   end
 
-  // Acceptance
+  // Accept a command
   logic accept;
   logic ready_q;
   logic op_switch;
@@ -141,7 +141,7 @@ module tce_switch_ctrl #(
   assign snapshot_capture = accept & (op_switch | op_save) & matrix_enabled;
   assign bad_command = accept & op_reserved;
 
-  // Captured command
+  // Capture the command
   logic        command_switch;
   logic        command_restore;
   logic        command_flush;
@@ -192,7 +192,7 @@ module tce_switch_ctrl #(
     end
   end
 
-  // Slot choice
+  // Choose the slot and the restore source
   logic [SLOTS-1:0] in_hold;
   logic [SLOTS-1:0] out_hold;
   logic             in_found;
@@ -270,14 +270,14 @@ module tce_switch_ctrl #(
 
   assign plan_go = busy & ~accepted & ~planned & ~command_flush & (~command_snapshot | target_found);
 
-  // Flush of a staged context
+  // Flush a staged context
   logic       flush_clean;
   logic       flush_end;
 
   assign flush_clean = out_found & (state[out_slot[SLOT_BITS-1:0]] == CLEAN);
   assign flush_end = busy & command_flush & (flush_clean | ~out_found);
 
-  // Oldest held slot and the drain rule
+  // Find the oldest held slot and apply the drain rule
   logic [SLOTS-1:0] slot_taken;
   logic [SLOTS-1:0] held;
   logic [SLOTS-1:0] oldest;
@@ -320,7 +320,7 @@ module tce_switch_ctrl #(
 
   assign drain_go = ~draining & |(oldest & eligible) & ~plan_go & ~|slot_taken;
 
-  // Command completion
+  // End the command
   logic restore_end;
   logic snapshot_end;
   logic command_end;
@@ -367,7 +367,7 @@ module tce_switch_ctrl #(
 
   assign sw_done = sw_done_q;
 
-  // Start pulses, one cycle after the plan
+  // Start the units one cycle after the slot is chosen
   always_ff @(posedge clk) begin
     if (reset) begin
       snapshot_start <= 1'b0;
@@ -396,10 +396,10 @@ module tce_switch_ctrl #(
   assign staged_zero = slot_zero[staged_slot[SLOT_BITS-1:0]];
   assign staged_poison = slot_poison[staged_slot[SLOT_BITS-1:0]];
 
-  // A context is saved full when all 128 slices are live and nonzero
+  // Save a context full when all 128 slices are live and nonzero
   assign saved_all_live = &(saved_in_use & ~saved_zero);
 
-  // Slot state
+  // Update the slot states
   for (genvar index = 0; index < SLOTS; index++) begin : g_slot
     logic is_target;
     logic other_copy;
@@ -456,7 +456,7 @@ module tce_switch_ctrl #(
       end
     end
 
-    // Age order: a newly held slot is the youngest, a flushed one the oldest
+    // Order the slots by age, a newly held one youngest and a flushed one oldest
     for (genvar other = 0; other < SLOTS; other++) begin : g_age
       if (other != index) begin : g_pair
         always_ff @(posedge clk) begin
@@ -478,7 +478,7 @@ module tce_switch_ctrl #(
     end
   end
 
-  // Drain start and abandon
+  // Start and abandon drains
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_start <= 1'b0;
@@ -517,7 +517,7 @@ module tce_switch_ctrl #(
   assign drain_live = slot_in_use[drain_slot[SLOT_BITS-1:0]] & ~slot_zero[drain_slot[SLOT_BITS-1:0]];
   assign drain_poison = slot_poison[drain_slot[SLOT_BITS-1:0]];
 
-  // Views for the registers
+  // Show the state to the registers
   always_ff @(posedge clk) begin
     if (reset) begin
       not_current <= '0;

@@ -101,7 +101,7 @@ module tce_top #(
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  // Resets and clock-gate test enable
+  // Synchronize the resets and open the clock gates in reset or scan
   logic eng_reset;
   logic eng_port_reset;
   logic ctl_reset;
@@ -126,7 +126,7 @@ module tce_top #(
 
   assign eng_gate_test = scan_en | eng_reset;
 
-  // Port overrides: no ready and no valid while a domain is in reset
+  // Force readies and valids low, and the stall high, while a domain is in reset
   logic awready_raw;
   logic bvalid_raw;
   logic rvalid_raw;
@@ -160,10 +160,10 @@ module tce_top #(
   assign snap_rd_valid = snap_rd_valid_raw & ~eng_port_reset;
   assign l2r_req_valid = l2r_req_valid_raw & ~eng_port_reset;
 
-  // Chains are stitched after synthesis, so scan_in has no load yet
+  // Tie off the chains, which are stitched after synthesis, so scan_in has no load yet
   assign scan_out = '0;
 
-  // Control domain
+  // Connect the control domain
   logic                       table_valid;
   logic [CONTEXTS-1:0][41:0]  table_base;
   logic [CONTEXTS-1:0]        table_enable;
@@ -244,7 +244,7 @@ module tce_top #(
     .full_bits           (full_bits)
   );
 
-  // Engine status
+  // Keep the engine status
   logic          decoded_valid;
   logic [1023:0] decoded_data;
   logic [15:0]   decoded_corrected;
@@ -295,7 +295,7 @@ module tce_top #(
     .enable_value          (enable_value)
   );
 
-  // Switch controller
+  // Sequence the commands
   logic         switch_in;
   logic [3:0]   switch_ctx;
   logic         switch_enable;
@@ -402,7 +402,7 @@ module tce_top #(
     .busy             (engine_busy)
   );
 
-  // Tracker and scoreboard
+  // Track slices and answer lookups
   logic [127:0] in_use_next;
   logic [127:0] zero_next;
   logic [127:0] poison_next;
@@ -493,7 +493,7 @@ module tce_top #(
     .slice_version   (slice_version)
   );
 
-  // Snapshot
+  // Snapshot the tile file
   logic          write_request;
   logic [1:0]    write_slot;
   logic [5:0]    write_row;
@@ -534,7 +534,7 @@ module tce_top #(
 
 
 
-  // Staging and its read path
+  // Stage rows, with the read path shared by restore and drain
   logic          restore_read;
   logic [1:0]    restore_read_slot;
   logic [5:0]    restore_read_row;
@@ -566,7 +566,7 @@ module tce_top #(
     .macro_read    (macro_read)
   );
 
-  // Fetch
+  // Fetch from L2
   logic         fetch_early_data;
   logic         release_valid;
   logic [5:0]   release_row;
@@ -616,7 +616,7 @@ module tce_top #(
 
 
 
-  // Restore
+  // Restore into the tile file
   tce_restore u_restore (
     .clk                   (clk_eng),
     .reset                 (eng_reset),
@@ -672,7 +672,7 @@ module tce_top #(
     .rest_data             (rest_data)
   );
 
-  // Drain
+  // Drain to L2
   tce_drain #(
     .STAGING_SLOTS (STAGING_SLOTS),
     .L2W_CREDITS   (L2W_CREDITS)

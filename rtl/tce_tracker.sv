@@ -58,7 +58,7 @@ module tce_tracker (
     end
   end
 
-  // Restore writes, applied a cycle later like the lookup updates
+  // Delay restore writes by a cycle, like the lookup updates
   logic [63:0] write_rows;
   logic [1:0]  write_mask;
   logic [1:0]  write_in_use;
@@ -80,7 +80,7 @@ module tce_tracker (
     write_poison <= restore_poison;
   end
 
-  // Next flags from lookups and restore writes
+  // Apply lookups and restore writes to the flags
   for (genvar slice = 0; slice < 128; slice++) begin : g_flags
     logic looked;
     logic restored;
@@ -118,7 +118,7 @@ module tce_tracker (
     end
   end
 
-  // Matrix state of the running context
+  // Keep the matrix state of the running context and raise the trap
   logic armed;
   logic fire;
 
