@@ -204,7 +204,6 @@ module tce_drain #(
 
   // Form the beats at the correction stage
   logic [1:0]        fifo_write;
-  logic [1:0][511:0] beat_data;
   logic [1:0][41:0]  beat_address;
   logic [1:0]        beat_poison;
   logic [511:0]      header_data;
@@ -216,8 +215,6 @@ module tce_drain #(
   assign header_data = {192'd0, FORMAT_WORD, 28'd0, token_ctx[6], slot_zero[header_slot[SLOT_BITS-1:0]], slot_in_use[header_slot[SLOT_BITS-1:0]]};
 
   assign fifo_write = token_valid[6] ? token_beats[6] : 2'b00;
-  assign beat_data[0] = token_header[6] ? header_data : decoded_data[511:0];
-  assign beat_data[1] = decoded_data[1023:512];
   assign beat_address[0] = token_address[6];
   assign beat_address[1] = token_address[6] + 42'(token_beats[6][0]);
   assign beat_poison[0] = ~token_header[6] & (token_poison[6][0] | |decoded_uncorrectable[7:0]);
@@ -226,18 +223,17 @@ module tce_drain #(
   // Queue the beats for the L2 port
   localparam int INDEX = $clog2(ENTRIES + 1);
 
-  logic [ENTRIES-1:0][511:0] fifo_data;
   logic [ENTRIES-1:0][41:0]  fifo_address;
   logic [ENTRIES-1:0][1:0]   fifo_slot;
   logic [ENTRIES-1:0]        fifo_poison;
-  logic [INDEX-1:0]        write_pointer;
-  logic [INDEX-1:0]        read_pointer;
-  logic [INDEX:0]          fifo_count;
-  logic [INDEX-1:0]        second_pointer;
-  logic                    pop;
-  logic                    transfer;
-  logic                    l2w_valid_q;
-  logic [1:0]              pushed;
+  logic [INDEX-1:0]          write_pointer;
+  logic [INDEX-1:0]          read_pointer;
+  logic [INDEX:0]            fifo_count;
+  logic [INDEX-1:0]          second_pointer;
+  logic                      pop;
+  logic                      transfer;
+  logic                      l2w_valid_q;
+  logic [1:0]                pushed;
 
   function automatic logic [INDEX-1:0] advance(input logic [INDEX-1:0] pointer);
     return (pointer == INDEX'(ENTRIES - 1)) ? '0 : pointer + INDEX'(1);
@@ -249,26 +245,12 @@ module tce_drain #(
   assign pushed = 2'(fifo_write[0]) + 2'(fifo_write[1]);
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_fifo
-    logic load_low;
-    logic load_high;
-
-    assign load_low = fifo_write[0] & (write_pointer == INDEX'(entry));
-    assign load_high = fifo_write[1] & (second_pointer == INDEX'(entry));
-
-    tce_stage_reg #(.WIDTH(512)) u_entry (
-      .clk       (clk),
-      .gate_test (gate_test),
-      .enable    (load_low | load_high),
-      .d         (load_low ? beat_data[0] : beat_data[1]),
-      .q         (fifo_data[entry])
-    );
-
     always_ff @(posedge clk) begin
-      if (load_low) begin
+      if (fifo_write[0] && (write_pointer == INDEX'(entry))) begin
         fifo_address[entry] <= beat_address[0];
         fifo_poison[entry] <= beat_poison[0];
         fifo_slot[entry] <= token_slot[6];
-      end else if (load_high) begin
+      end else if (fifo_write[1] && (second_pointer == INDEX'(entry))) begin
         fifo_address[entry] <= beat_address[1];
         fifo_poison[entry] <= beat_poison[1];
         fifo_slot[entry] <= token_slot[6];
@@ -296,35 +278,90 @@ module tce_drain #(
     end
   end
 
-  // Select the head entry with an AND-OR mux
-  logic [511:0] head_data;
+  // Keep the beat data in eight column groups of 64 bits, each with its own
+  // copy of the pointers and of the header select, so that no flop fans out
+  // to all 512 bits of the ten entries
+  for (genvar group = 0; group < 8; group++) begin : g_group
+    logic [INDEX-1:0]          group_write;
+    logic [INDEX-1:0]          group_read;
+    logic                      group_header;
+    logic [INDEX-1:0]          group_second;
+    logic [63:0]               group_low;
+    logic [ENTRIES-1:0][63:0]  group_data;
+    logic [63:0]               group_head;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        group_write <= '0;
+        group_read <= '0;
+        group_header <= 1'b0;
+      end else begin
+        if (fifo_write != 2'b00) begin
+          group_write <= advance(group_second);
+        end
+        if (pop) begin
+          group_read <= advance(group_read);
+        end
+        group_header <= token_header[5];
+      end
+    end
+
+    assign group_second = (fifo_write == 2'b11) ? advance(group_write) : group_write;
+    assign group_low = group_header ? header_data[64*group +: 64] : decoded_data[64*group +: 64];
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+      logic load_low;
+      logic load_high;
+
+      assign load_low = fifo_write[0] & (group_write == INDEX'(entry));
+      assign load_high = fifo_write[1] & (group_second == INDEX'(entry));
+
+      tce_stage_reg #(.WIDTH(64)) u_entry (
+        .clk       (clk),
+        .gate_test (gate_test),
+        .enable    (load_low | load_high),
+        .d         (load_low ? group_low : decoded_data[512 + 64*group +: 64]),
+        .q         (group_data[entry])
+      );
+    end
+
+    // Select the head entry with an AND-OR mux
+    always_comb begin
+      group_head = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (group_read == INDEX'(entry)) begin
+          group_head = group_head | group_data[entry];
+        end
+      end
+    end
+
+    // Hold the output register until the beat transfers
+    tce_stage_reg #(.WIDTH(64)) u_output (
+      .clk       (clk),
+      .gate_test (gate_test),
+      .enable    (pop),
+      .d         (group_head),
+      .q         (l2w_data[64*group +: 64])
+    );
+  end
+
+  // Select the head's address, slot and poison
   logic [41:0]  head_address;
   logic [1:0]   head_slot;
   logic         head_poison;
 
   always_comb begin
-    head_data = '0;
     head_address = '0;
     head_slot = '0;
     head_poison = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (read_pointer == INDEX'(entry)) begin
-        head_data = head_data | fifo_data[entry];
         head_address = head_address | fifo_address[entry];
         head_slot = head_slot | fifo_slot[entry];
         head_poison = head_poison | fifo_poison[entry];
       end
     end
   end
-
-  // Hold the output register until the beat transfers
-  tce_stage_reg #(.WIDTH(512)) u_output (
-    .clk       (clk),
-    .gate_test (gate_test),
-    .enable    (pop),
-    .d         (head_data),
-    .q         (l2w_data)
-  );
 
   always_ff @(posedge clk) begin
     if (pop) begin
