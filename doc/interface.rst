@@ -105,9 +105,16 @@ command has considered row k.
 A staged restore writes row k in cycle R+k, for k = 0 to 63, so the whole
 context takes 64 cycles from the first row to the last. Its data is on
 ``rest_data`` exactly five cycles after the staging read of the row. A
-restore from L2 writes a row when both its slices have arrived, at up to one
-row every two cycles when every slice is fetched. A context whose table entry
-is disabled is restored as 64 rows of zeros, one row a cycle.
+restore from L2 writes slices in increasing order, at most one fetched slice a
+cycle (one bit of ``rest_we``, with the beat on both halves of ``rest_data``),
+so a row can take one or two writes. A context whose table entry is disabled
+is restored as 64 rows of zeros, one row a cycle.
+
+With STAGING_SLOTS = 2 the staging has one bank. A SWITCH restored from
+staging then runs its snapshot and its staged restore at one row every two
+cycles: row k is written in cycle R+2k, and the context takes 127 cycles from
+the first row to the last. A snapshot alone, and every other restore, keep the
+rates above.
 
 Switch command port
 -------------------
@@ -156,9 +163,9 @@ RELEASE, SWITCH with equal
 contexts, reserved operations
 =================================== ==============================================
 
-When a command is accepted, the engine captures the table entries (base,
-enable and ``full``) of the contexts that it names. Later writes to the table
-change later commands only.
+When a command is accepted in cycle n, the engine captures the table entries
+(base, enable and ``full``) of the contexts that it names, as they stand in
+cycle n+1. Later writes to the table change later commands only.
 
 The outgoing context is snapshotted only if the running context's matrix state
 is enabled (RUNNING.enabled). The incoming context is restored from staging
