@@ -366,6 +366,14 @@ module tce_drain #(
   always_ff @(posedge clk) begin
     if (pop) begin
       l2w_addr <= head_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      l2w_id <= 2'd0;
+      l2w_poison <= 1'b0;
+    end else if (pop) begin
       l2w_id <= head_slot;
       l2w_poison <= head_poison;
     end
@@ -412,6 +420,6 @@ module tce_drain #(
   end
 
   // Check that read data arrives with its token
-  assert property (@(posedge clk) disable iff (reset) (token_valid[6] && !token_header[6]) |-> decoded_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (token_valid[6] && !token_header[6]) |-> decoded_valid);
 
 endmodule

@@ -247,15 +247,27 @@ module tce_fetch #(
     end
   end
 
+  logic load_push;
+  logic load_second;
+
+  assign load_push = queue_push & ((queue_count == 2'd0) | ((queue_count == 2'd1) & queue_pop));
+  assign load_second = ~load_push & queue_pop & (queue_count == 2'd2);
+
   always_ff @(posedge clk) begin
-    if ((queue_count == 2'd0) || ((queue_count == 2'd1) && queue_pop)) begin
-      if (queue_push) begin
-        l2r_req_addr <= push_address;
-        l2r_req_tag <= next_tag;
-      end
-    end else if (queue_pop) begin
-      l2r_req_addr <= second_address;
+    if (reset) begin
+      l2r_req_tag <= 7'd0;
+    end else if (load_push) begin
+      l2r_req_tag <= next_tag;
+    end else if (load_second) begin
       l2r_req_tag <= second_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_push) begin
+      l2r_req_addr <= push_address;
+    end else if (load_second) begin
+      l2r_req_addr <= second_address;
     end
     if (queue_push) begin
       second_address <= push_address;

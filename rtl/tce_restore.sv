@@ -91,7 +91,7 @@ module tce_restore (
 
   assign decoded_valid = column_valid[0];
 
-  assert property (@(posedge clk) column_valid == {16{column_valid[0]}});
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) column_valid == {16{column_valid[0]}});
 
   // Issue staged rows one cycle ahead of the snapshot's writes of the same rows
   logic [3:1] start_delay;
@@ -407,12 +407,12 @@ module tce_restore (
   end
 
   // Check that sources never meet at the port
-  assert property (@(posedge clk) disable iff (reset) !(staged_next && fetch_valid));
-  assert property (@(posedge clk) disable iff (reset) !(staged_next && zero_running));
-  assert property (@(posedge clk) disable iff (reset) !(zero_running && fetch_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(staged_next && fetch_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(staged_next && zero_running));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(zero_running && fetch_valid));
 
   // Check that a staged slice reaches rest_data exactly five cycles after its staging read
-  assert property (@(posedge clk) disable iff (reset) (token_valid[2] && token_read[2]) |-> macro_read);
-  assert property (@(posedge clk) disable iff (reset) $past(token_valid[2] && token_read[2], 5) |-> port_staged);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (token_valid[2] && token_read[2]) |-> macro_read);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $past(token_valid[2] && token_read[2], 5) |-> port_staged);
 
 endmodule

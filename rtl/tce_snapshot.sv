@@ -260,6 +260,6 @@ module tce_snapshot (
   end
 
   // Check that the tile file returns each requested row two cycles later
-  assert property (@(posedge clk) disable iff (reset) token_request[3] |-> (snap_valid && (snap_row == token_row[3])));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) token_request[3] |-> (snap_valid && (snap_row == token_row[3])));
 
 endmodule

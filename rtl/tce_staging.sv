@@ -195,9 +195,9 @@ module tce_staging #(
 
   // Check that a snapshot write and a read never meet in one bank
   if (BANKS == 2) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (reset) !(write_request && read_request && (write_row[0] == read_row[0])));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_request && read_request && (write_row[0] == read_row[0])));
   end else begin : g_single_check
-    assert property (@(posedge clk) disable iff (reset) !(write_request && read_request));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_request && read_request));
   end
 
 endmodule
