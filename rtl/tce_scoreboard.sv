@@ -76,7 +76,9 @@ module tce_scoreboard (
     rows <= haz_rows;
   end
 
-  // Mark rows that the snapshot will not have considered in the lookup's cycle
+  // Mark rows that the snapshot will not have considered in the lookup's cycle.
+  // A row reaches snap_rd_valid a cycle after it is considered here, so at the
+  // port this lets a lookup of cycle n pass once S+k <= n+1.
   for (genvar row = 0; row < 8; row++) begin : g_ahead
     always_ff @(posedge clk) begin
       row_ahead[row] <= ({1'b0, haz_tile_c, 3'(row)} >= rows_considered_next);
@@ -91,9 +93,10 @@ module tce_scoreboard (
   logic        snapshot_hazard;
   logic [7:0]  row_named;
   logic        primary;
+  logic        leading;
   logic        stall;
-  logic        primary_1;
-  logic        primary_2;
+  logic        leading_1;
+  logic        leading_2;
   logic        stall_q;
   logic        passes;
   logic [127:0] grant;
@@ -118,7 +121,10 @@ module tce_scoreboard (
 
   assign snapshot_hazard = (writes | overwrites) & |(row_named & row_ahead);
   assign primary = lookup_valid & (~matrix_enabled | read_hazard | write_hazard | snapshot_hazard);
-  assign stall = primary | (lookup_valid & (primary_1 | primary_2));
+
+  // Only a stall outside the shadow of an earlier leading stall starts a replay
+  assign leading = primary & ~leading_1 & ~leading_2;
+  assign stall = primary | (lookup_valid & (leading_1 | leading_2));
   assign passes = lookup_valid & ~stall & (writes | overwrites);
 
   // A lookup presented in the last two cycles of a reset is answered after
@@ -132,12 +138,12 @@ module tce_scoreboard (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      primary_1 <= 1'b0;
-      primary_2 <= 1'b0;
+      leading_1 <= 1'b0;
+      leading_2 <= 1'b0;
       stall_q <= 1'b1;
     end else begin
-      primary_1 <= primary;
-      primary_2 <= primary_1;
+      leading_1 <= leading;
+      leading_2 <= leading_1;
       stall_q <= stall | reset_lookup;
     end
   end
