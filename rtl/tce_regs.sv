@@ -112,13 +112,38 @@ module tce_regs #(
   assign axi_rresp = 2'b00;
 
   // Write the local registers
-  logic        table_write;
-  logic [3:0]  table_ctx;
-  logic [1:0]  table_field;
+  logic                table_write;
+  logic [3:0]          table_ctx;
+  logic [1:0]          table_field;
+  logic                engine_reset_q;
+  logic                lose;
+  logic [CONTEXTS-1:0] lost_now;
+  logic [CONTEXTS-1:0] lost_clear;
+  logic [CONTEXTS-1:0] enable_set;
+  logic [CONTEXTS-1:0] enable_clear;
 
   assign table_write = write_now & (write_word[9:6] == 4'b0001);
   assign table_ctx = write_word[5:2];
   assign table_field = write_word[1:0];
+
+  // Disable and mark the contexts of the frozen mirror once, in the first
+  // control cycle of an engine reset. The disable wins over a write of the
+  // same cycle, and a set of LOST over its clear.
+  always_ff @(posedge clk) begin
+    engine_reset_q <= engine_reset;
+  end
+
+  assign lose = engine_reset & ~engine_reset_q;
+  assign lost_now = lose ? mirror : '0;
+  assign lost_clear = (write_now && (write_word == 10'h007)) ? {axi_wdata[15:8] & {8{axi_wstrb[1]}}, axi_wdata[7:0] & {8{axi_wstrb[0]}}} : '0;
+
+  for (genvar index = 0; index < CONTEXTS; index++) begin : g_enable
+    logic written;
+
+    assign written = table_write & (table_field == 2'd2) & axi_wstrb[0] & (table_ctx == 4'(index));
+    assign enable_set[index] = written & axi_wdata[0];
+    assign enable_clear[index] = written & ~axi_wdata[0];
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -135,9 +160,8 @@ module tce_regs #(
       if (write_now && (write_word == 10'h003) && axi_wstrb[0]) begin
         irq_enable <= axi_wdata[5:0];
       end
-      if (write_now && (write_word == 10'h007)) begin
-        lost <= lost & ~({axi_wdata[15:8] & {8{axi_wstrb[1]}}, axi_wdata[7:0] & {8{axi_wstrb[0]}}});
-      end
+      lost <= (lost & ~lost_clear) | lost_now;
+      table_enable <= ((table_enable & ~enable_clear) | enable_set) & ~lost_now;
       if (table_write && (table_field == 2'd0)) begin
         if (axi_wstrb[0]) begin
           base_low[table_ctx][1:0] <= axi_wdata[7:6];
@@ -160,15 +184,6 @@ module tce_regs #(
           base_high[table_ctx][15:8] <= axi_wdata[15:8];
         end
       end
-      if (table_write && (table_field == 2'd2) && axi_wstrb[0]) begin
-        table_enable[table_ctx] <= axi_wdata[0];
-      end
-
-      // Disable and mark every context that the engine reset lost
-      if (engine_reset) begin
-        table_enable <= table_enable & ~mirror;
-        lost <= lost | mirror;
-      end
     end
   end
 
@@ -176,7 +191,9 @@ module tce_regs #(
     assign table_base[index] = {base_high[index], base_low[index]};
   end
 
-  // Mirror the engine, frozen while the engine is in reset
+  // Mirror the engine, frozen while the engine is in reset. A format write
+  // that the engine misses in reset goes to this copy, which the engine
+  // reloads from when it leaves reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       mirror <= '0;
@@ -184,9 +201,8 @@ module tce_regs #(
     end else if (!engine_reset) begin
       mirror <= not_current;
       full_control <= full_bits;
-      if (ctx_write && write_full) begin
-        full_control[write_ctx] <= write_data[1];
-      end
+    end else if (ctx_write && write_full) begin
+      full_control[write_ctx] <= write_data[1];
     end
   end
 

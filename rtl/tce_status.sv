@@ -152,16 +152,18 @@ module tce_status #(
     end
   end
 
-  // Keep the format bits, reloaded from the control copy during an engine reset
+  // Keep the format bits, reloaded from the control copy during an engine reset.
+  // A drain ending in the cycle of a software write of the same bit wins,
+  // because it describes the image just committed.
   always_ff @(posedge clk) begin
     if (reset) begin
       full_bits <= ctl_reset ? '0 : full_control;
     end else begin
-      if (full_update) begin
-        full_bits[full_ctx] <= full_value;
-      end
       if (ctx_strobe && write_full) begin
         full_bits[write_ctx] <= write_data[1];
+      end
+      if (full_update) begin
+        full_bits[full_ctx] <= full_value;
       end
     end
   end

@@ -168,13 +168,11 @@ module tce_switch_ctrl #(
       restoring <= op_switch | op_restore;
       out_ctx <= sw_out_ctx;
       in_ctx <= sw_in_ctx;
-      in_enable <= table_enable[sw_in_ctx];
-      in_full <= full_bits[sw_in_ctx];
     end
   end
 
-  // Read the bases in the cycle after acceptance, from the captured context
-  // numbers, so that the wide table mux is not behind the command port
+  // Read the table entries in the cycle after acceptance, from the captured
+  // context numbers, so that the wide table mux is not behind the command port
   logic accepted;
 
   always_ff @(posedge clk) begin
@@ -189,6 +187,8 @@ module tce_switch_ctrl #(
     if (accepted) begin
       out_base <= table_base[out_ctx];
       in_base <= table_base[in_ctx];
+      in_enable <= table_enable[in_ctx];
+      in_full <= full_bits[in_ctx];
     end
   end
 

@@ -112,15 +112,18 @@ module tce_tracker (
         poison[slice] <= write_poison[slice % 2];
       end else begin
         in_use[slice] <= in_use_next[slice] & ~release_q;
-        zero[slice] <= zero_next[slice];
-        poison[slice] <= poison_next[slice];
+        zero[slice] <= zero_next[slice] & ~release_q;
+        poison[slice] <= poison_next[slice] & ~release_q;
       end
     end
   end
 
-  // Keep the matrix state of the running context and raise the trap
+  // Keep the matrix state of the running context and raise the trap. After an
+  // engine reset no context is running until the next switch-in, so a table
+  // write of context 0 must not enable the matrix state.
   logic armed;
   logic fire;
+  logic running_known;
 
   assign fire = disabled_stall & armed;
 
@@ -128,6 +131,7 @@ module tce_tracker (
     if (reset) begin
       matrix_enabled <= 1'b0;
       running_ctx <= 4'd0;
+      running_known <= 1'b0;
       armed <= 1'b1;
       trap_valid <= 1'b0;
       trap_ctx <= 4'd0;
@@ -139,8 +143,9 @@ module tce_tracker (
       if (switch_in) begin
         matrix_enabled <= switch_enable;
         running_ctx <= switch_ctx;
+        running_known <= 1'b1;
         armed <= 1'b1;
-      end else if (enable_write && (enable_ctx == running_ctx)) begin
+      end else if (enable_write && running_known && (enable_ctx == running_ctx)) begin
         matrix_enabled <= enable_value;
         armed <= armed & ~fire | (enable_value & ~matrix_enabled);
       end else if (fire) begin
