@@ -28,7 +28,7 @@ $(TB_SLOTS2_DIR)/tce_tb: $(TB_SOURCES) $(TB_INCLUDES) $(TB_RTL)
 # Run each test from the project's root; a run passes when its last line of
 # its own (the simulator's closing report aside) is BENCH PASS.
 define tb_run_all
-	@passed=0; failed=0; start=$$(date +%s.%N); \
+	@passed=0; failed=0; start=$$(date +%s%N); \
 	for run in $(2); do \
 	  $(1)/tce_tb +test=$$run $(TB_PERIOD) > $(1)/$$run.log 2>&1; \
 	  last=$$(grep -v '^- ' $(1)/$$run.log | tail -1); \
@@ -39,7 +39,7 @@ define tb_run_all
 	  fi; \
 	done; \
 	grep -h '^FIGURE' $(1)/workload.log 2>/dev/null; \
-	echo "wall time $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
+	echo "wall time $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 endef

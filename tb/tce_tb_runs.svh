@@ -633,6 +633,11 @@
     reg_read(REG_NOT_CURRENT);
     reg_read(REG_COMMANDS);
     for (int ctx = 1; ctx <= 5; ctx++) reg_read(ctx_reg(ctx, 2));
+    reg_write(REG_IRQ_ENABLE, 32'h3E);
+    reg_write(ctx_reg(9, 0), 32'hFFFF_FFC0);
+    reg_read(REG_LOST);
+    reg_write(REG_LOST, 32'h0000_FF04, 4'b0001);
+    reg_read(REG_LOST);
     reg_write(REG_LOST, 32'hFFFF);
     reg_write(REG_STATUS, 32'h3F);
     reg_read(REG_LOST);
