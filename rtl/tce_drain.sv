@@ -67,6 +67,8 @@ module tce_drain #(
   logic        full;
   logic        header_pending;
   logic [63:0] rows_left;
+  logic [63:0] left_low;
+  logic [63:0] left_high;
   logic [7:0]  beat_count;
 
   // Pick the next row that holds a live slice
@@ -75,17 +77,25 @@ module tce_drain #(
   logic [1:0]  candidate_live;
   logic [5:0]  first_row;
   logic        first_found;
+  logic [63:0] first_select;
   logic        candidate_take;
-  logic [63:0] row_live;
+  logic [63:0] live_low;
+  logic [63:0] live_high;
 
+  // Keep the slices left to read as two row maps, so that the next row's
+  // live pair comes from a one-hot select and not through the slot's bitmaps
   for (genvar row = 0; row < 64; row++) begin : g_row_live
-    assign row_live[row] = live[2*row] | live[2*row+1];
+    assign live_low[row] = live[2*row];
+    assign live_high[row] = live[2*row+1];
   end
 
+  assign rows_left = left_low | left_high;
+
   tce_first_set #(.WIDTH(64)) u_first (
-    .bits  (rows_left),
-    .found (first_found),
-    .index (first_row)
+    .bits   (rows_left),
+    .found  (first_found),
+    .index  (first_row),
+    .lowest (first_select)
   );
 
   // Issue the header or a row against free beats and credits
@@ -125,19 +135,22 @@ module tce_drain #(
       active <= 1'b0;
       header_pending <= 1'b0;
       candidate_valid <= 1'b0;
-      rows_left <= 64'd0;
+      left_low <= 64'd0;
+      left_high <= 64'd0;
       finished <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
       header_pending <= ~start_full;
       candidate_valid <= 1'b0;
-      rows_left <= row_live;
+      left_low <= live_low;
+      left_high <= live_high;
       finished <= 1'b0;
     end else if (abandon) begin
       active <= 1'b0;
       header_pending <= 1'b0;
       candidate_valid <= 1'b0;
-      rows_left <= 64'd0;
+      left_low <= 64'd0;
+      left_high <= 64'd0;
       finished <= 1'b0;
     end else begin
       finished <= 1'b0;
@@ -146,9 +159,8 @@ module tce_drain #(
       end
       if (candidate_take) begin
         candidate_valid <= first_found;
-        if (first_found) begin
-          rows_left[first_row] <= 1'b0;
-        end
+        left_low <= left_low & ~first_select;
+        left_high <= left_high & ~first_select;
       end
       if (active && !header_pending && !candidate_valid && !first_found) begin
         active <= 1'b0;
@@ -160,7 +172,7 @@ module tce_drain #(
   always_ff @(posedge clk) begin
     if (candidate_take && first_found) begin
       candidate_row <= first_row;
-      candidate_live <= live[2*first_row +: 2];
+      candidate_live <= {|(left_high & first_select), |(left_low & first_select)};
     end
   end
 
@@ -390,13 +402,30 @@ module tce_drain #(
     end
   end
 
+  // Register the credits at the port, since the counters are far from the L2 pins.
+  // A credit then counts a cycle late, which only holds a slot a cycle longer.
+  logic       credit_valid;
+  logic [1:0] credit_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_valid <= 1'b0;
+    end else begin
+      credit_valid <= l2w_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    credit_slot <= l2w_credit_id;
+  end
+
   // Count each slot's beats from issue to commit
   for (genvar index = 0; index < STAGING_SLOTS; index++) begin : g_outstanding
     logic added;
     logic credited;
 
     assign added = issue_any & (slot == 2'(index));
-    assign credited = l2w_credit & (l2w_credit_id == 2'(index));
+    assign credited = credit_valid & (credit_slot == 2'(index));
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -415,7 +444,7 @@ module tce_drain #(
     if (reset) begin
       total_outstanding <= 9'd0;
     end else begin
-      total_outstanding <= total_outstanding + 9'(issue_beats[0]) + 9'(issue_beats[1]) - 9'(l2w_credit);
+      total_outstanding <= total_outstanding + 9'(issue_beats[0]) + 9'(issue_beats[1]) - 9'(credit_valid);
     end
   end
 

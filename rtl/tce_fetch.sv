@@ -114,9 +114,10 @@ module tce_fetch #(
   logic       first_found;
 
   tce_first_set #(.WIDTH(128)) u_first (
-    .bits  (remaining),
-    .found (first_found),
-    .index (first_slice)
+    .bits   (remaining),
+    .found  (first_found),
+    .index  (first_slice),
+    .lowest ()
   );
 
   // Start a fetch and read its header

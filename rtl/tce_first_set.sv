@@ -6,7 +6,8 @@ module tce_first_set #(
 ) (
   input  logic [WIDTH-1:0] bits,
   output logic             found,
-  output logic [INDEX-1:0] index
+  output logic [INDEX-1:0] index,
+  output logic [WIDTH-1:0] lowest
 );
 
   localparam int GROUPS = WIDTH / 8;
@@ -19,15 +20,17 @@ module tce_first_set #(
   // Find the lowest bit inside each group of eight
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic [7:0] slice;
-    logic [7:1] pick;
+    logic [7:0] pick;
 
     assign slice = bits[8*group +: 8];
     assign group_any[group] = |slice;
+    assign pick[0] = slice[0];
 
-    // Bit 0 adds nothing to the index
     for (genvar position = 1; position < 8; position++) begin : g_position
       assign pick[position] = slice[position] & ~|slice[position-1:0];
     end
+
+    assign lowest[8*group +: 8] = pick & {8{group_pick[group]}};
 
     assign group_index[group][0] = pick[1] | pick[3] | pick[5] | pick[7];
     assign group_index[group][1] = pick[2] | pick[3] | pick[6] | pick[7];

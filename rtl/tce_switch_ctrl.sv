@@ -80,15 +80,17 @@ module tce_switch_ctrl #(
   output logic         busy
 );
 
-  localparam logic [2:0] FREE = 3'd0;
-  localparam logic [2:0] FILL = 3'd1;
-  localparam logic [2:0] HELD = 3'd2;
-  localparam logic [2:0] DRAIN = 3'd3;
-  localparam logic [2:0] CLEAN = 3'd4;
+  // Slot states are one-hot, so that each decode is a flop and not a compare.
+  // The bit numbers are the codes that SLOTS shows.
+  localparam int FREE = 0;
+  localparam int FILL = 1;
+  localparam int HELD = 2;
+  localparam int DRAIN = 3;
+  localparam int CLEAN = 4;
   localparam int SLOTS = STAGING_SLOTS;
   localparam int SLOT_BITS = $clog2(STAGING_SLOTS);
 
-  logic [SLOTS-1:0][2:0]   state;
+  logic [SLOTS-1:0][4:0]   state;
   logic [SLOTS-1:0][3:0]   owner;
   logic [SLOTS-1:0][41:0]  slot_base;
   logic [SLOTS-1:0][127:0] slot_poison;
@@ -100,7 +102,7 @@ module tce_switch_ctrl #(
   logic [SLOTS-1:0]        holds;
 
   for (genvar index = 0; index < SLOTS; index++) begin : g_holds
-    assign holds[index] = (state[index] == HELD) | (state[index] == DRAIN) | (state[index] == CLEAN);
+    assign holds[index] = state[index][HELD] | state[index][DRAIN] | state[index][CLEAN];
   end
 
   // Accept a command
@@ -240,12 +242,12 @@ module tce_switch_ctrl #(
     clean_found = 1'b0;
     clean_slot = 2'd0;
     for (int index = SLOTS - 1; index >= 0; index--) begin
-      free_like[index] = (state[index] == FREE) | (source_zero & in_hold[index]);
+      free_like[index] = state[index][FREE] | (source_zero & in_hold[index]);
       if (free_like[index]) begin
         free_found = 1'b1;
         free_slot = 2'(index);
       end
-      if (state[index] == CLEAN) begin
+      if (state[index][CLEAN]) begin
         clean_found = 1'b1;
         clean_slot = 2'(index);
       end
@@ -274,7 +276,7 @@ module tce_switch_ctrl #(
   logic       flush_clean;
   logic       flush_end;
 
-  assign flush_clean = out_found & (state[out_slot[SLOT_BITS-1:0]] == CLEAN);
+  assign flush_clean = out_found & state[out_slot[SLOT_BITS-1:0]][CLEAN];
   assign flush_end = busy & command_flush & (flush_clean | ~out_found);
 
   // Find the oldest held slot and apply the drain rule
@@ -290,7 +292,7 @@ module tce_switch_ctrl #(
     logic [SLOTS-1:0] blocked_by;
     logic [SLOTS-1:0] same_ctx_beats;
 
-    assign held[index] = (state[index] == HELD);
+    assign held[index] = state[index][HELD];
 
     for (genvar other = 0; other < SLOTS; other++) begin : g_other
       if (other == index) begin : g_self
@@ -309,7 +311,7 @@ module tce_switch_ctrl #(
     draining = 1'b0;
     drain_pick = 2'd0;
     for (int index = SLOTS - 1; index >= 0; index--) begin
-      if (state[index] == DRAIN) begin
+      if (state[index][DRAIN]) begin
         draining = 1'b1;
       end
       if (oldest[index]) begin
@@ -414,28 +416,28 @@ module tce_switch_ctrl #(
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        state[index] <= FREE;
+        state[index] <= 5'(1 << FREE);
         owner[index] <= 4'd0;
         slot_issued[index] <= 1'b0;
       end else begin
         if (is_target) begin
-          state[index] <= FILL;
+          state[index] <= 5'(1 << FILL);
           owner[index] <= out_ctx;
         end else if (other_copy || dropped_in || restored_from) begin
-          state[index] <= FREE;
+          state[index] <= 5'(1 << FREE);
         end else if (snapshot_done && (snapshot_slot == 2'(index))) begin
-          state[index] <= HELD;
+          state[index] <= 5'(1 << HELD);
         end else if (flush_end && flush_clean && (out_slot == 2'(index))) begin
-          state[index] <= FREE;
+          state[index] <= 5'(1 << FREE);
         end else if (drain_go && (drain_pick == 2'(index))) begin
-          state[index] <= DRAIN;
+          state[index] <= 5'(1 << DRAIN);
           slot_issued[index] <= 1'b0;
-        end else if (state[index] == DRAIN) begin
+        end else if (state[index][DRAIN]) begin
           if (drain_finished && (drain_slot == 2'(index))) begin
             slot_issued[index] <= 1'b1;
           end
           if (slot_issued[index] && (outstanding[index] == 8'd0)) begin
-            state[index] <= CLEAN;
+            state[index] <= 5'(1 << CLEAN);
           end
         end
       end
@@ -487,13 +489,13 @@ module tce_switch_ctrl #(
       full_update <= 1'b0;
     end else begin
       drain_start <= drain_go;
-      drain_abandon <= slot_taken[drain_slot[SLOT_BITS-1:0]] & (state[drain_slot[SLOT_BITS-1:0]] == DRAIN);
+      drain_abandon <= slot_taken[drain_slot[SLOT_BITS-1:0]] & state[drain_slot[SLOT_BITS-1:0]][DRAIN];
       if (drain_go) begin
         drain_slot <= drain_pick;
       end
       full_update <= 1'b0;
       for (int index = 0; index < SLOTS; index++) begin
-        if ((state[index] == DRAIN) && slot_issued[index] && (outstanding[index] == 8'd0) && !slot_taken[index]) begin
+        if (state[index][DRAIN] && slot_issued[index] && (outstanding[index] == 8'd0) && !slot_taken[index]) begin
           full_update <= 1'b1;
         end
       end
@@ -507,7 +509,7 @@ module tce_switch_ctrl #(
       drain_full <= slot_all_live[drain_pick[SLOT_BITS-1:0]];
     end
     for (int index = 0; index < SLOTS; index++) begin
-      if ((state[index] == DRAIN) && slot_issued[index] && (outstanding[index] == 8'd0)) begin
+      if (state[index][DRAIN] && slot_issued[index] && (outstanding[index] == 8'd0)) begin
         full_ctx <= owner[index];
         full_value <= slot_full[index];
       end
@@ -526,7 +528,7 @@ module tce_switch_ctrl #(
         // The outgoing context counts from acceptance, before its slot is chosen
         not_current[context_index] <= (matrix_enabled & (running_ctx == 4'(context_index))) | (busy & command_snapshot & ~planned & (out_ctx == 4'(context_index)));
         for (int index = 0; index < SLOTS; index++) begin
-          if (((state[index] == FILL) || (state[index] == HELD) || (state[index] == DRAIN)) && (owner[index] == 4'(context_index))) begin
+          if ((state[index][FILL] || state[index][HELD] || state[index][DRAIN]) && (owner[index] == 4'(context_index))) begin
             not_current[context_index] <= 1'b1;
           end
         end
@@ -537,7 +539,7 @@ module tce_switch_ctrl #(
   always_comb begin
     slot_view = 32'd0;
     for (int index = 0; index < SLOTS; index++) begin
-      slot_view[8*index +: 8] = {owner[index], 1'b0, state[index]};
+      slot_view[8*index +: 8] = {owner[index], 1'b0, state[index][CLEAN], state[index][HELD] | state[index][DRAIN], state[index][FILL] | state[index][DRAIN]};
     end
   end
 
