@@ -77,8 +77,7 @@ class tce_ref_model;
   bit matrix_enabled;
   int running;
   bit trap_armed;
-  bit base_stall[8];
-  bit base_unsure[8];
+  bit leading[8];
   bit stall_predicted[8];
   longint onset_from;
   bit enable_window;
@@ -124,6 +123,7 @@ class tce_ref_model;
   longint rs_start;
   int rs_step;
   int rs_last_row;
+  int rs_last_slice;
   longint rs_first_write;
   longint rs_last_write;
   bit rs_row0_written;
@@ -333,7 +333,7 @@ class tce_ref_model;
     matrix_enabled = 0;
     running = 0;
     trap_armed = 1;
-    foreach (base_stall[i]) base_stall[i] = 0;
+    foreach (leading[i]) leading[i] = 0;
     enable_window = 0;
     sn_active = 0;
     sn_image = null;
@@ -603,7 +603,7 @@ class tce_ref_model;
       if (!must_stall && guesses[i].stalled) begin
         bit boundary = 0;
         for (int k = 0; k < ROWS; k++)
-          if (guesses[i].rows[k] && considered_at(k) > guesses[i].stage - sn_step) boundary = 1;
+          if (guesses[i].rows[k] && sn_step > 1 && considered_at(k) > guesses[i].stage - sn_step) boundary = 1;
         if (!boundary) fail($sformatf("lookup at stage %0d stalled on rows already considered", guesses[i].stage));
       end
     end
@@ -645,7 +645,7 @@ class tce_ref_model;
   function void lookup_cycle(output bit stalled_for_core);
     longint presented = c - 2;
     dut_in_t look = in_ring[(c + 6) % 8];
-    bit r1, r2, r3, r4, r4_maybe, r5, base_flag, stall, decided;
+    bit r1, r2, r3, r4, r4_maybe, r5, base_flag, stall;
     bit r1_maybe;
     bit [63:0] rows;
     bit [127:0] named;
@@ -654,8 +654,7 @@ class tce_ref_model;
 
     stalled_for_core = out.haz_stall === 1'b1;
     measure_latency();
-    base_stall[presented % 8] = 0;
-    base_unsure[presented % 8] = 0;
+    leading[presented % 8] = 0;
     stall_predicted[presented % 8] = 0;
     if (!judge) return;
     if (eng_sync) begin
@@ -701,7 +700,7 @@ class tce_ref_model;
         for (int k = 0; k < ROWS; k++) begin
           if (!rows[k]) continue;
           if (considered_at(k) > c - 1) r4 = 1;
-          else if (considered_at(k) > c - 1 - sn_step) r4_maybe = 1;
+          else if (sn_step > 1 && considered_at(k) > c - 1 - sn_step) r4_maybe = 1;
         end
         if (r4) r4_maybe = 0;
       end else begin
@@ -713,50 +712,34 @@ class tce_ref_model;
         if (r4) r4_maybe = 0;
       end
     end
-    r5 = base_stall[(presented + 7) % 8] || base_stall[(presented + 6) % 8];
-
-    // While an enable write is on its way, the stall of rule 1, and of rule 5
-    // behind it, follows the engine's answer.
-    begin
-      int before1 = int'((presented + 7) % 8);
-      int before2 = int'((presented + 6) % 8);
-      bit r5_sure = (base_stall[before1] && !base_unsure[before1]) || (base_stall[before2] && !base_unsure[before2]);
-      bit r5_unsure = (base_stall[before1] && base_unsure[before1]) || (base_stall[before2] && base_unsure[before2]);
-      if ((r1_maybe || r5_unsure) && !(r2 || r3 || r4 || r5_sure) && (r1_maybe || !r1)) begin
-        bit answer = out.haz_stall === 1'b1;
-        if (!answer) begin
-          if (r1_maybe) begin
-            matrix_enabled = 1;
-            enable_window = 0;
-            trap_armed = 1;
-          end
-          r1 = 0;
-          r5 = 0;
-          base_stall[before1] = 0;
-          base_stall[before2] = 0;
-        end else begin
-          r5 = r5_unsure;
-          base_unsure[presented % 8] = r1_maybe;
-        end
-      end else if (r1_maybe) begin
-        base_unsure[presented % 8] = !(r2 || r3 || r4);
-      end
-    end
-    base_flag = r1 || r2 || r3 || r4;
+    // rule 5: the two cycles after a leading stall, whether or not they
+    // carry a lookup
+    r5 = leading[(presented + 7) % 8] || leading[(presented + 6) % 8];
+    base_flag = (r1 && !r1_maybe) || r2 || r3 || r4;
     stall = base_flag || r5;
-    decided = 1;
-    if (!stall && r4_maybe) begin
+
+    // Outside a window, a stall that only an enable on its way or the first
+    // considered cycle of a row decides follows the engine's answer.
+    if (!stall && (r1_maybe || r4_maybe)) begin
       stall = out.haz_stall === 1'b1;
-      base_flag = stall;
-      if (sn_start < 0) begin
+      if (!stall && r1_maybe) begin
+        matrix_enabled = 1;
+        enable_window = 0;
+        trap_armed = 1;
+      end
+      if (r4_maybe && sn_start < 0) begin
         guess_t g;
         g.stage = c - 1;
         g.rows = rows;
         g.stalled = stall;
         guesses.push_back(g);
       end
+      r1 = stall && r1_maybe;
+      base_flag = stall;
+    end else if (r1_maybe) begin
+      base_flag = 1;
     end
-    base_stall[presented % 8] = base_flag;
+    leading[presented % 8] = base_flag && !r5;
 
     if (out.haz_stall !== stall) begin
       fail($sformatf("haz_stall %b, expected %b (lookup of cycle %0d: tiles %0d/%0d/%0d read %b write %b overwrite %b rows %04h; disabled %b pending-read %b pending-write %b snapshot %b follows %b)",
@@ -865,14 +848,26 @@ class tce_ref_model;
       fail($sformatf("restore write of row %0d with no restore running", k));
       return;
     end
-    // A fetched row may be written one slice at a time, so only a fetch may
-    // repeat the row it wrote last.
-    if (rs_last_row > k || (rs_last_row == k && rs_src != SRC_FETCH))
-      fail($sformatf("restore row %0d after row %0d", k, rs_last_row));
-    if (rs_last_row >= 0 && rs_last_row < k && rs_src != SRC_RESET && pending[2*rs_last_row +: 2] != 0)
-      fail($sformatf("restore left row %0d with a pending slice", rs_last_row));
-    for (int j = rs_last_row + 1; j < k; j++)
-      if (rs_src == SRC_RESET || pending[2*j +: 2] != 0) fail($sformatf("restore skipped row %0d", j));
+    // A fetch writes slices in increasing order and may split a row, so it is
+    // checked by slice. The other sources write whole rows in order.
+    if (rs_src == SRC_FETCH) begin
+      int first = we[0] ? 2*k : 2*k + 1;
+      int fetched = 0;
+      if (first <= rs_last_slice) fail($sformatf("fetched slice %0d after slice %0d", first, rs_last_slice));
+      for (int j = rs_last_slice + 1; j < first; j++)
+        if (pending[j]) fail($sformatf("fetch skipped slice %0d", j));
+      rs_last_slice = we[1] ? 2*k + 1 : 2*k;
+      for (int i = 0; i < 2; i++)
+        if (we[i] && !rs_header_bad && rs_layout != null && rs_layout.live(2*k + i)) fetched++;
+      if (fetched > 0 && we != 2'b01 && we != 2'b10)
+        fail($sformatf("fetched slice written together with another slice in row %0d", k));
+      if (fetched > 0 && out.rest_data[511:0] !== out.rest_data[1023:512])
+        fail($sformatf("fetched slice of row %0d not on both halves of rest_data", k));
+    end else begin
+      if (rs_last_row >= k) fail($sformatf("restore row %0d after row %0d", k, rs_last_row));
+      for (int j = rs_last_row + 1; j < k; j++)
+        if (rs_src == SRC_RESET || pending[2*j +: 2] != 0) fail($sformatf("restore skipped row %0d", j));
+    end
     rs_last_row = k;
     if (rs_first_write < 0) rs_first_write = c;
     rs_last_write = c;
@@ -1426,6 +1421,7 @@ class tce_ref_model;
       rs_ctx = in_ctx;
       rs_start = -1;
       rs_last_row = -1;
+      rs_last_slice = -1;
       rs_first_write = -1;
       rs_last_write = -1;
       rs_row0_written = 0;
@@ -1704,7 +1700,13 @@ class tce_ref_model;
       t_status.set(c, {26'b0, status}, ~{26'b0, unsure});
     end
     t_running.set(c, {26'b0, cmd_active, matrix_enabled, 4'(running)});
-    t_slots.set(c, slots_value());
+    // a snapshot that requests no row shows no cycle at which it ends, so its
+    // slot may read FILL or HELD until the command ends
+    begin
+      bit [31:0] known = '1;
+      if (sn_active && sn_start < 0 && sn_slot >= 0) known[8*sn_slot +: 3] = 3'b000;
+      t_slots.set(c, slots_value(), known);
+    end
     t_not_current.set(c, {16'b0, not_current_now()});
     t_commands.set(c, 32'(commands_ended));
     t_corrected.put(c, 32'(corrected_lo), 32'(corrected_hi + ahead_corr));
@@ -1875,7 +1877,7 @@ class tce_ref_model;
           longint start = t_slots.when[i];
           longint stop = (i + 1 < t_slots.when.size()) ? t_slots.when[i+1] - 1 : t1;
           if (stop < t0 - 24 || start > t1) continue;
-          if (slots_normal(value) == slots_normal(t_slots.low[i])) ok = 1;
+          if ((slots_normal(value) & t_slots.care[i]) == (slots_normal(t_slots.low[i]) & t_slots.care[i])) ok = 1;
         end
       end
       REG_LOST: begin
