@@ -108,14 +108,16 @@ Ports              Checks
                    written slice is pending and carries the saved data and
                    poison, or zeros. Staged restores and zero fills keep the
                    cadence R+k and write every pending slice of each row.
-                   Fetched rows go in increasing order, only after their
-                   slices and header have arrived. No row is written before
+                   A fetch writes slices in increasing order, each fetched
+                   slice alone and on both halves of ``rest_data``, only
+                   after its beat and the header have arrived. No row is written before
                    the snapshot of the same command has considered it. At
                    ``sw_done`` no slice is pending and the tile file holds
                    the image, except the slices that the core wrote.
 ``haz_stall``      The value in cycle n+2 equals the model's answer for the
-                   lookup of cycle n, in every cycle: rules 1 to 5, 0 after no
-                   lookup, 1 in reset.
+                   lookup of cycle n, in every cycle: rules 1 to 4, the two
+                   cycles after a leading stall, 0 after no lookup, 1 in
+                   reset.
 ``trap_``          ``trap_valid`` comes with the first stalled lookup while the
                    matrix state is disabled, once, with the running context.
 ``sw_``            ``sw_ready`` is low in reset, from the cycle after a
@@ -261,34 +263,22 @@ at half rate, which gives 127.
 Results on the RTL
 ------------------
 
-The runs were last made on the RTL of commit 8b0a363. At four slots ten of
-the eleven runs pass in Verilator, and ``reset_eng`` fails. At two slots nine
-of the ten runs pass, with the same failure. All runs together take about
-1.6 s of wall time at four slots and 1.0 s at two.
+The runs were last made on the RTL of commit 74edebd. Every run passes at
+four slots and at two slots in Verilator, with seeds 1 to 4 at four slots and
+1 to 6 at two. The eleven runs at four slots take about 1.9 s of wall time
+together (the workload 0.55 s), and the ten at two slots about 1.6 s. In the
+four-state simulator every run ends with ``BENCH PASS`` and the simulator
+exits 0.
 
-=============== ======== ================================================================
-Run             Result   First failure
-=============== ======== ================================================================
-``reset_eng``   FAIL     Cycle 1977 (4 slots): LOST reads 0x12 where 0x32 is expected.
-                         The engine reset begins four cycles after the SWITCH 5 to 1 of
-                         cycle 1867, and context 5, whose newest image was only in the
-                         tile file, is neither marked in LOST nor disabled (CTX_CTRL of
-                         context 5 reads 1). Its next switch-in then fetches an old
-                         image from L2 (cycle 1997, ``l2r_req_valid`` with no fetch
-                         expected).
-other runs      PASS
-=============== ======== ================================================================
+On the earlier RTL of commit 8b0a363, ``reset_eng`` failed at cycle 1977:
+after an engine reset that began four cycles after the SWITCH 5 to 1 of cycle
+1867, LOST read 0x12 instead of 0x32 and context 5 stayed enabled, so its next
+switch-in fetched an old image from L2. NOT_CURRENT left out the outgoing
+context until its slot was filled. Later RTL passes that run.
 
-The same gap shows in NOT_CURRENT reads during traffic with other seeds
-(``round_robin`` with ``+seed=4``: 0x24 instead of 0x26 three cycles after a
-SWITCH 1 to 2), where the outgoing context is missing until its slot is
-filled.
-
-In the four-state simulator every run ends with ``BENCH PASS`` on the same
-RTL except ``reset_eng``, but the simulator exits 1 in every run, because
-assertions of the RTL (``tce_staging.sv`` line 198, ``tce_restore.sv`` line
-94 and lines 395 to 396) fail at the first three rising edges, while the
-reset synchronizers are still unknown.
+Before the sign-off draw, 14 mutants chosen blindly from the RTL were run
+against the testbench. Twelve were caught, and the runs that now check LOST
+against other writes and the FLUSH order catch the other two.
 
 A first version of the testbench changed its inputs at the rising edge. In
 Verilator that made the design look a cycle late on ``sw_ready``,
@@ -305,51 +295,47 @@ fails the check named.
 1. The first lookup that sees a switch-in (all slices pending, the new matrix
    state) is the one presented in the cycle after the transfer. For RELEASE,
    the core leaves two idle cycles first.
-2. Row k of a snapshot counts as considered for the lookup that is evaluated
-   in cycle S+k or later. For a lookup evaluated in the cycle in which row k
-   is considered (the two cycles of row k at half rate), either answer is
-   accepted and the model follows it.
+2. At two slots, where row k of a staged SWITCH is considered in cycle S+2k,
+   a lookup evaluated in either of the two cycles of row k may see it as
+   considered or not, and the model follows the engine.
 3. Until the first request of a snapshot fixes S, answers of rule 4 that S
    would decide follow the engine and are checked once S is known. When the
    snapshot requests no row they stay unchecked.
-4. At two slots a SWITCH that restores from staging runs its snapshot and its
-   restore at half rate, with row k in cycles S+2k and R+2k. Every other
-   snapshot and restore runs at full rate.
-5. A fetched row may be written in two cycles, one slice in each, as long as
-   rows never go back and no pending slice is left behind a later row.
-6. Lookups presented while the engine is in reset, up to the last cycle
+4. Lookups presented while the engine is in reset, up to the last cycle
    before it leaves reset, are answered with a stall. The trap after an engine
    reset may come with any of those answers or with the first stall of rule 1.
-7. A staged slice that is not live is written as zeros with ``rest_poison``
+5. A staged slice that is not live is written as zeros with ``rest_poison``
    low, even when its staging word is uncorrectable. ECC counts and status of
    staging rows never written since power-up are not checked.
-8. A drain may read a row with two live slices once or twice, and may read up
+6. A drain may read a row with two live slices once or twice, and may read up
    to ten beats ahead of the L2 write channel, so the ECC counters are
    checked against a range.
-9. A drain uses the base captured when the command that filled its slot was
+7. A drain uses the base captured when the command that filled its slot was
    accepted. The runs never change the base of a staged context.
-10. A table write takes effect in the engine by the time its write response
-    is seen, and the runs issue commands only after that. An enable of the
-    running context reaches the matrix state within 12 engine cycles of the
-    write's acceptance.
-11. Unused register bits read as 0, bit 31 of CTX_CTRL reads as 0, and a write
-    with bit 31 takes ``full`` from bit 1 only when byte 0 is enabled too.
-12. ECC_INJECT is written while no snapshot runs, and the next row written is
+8. A table write takes effect in the engine by the time its write response
+   is seen, and the runs issue commands only after that. An enable of the
+   running context reaches the matrix state within 12 engine cycles of the
+   write's acceptance.
+9. Unused register bits read as 0, bit 31 of CTX_CTRL reads as 0, and a write
+   with bit 31 takes ``full`` from bit 1 only when byte 0 is enabled too.
+10. ECC_INJECT is written while no snapshot runs, and the next row written is
     the first requested row of the next snapshot.
-13. A control reset leaves the matrix state of the running context alone.
-14. The L2 drops uncommitted beats at an engine reset. The contexts that they
+11. A control reset leaves the matrix state of the running context alone.
+12. The L2 drops uncommitted beats at an engine reset. The contexts that they
     belong to are lost anyway.
-15. A fetch may issue a read for a slice granted up to two cycles before the
+13. A fetch may issue a read for a slice granted up to two cycles before the
     read first appears on the port.
-16. ``sw_done`` comes within four cycles of the command's last port event (two
+14. ``sw_done`` comes within four cycles of the command's last port event (two
     more for each trailing row that a fetch did not write). This bound is the
     testbench's own.
-17. The outgoing context of an accepted SWITCH or SAVE counts in NOT_CURRENT
+15. The outgoing context of an accepted SWITCH or SAVE counts in NOT_CURRENT
     from the cycle after acceptance, also while its snapshot waits for a
     slot, because its newest image is then only in the tile file.
-18. When the flushed slot cannot start (its own beats or its context's beats
+16. When the flushed slot cannot start (its own beats or its context's beats
     are uncommitted), another held slot may drain first, and the drain whose
     beat was waiting on the port at the FLUSH may finish first.
+17. A snapshot that requests no row may show its slot as FILL or HELD until
+    its command ends.
 
 Known weaknesses
 ----------------
