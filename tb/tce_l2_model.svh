@@ -99,10 +99,6 @@ class tce_l2;
     return rng.range(credit_min, credit_max);
   endfunction
 
-  function int uncommitted();
-    return writes.size() + int'(credit);
-  endfunction
-
   // Record the transfers of cycle c
   function void accept_write(longint c, addr_t addr, beat_t data, bit poisoned, int id, int ctx);
     write_t w;

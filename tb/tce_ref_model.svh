@@ -59,13 +59,10 @@ class tce_ref_model;
   // reset state
   bit eng_sync;
   bit eng_sync_before;
-  longint eng_reset_leave;
   bit ctl_sync;
   longint ctl_reset_enter;
-  longint ctl_reset_leave;
   bit fill_expected;
   longint fill_deadline;
-  bit power_up;
 
   // tracker and scoreboard
   bit [127:0] pending;
@@ -145,13 +142,10 @@ class tce_ref_model;
   bit [48:0] req_key;
   longint req_since;
   int staged_full_cycles;
-  int fetch_rows;
 
   // command in progress
   bit cmd_active;
   int cmd_op;
-  int cmd_out;
-  int cmd_in;
   longint cmd_accept;
   longint cmd_last_event;
   bit cmd_immediate;
@@ -162,7 +156,6 @@ class tce_ref_model;
   int total_accepted;
   int total_done;
   longint idle_since;
-  longint last_done;
 
   // staging slots
   int st[SLOTS];
@@ -185,7 +178,6 @@ class tce_ref_model;
   int uncommitted;
   int flush_front;
   int drain_full_cycles;
-  int drain_full_seen;
   int drains_done;
   int late_beats;
   int abandoned_drains;
@@ -281,19 +273,16 @@ class tce_ref_model;
     snapshot_full_cycles = 0;
     staged_full_cycles = 0;
     drain_full_cycles = 0;
-    drain_full_seen = 0;
     drains_done = 0;
     late_beats = 0;
     abandoned_drains = 0;
     staged_restores = 0;
     fetched_restores = 0;
     zero_restores = 0;
-    fetch_rows = 0;
     commands_ended = 0;
     total_accepted = 0;
     total_done = 0;
     held_counter = 0;
-    power_up = 1;
     reset_lookup_limit = -100;
     onset_from = -1;
     foreach (stall_predicted[i]) stall_predicted[i] = 0;
@@ -414,7 +403,6 @@ class tce_ref_model;
     if (eng_now && !eng_sync && !ctl_now) engine_reset_enter();
     if (eng_now && !eng_sync && ctl_now) both_reset();
     if (!eng_now && eng_sync) begin
-      eng_reset_leave = c;
       fill_expected = 1;
       fill_deadline = c + 40;
       reset_lookup_limit = c - 1;
@@ -430,7 +418,6 @@ class tce_ref_model;
       note("control domain enters reset");
     end
     if (!ctl_now && ctl_sync) begin
-      ctl_reset_leave = c;
       note("control domain leaves reset");
     end
     ctl_sync = ctl_now;
@@ -650,7 +637,6 @@ class tce_ref_model;
     bit [63:0] rows;
     bit [127:0] named;
     bit expect_trap;
-    int tile;
 
     stalled_for_core = out.haz_stall === 1'b1;
     measure_latency();
@@ -955,7 +941,6 @@ class tce_ref_model;
         poison_flag[s] = 0;
       end
     end
-    if (rs_src == SRC_FETCH) fetch_rows++;
 
     if (rs_src == SRC_RESET && k == ROWS - 1) begin
       rs_active = 0;
@@ -1164,7 +1149,6 @@ class tce_ref_model;
         drains_done++;
         if (d.full) begin
           int span = int'(d.last_cycle - d.first_cycle + 1);
-          drain_full_seen++;
           if (d.ready_always && !d.restore_overlap && span > drain_full_cycles) drain_full_cycles = span;
         end
       end
@@ -1372,8 +1356,6 @@ class tce_ref_model;
     cmd_active = 1;
     total_accepted++;
     cmd_op = op;
-    cmd_out = out_ctx;
-    cmd_in = in_ctx;
     cmd_accept = c;
     cmd_last_event = c;
     cmd_immediate = 0;
@@ -1572,7 +1554,6 @@ class tce_ref_model;
     cmd_active = 0;
     commands_ended++;
     total_done++;
-    last_done = c;
   endfunction
 
   // The tile file must hold the image just restored

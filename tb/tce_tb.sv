@@ -94,7 +94,7 @@ module tce_tb;
 
   // Raise clk_ctl with every second rising edge of clk_eng
   initial begin
-    int edge_count = 0;
+    static int edge_count = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.714;
     clk_eng = 1'b0;
     clk_ctl = 1'b0;
@@ -147,40 +147,40 @@ module tce_tb;
   endfunction
 
   task automatic apply(dut_in_t d);
-    rst_eng_n <= d.rst_eng_n;
-    rst_ctl_n <= d.rst_ctl_n;
-    snap_valid <= d.snap_valid;
-    snap_row <= d.snap_row;
-    snap_data <= d.snap_data;
-    sw_valid <= d.sw_valid;
-    sw_op <= d.sw_op;
-    sw_out_ctx <= d.sw_out_ctx;
-    sw_in_ctx <= d.sw_in_ctx;
-    haz_valid <= d.haz_valid;
-    haz_tile_a <= d.haz_tile_a;
-    haz_tile_b <= d.haz_tile_b;
-    haz_tile_c <= d.haz_tile_c;
-    haz_read <= d.haz_read;
-    haz_write <= d.haz_write;
-    haz_overwrite <= d.haz_overwrite;
-    haz_rows <= d.haz_rows;
-    l2w_ready <= d.l2w_ready;
-    l2w_credit <= d.l2w_credit;
-    l2w_credit_id <= d.l2w_credit_id;
-    l2r_req_ready <= d.l2r_req_ready;
-    l2r_rsp_valid <= d.l2r_rsp_valid;
-    l2r_rsp_tag <= d.l2r_rsp_tag;
-    l2r_rsp_data <= d.l2r_rsp_data;
-    l2r_rsp_err <= d.l2r_rsp_err;
-    axi_awvalid <= d.axi_awvalid;
-    axi_awaddr <= d.axi_awaddr;
-    axi_wvalid <= d.axi_wvalid;
-    axi_wdata <= d.axi_wdata;
-    axi_wstrb <= d.axi_wstrb;
-    axi_bready <= d.axi_bready;
-    axi_arvalid <= d.axi_arvalid;
-    axi_araddr <= d.axi_araddr;
-    axi_rready <= d.axi_rready;
+    rst_eng_n = d.rst_eng_n;
+    rst_ctl_n = d.rst_ctl_n;
+    snap_valid = d.snap_valid;
+    snap_row = d.snap_row;
+    snap_data = d.snap_data;
+    sw_valid = d.sw_valid;
+    sw_op = d.sw_op;
+    sw_out_ctx = d.sw_out_ctx;
+    sw_in_ctx = d.sw_in_ctx;
+    haz_valid = d.haz_valid;
+    haz_tile_a = d.haz_tile_a;
+    haz_tile_b = d.haz_tile_b;
+    haz_tile_c = d.haz_tile_c;
+    haz_read = d.haz_read;
+    haz_write = d.haz_write;
+    haz_overwrite = d.haz_overwrite;
+    haz_rows = d.haz_rows;
+    l2w_ready = d.l2w_ready;
+    l2w_credit = d.l2w_credit;
+    l2w_credit_id = d.l2w_credit_id;
+    l2r_req_ready = d.l2r_req_ready;
+    l2r_rsp_valid = d.l2r_rsp_valid;
+    l2r_rsp_tag = d.l2r_rsp_tag;
+    l2r_rsp_data = d.l2r_rsp_data;
+    l2r_rsp_err = d.l2r_rsp_err;
+    axi_awvalid = d.axi_awvalid;
+    axi_awaddr = d.axi_awaddr;
+    axi_wvalid = d.axi_wvalid;
+    axi_wdata = d.axi_wdata;
+    axi_wstrb = d.axi_wstrb;
+    axi_bready = d.axi_bready;
+    axi_arvalid = d.axi_arvalid;
+    axi_araddr = d.axi_araddr;
+    axi_rready = d.axi_rready;
   endtask
 
   // Sample the outputs in the middle of each cycle and apply the next inputs a
