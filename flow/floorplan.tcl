@@ -350,26 +350,55 @@ for {set p 0} {$p < $rob_pairs} {incr p} {
 }
 
 # Pack the units west to east from their wanted places, then pull them back west where they overrun the core
+# Units keep a small gap, so a macro that is moved onto the pin tracks below never meets its neighbour.
 set lefts {}
 set edge $core_lx
 foreach unit $units {
   lassign $unit kind members width wanted
   set x [expr {max($wanted, $edge)}]
   lappend lefts $x
-  set edge [expr {$x + $width}]
+  set edge [expr {$x + $width + $macro_unit_gap}]
 }
-set edge $core_ux
+set edge [expr {$core_ux - $macro_unit_gap}]
 for {set k [expr {[llength $units] - 1}]} {$k >= 0} {incr k -1} {
   set width [lindex $units $k 2]
   set x [expr {min([lindex $lefts $k], $edge - $width)}]
   lset lefts $k [expr {floor($x / $macro_grid_x) * $macro_grid_x}]
-  set edge [lindex $lefts $k]
+  set edge [expr {[lindex $lefts $k] - $macro_unit_gap}]
 }
 if {[lindex $lefts 0] < $core_lx} {
   error [format "macros: the macro row is %.2f um wider than the core" [expr {$core_lx - [lindex $lefts 0]}]]
 }
 
+proc track_pattern {layer_name} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  lassign [$grid getGridPatternX 0] origin count step
+  list [microns $origin] [microns $step]
+}
+
+# Move a macro by less than a track pitch, so that the nearest track of the
+# layer above its pins stands a fixed gap off the pin edge on the channel side.
+# The router then reaches each 24 nm pin by a stub from the channel. Where a
+# track crossed the pin, it put the via on the pin and grew the pin metal into
+# the macro for minimum area, against the supply stripes 24 nm inside.
+proc on_pin_tracks {inst x orient} {
+  global macro_pin_layer macro_pin_track_gap
+  set width [microns [[$inst getMaster] getWidth]]
+  lassign [track_pattern $macro_pin_layer] origin step
+  if {$orient eq "R0"} {
+    set edge $x
+    set track [expr {$origin + floor(($edge - $origin) / $step) * $step}]
+    set wanted [expr {$track + $macro_pin_track_gap}]
+  } else {
+    set edge [expr {$x + $width}]
+    set track [expr {$origin + ceil(($edge - $origin) / $step) * $step}]
+    set wanted [expr {$track - $macro_pin_track_gap}]
+  }
+  expr {round(($x + $wanted - $edge) * 1000.0) / 1000.0}
+}
+
 proc put_macro {inst x y orient} {
+  set x [on_pin_tracks $inst $x $orient]
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
@@ -377,7 +406,11 @@ proc put_macro {inst x y orient} {
 
 # Place tier A over the pins and tier B above it, bank 0 under bank 1
 set tier_a [expr {ceil(($core_ly + $south_band) / $macro_grid_y) * $macro_grid_y}]
-set tier_b [expr {ceil(($tier_a + 2 * $staging_height + $tier_gap) / $macro_grid_y) * $macro_grid_y}]
+# Leave a small gap between the banks of a column. The lowest pin of a macro
+# lies 48 nm above its edge, and the wide obstruction of an abutting macro
+# below would need 72 nm of M4 spacing to a wire on that pin.
+set bank_pitch [expr {$staging_height + $staging_bank_gap}]
+set tier_b [expr {ceil(($tier_a + 2 * $bank_pitch + $tier_gap) / $macro_grid_y) * $macro_grid_y}]
 set check_columns [list $tile_columns [expr {$tile_columns + 1}]]
 foreach unit $units x $lefts {
   lassign $unit kind members width wanted
@@ -387,7 +420,7 @@ foreach unit $units x $lefts {
       set east [expr {$x + $staging_width + $staging_channel}]
       foreach tier_y [list $tier_a $tier_b] west_column [list $c0 $c1] east_column [list $c2 $c3] {
         foreach bank {0 1} {
-          set y [expr {$tier_y + $bank * $staging_height}]
+          set y [expr {$tier_y + $bank * $bank_pitch}]
           put_macro $staging_macro($west_column,$bank) $x $y MY
           put_macro $staging_macro($east_column,$bank) $east $y R0
         }
@@ -396,7 +429,7 @@ foreach unit $units x $lefts {
     check {
       foreach tier_y [list $tier_a $tier_b] column $check_columns {
         foreach bank {0 1} {
-          put_macro $staging_macro($column,$bank) [expr {$x + $check_channel}] [expr {$tier_y + $bank * $staging_height}] R0
+          put_macro $staging_macro($column,$bank) [expr {$x + $check_channel}] [expr {$tier_y + $bank * $bank_pitch}] R0
         }
       }
     }
