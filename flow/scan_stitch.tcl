@@ -93,6 +93,38 @@ proc output_net {inst} {
   return $net
 }
 
+# Remove a net that drives nothing, with the ties and buffers that drive only it
+# Synthesis drives each scan output from one tie through a buffer of its own.
+proc remove_dead_logic {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      return
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_logic $input
+  }
+}
+
 set chains [lsort -integer -index 0 $chains]
 set report [open $run_dir/scan_chains.txt w]
 puts $report "chain clock flops first last"
@@ -113,20 +145,12 @@ foreach chain $chains {
     set last $inst
   }
 
-  # Drive the scan output from the last flop in place of its tie cell
+  # Drive the scan output from the last flop in place of its tie logic
   set port [$block findBTerm "scan_out\[$index\]"]
   set old [$port getNet]
   if {$old ne "NULL"} {
     $port disconnect
-    foreach iterm [$old getITerms] {
-      set tie [$iterm getInst]
-      if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-        odb::dbInst_destroy $tie
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
+    remove_dead_logic $old
   }
   $port connect $previous
   puts $report "$index $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
