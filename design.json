@@ -18,19 +18,45 @@
     "rtl/tce_status.sv",
     "rtl/tce_switch_ctrl.sv",
     "rtl/tce_regs.sv",
+    "rtl/tce_first_set.sv",
     "rtl/tce_top.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk_eng", "period_ns": 0.714, "target_ns": 0.714},
-    {"port": "clk_ctl", "period_ns": 1.428, "target_ns": 1.428}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_eng_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ctl_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk_eng",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "clk_ctl",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    }
+  ],
+  "reset": {
+    "port": "rst_eng_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ctl_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tce_tb",
-    "files": ["tb/tce_tb_pkg.sv", "tb/tce_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/tce_tb_pkg.sv",
+      "tb/tce_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -49,9 +75,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/tce_ref_model.svh",
-  "macros": ["fakeram7_128x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/tce_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/tce_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
