@@ -276,9 +276,13 @@ after an engine reset that began four cycles after the SWITCH 5 to 1 of cycle
 switch-in fetched an old image from L2. NOT_CURRENT left out the outgoing
 context until its slot was filled. Later RTL passes that run.
 
-Before the sign-off draw, 14 mutants chosen blindly from the RTL were run
-against the testbench. Twelve were caught, and the runs that now check LOST
-against other writes and the FLUSH order catch the other two.
+Before the sign-off draw, two samples of mutants chosen blindly from the RTL
+were run against the testbench (one operator, condition or constant each).
+Of the first 14, twelve were caught, and the runs that now check LOST against
+other writes and the FLUSH order catch the other two. Of the next 20, 18 were
+caught. The two survivors reset a valid flag to 1 (``tce_staging.sv`` line
+179, ``tce_scoreboard.sv`` line 156) while the data behind it is zero, which
+no output shows.
 
 A first version of the testbench changed its inputs at the rising edge. In
 Verilator that made the design look a cycle late on ``sw_ready``,
