@@ -55,6 +55,51 @@ proc open_stage {name} {
   set_layout_rules
 }
 
+# Open a database behind the clock tree with both modes, each at both corners
+proc open_modes {name} {
+  global run_dir sdc_func sdc_shift kit_libs_ss kit_libs_ff clock_wire_layer
+  log_step "open $run_dir/$name.odb in func and shift"
+  read_libraries
+  read_db $run_dir/$name.odb
+  set ::clock_tree_built 1
+  read_sdc -mode func $sdc_func
+  read_sdc -mode shift $sdc_shift
+  define_scene ss_shift -mode shift -liberty $kit_libs_ss
+  define_scene ff_shift -mode shift -liberty $kit_libs_ff
+  foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_layout_rules
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+# Report the worst setup and hold slack of every scene
+proc report_scenes {file} {
+  set report [open $file w]
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    foreach {kind delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $name -group_path_count 1 -sort_by_slack] 0]
+      set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+      puts $report "$name $kind $slack"
+      log_step "$name $kind worst slack $slack ps"
+    }
+  }
+  close $report
+}
+
+# Count the markers of a router violation report
+proc count_markers {file} {
+  if {![file exists $file]} {
+    error "no violation report at $file"
+  }
+  set handle [open $file]
+  set count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
 proc save_stage {name} {
   global run_dir
   write_db $run_dir/$name.odb

@@ -1,15 +1,19 @@
-# Floorplan, power grid, scan and placement
+# Layout flow
 
 FLOW_RUN ?= main
 FLOW_DIR := $(BUILD)/flow/$(FLOW_RUN)
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_NETLIST ?= $(BUILD)/synth/tce_top.v
 FLOW_SDC := constraints/tce_func.sdc
+FLOW_SDC_SHIFT := constraints/tce_shift.sdc
 FLOW_HOOKS ?=
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(BUILD)/kit/kit.tcl $(if $(FLOW_HOOKS),$(sort $(wildcard $(FLOW_HOOKS)/*.tcl)))
-FLOW_ENV = BUILD=$(BUILD) FLOW_RUN_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(FLOW_HOOKS)
+FLOW_ENV = BUILD=$(BUILD) FLOW_RUN_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+  FLOW_SDC_SHIFT=$(FLOW_SDC_SHIFT) FLOW_HOOKS=$(FLOW_HOOKS)
 PLACED_DEF := $(FLOW_DIR)/6_place.def
+FINAL_DIR := $(BUILD)/flow/final
 FLOW_PICTURE := $(FLOW_DIR)/layout.png
+GDS_RUN ?= klayout -zz
 
 # Run one stage script with its log, and mark it done only when it ends cleanly
 define flow_stage
@@ -41,6 +45,27 @@ $(FLOW_DIR)/.scan_stitch.inputs: FORCE
 $(FLOW_DIR)/.place_detail.inputs: FORCE
 	@scripts/content_stamp.sh $@ flow/place_detail.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/.scan_stitch.inputs
 
+$(FLOW_DIR)/.cts.inputs: FORCE
+	@scripts/content_stamp.sh $@ flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/.place_detail.inputs
+
+$(FLOW_DIR)/.repair.inputs: FORCE
+	@scripts/content_stamp.sh $@ flow/repair.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_DIR)/.cts.inputs
+
+$(FLOW_DIR)/.groute.inputs: FORCE
+	@scripts/content_stamp.sh $@ flow/groute.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_DIR)/.repair.inputs
+
+$(FLOW_DIR)/.droute.inputs: FORCE
+	@scripts/content_stamp.sh $@ flow/droute.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_DIR)/.groute.inputs
+
+$(FLOW_DIR)/.finish.inputs: FORCE
+	@scripts/content_stamp.sh $@ flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_DIR)/.droute.inputs
+
+$(FLOW_DIR)/.gds.inputs: FORCE
+	@scripts/content_stamp.sh $@ flow/gds.py $(KIT_LYT) $(KIT_CELL_GDS) $(FLOW_DIR)/.finish.inputs
+
+$(FLOW_DIR)/.views.inputs: FORCE
+	@scripts/content_stamp.sh $@ flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/.finish.inputs
+
 $(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/.floorplan.inputs
 	$(call flow_stage,floorplan)
 
@@ -59,13 +84,67 @@ $(FLOW_DIR)/scan_stitch.done: $(FLOW_DIR)/.scan_stitch.inputs $(FLOW_DIR)/place.
 $(FLOW_DIR)/place_detail.done: $(FLOW_DIR)/.place_detail.inputs $(FLOW_DIR)/scan_stitch.done
 	$(call flow_stage,place_detail)
 
+$(FLOW_DIR)/cts.done: $(FLOW_DIR)/.cts.inputs $(FLOW_DIR)/place_detail.done
+	$(call flow_stage,cts)
+
+$(FLOW_DIR)/repair.done: $(FLOW_DIR)/.repair.inputs $(FLOW_DIR)/cts.done
+	$(call flow_stage,repair)
+
+$(FLOW_DIR)/groute.done: $(FLOW_DIR)/.groute.inputs $(FLOW_DIR)/repair.done
+	$(call flow_stage,groute)
+
+$(FLOW_DIR)/droute.done: $(FLOW_DIR)/.droute.inputs $(FLOW_DIR)/groute.done
+	$(call flow_stage,droute)
+
+$(FLOW_DIR)/finish.done: $(FLOW_DIR)/.finish.inputs $(FLOW_DIR)/droute.done
+	$(call flow_stage,finish)
+
+# Merge the cell layouts into the routed block and check that nothing lies above M7
+$(FLOW_DIR)/gds.done: $(FLOW_DIR)/.gds.inputs $(FLOW_DIR)/finish.done
+	set -o pipefail; $(GDS_RUN) -rd lyt=$(KIT_LYT) -rd def_file=$(FLOW_DIR)/11_final.def \
+	  -rd "cell_gds=$(KIT_CELL_GDS)" -rd allow_empty='fake.*' -rd gds_file=$(FLOW_DIR)/11_final.gds \
+	  -r flow/gds.py 2>&1 | tee $(FLOW_DIR)/gds.log
+	$(KIT_PYTHON) kit/check_layers.py $(FLOW_DIR)/11_final.gds 2>&1 | tee $(FLOW_DIR)/check_layers.log
+	@touch $@
+
+# Write the timing model of each corner in a session of its own
+$(FLOW_DIR)/views_%.done: $(FLOW_DIR)/.views.inputs $(FLOW_DIR)/finish.done
+	@test -n "$(PNR_RUN)" || { echo "flow: PNR_RUN is not defined"; exit 1; }
+	set -o pipefail; $(FLOW_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
+	@touch $@
+
+# Report insertion delay, skew, port registers and clock pin slew at each corner
+$(FLOW_DIR)/reports/clock_%.txt: $(FLOW_DIR)/finish.done scripts/clock_report.tcl
+	@test -n "$(PNR_RUN)" || { echo "flow: PNR_RUN is not defined"; exit 1; }
+	set -o pipefail; BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC) CLOCK_REPORT_DB=$(FLOW_DIR)/11_final.odb \
+	  CLOCK_REPORT_CORNER=$* CLOCK_REPORT_WIRES=$(FLOW_DIR)/11_final.spef CLOCK_REPORT_FILE=$@.part \
+	  $(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/clock_$*.log
+	mv $@.part $@
+
+# Point the sign-off paths at this run, and copy its hand-off views beside them
+gds: $(FLOW_DIR)/gds.done
+	@mkdir -p $(FINAL_DIR)
+	ln -sfn $(abspath $(FLOW_DIR))/11_final.def $(FINAL_DIR)/tce_top.def
+	ln -sfn $(abspath $(FLOW_DIR))/11_final.gds $(FINAL_DIR)/tce_top.gds
+
+views: $(foreach corner,ss tt ff,$(FLOW_DIR)/views_$(corner).done)
+	@mkdir -p $(FINAL_DIR)
+	cp $(FLOW_DIR)/11_final.v $(FINAL_DIR)/tce_top.v
+	cp $(FLOW_DIR)/11_final.spef $(FINAL_DIR)/tce_top.spef
+	cp $(FLOW_DIR)/views/tce_top.lef $(FLOW_DIR)/views/tce_top_*.lib $(FLOW_DIR)/views/tce_views.sdc $(FINAL_DIR)/
+
 floorplan: $(FLOW_DIR)/floorplan.done
 pdn: $(FLOW_DIR)/pdn.done
 place: $(FLOW_DIR)/place_detail.done
+cts: $(FLOW_DIR)/repair.done
+route: $(FLOW_DIR)/droute.done
+finish: $(FLOW_DIR)/finish.done
+clock-report: $(foreach corner,ss tt ff,$(FLOW_DIR)/reports/clock_$(corner).txt)
+layout: gds views clock-report
 
-# Draw the latest placed layout
-picture: $(FLOW_DIR)/place_detail.done
-	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_PICTURE) \
+# Draw the routed layout
+picture: $(FLOW_DIR)/finish.done
+	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) PICTURE_DEF=$(FLOW_DIR)/11_final.def PICTURE_PNG=$(FLOW_PICTURE) \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl
 
 # Hold the placed layout to the floorplan and scan targets
@@ -73,5 +152,5 @@ check-floorplan: $(FLOW_DIR)/place_detail.done
 	python3 scripts/check_floorplan.py --kit $(BUILD)/kit/kit.tcl --settings flow/settings.tcl \
 	  --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(PLACED_DEF)
 
-.PHONY: floorplan pdn place picture check-floorplan FORCE
+.PHONY: floorplan pdn place cts route finish gds views clock-report layout picture check-floorplan FORCE
 FORCE:

@@ -6,6 +6,7 @@ set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set run_dir [expr {[info exists ::env(FLOW_RUN_DIR)] ? $::env(FLOW_RUN_DIR) : "$build_dir/flow/main"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_dir/synth/tce_top.v"}]
 set sdc_func [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/tce_func.sdc"}]
+set sdc_shift [expr {[info exists ::env(FLOW_SDC_SHIFT)] ? $::env(FLOW_SDC_SHIFT) : "constraints/tce_shift.sdc"}]
 set kit_paths [expr {[info exists ::env(FLOW_KIT)] ? $::env(FLOW_KIT) : "$build_dir/kit/kit.tcl"}]
 
 # Floorplan
@@ -65,3 +66,23 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFL* SDFL* DFFASRHQNx1* ICGx*DC*}
 set setup_margin 0.0
 
+# Clock tree
+set clock_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_max_skew 20
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_gate_pattern ICGx*
+set port_skew_limit 30.0
+set port_skew_share 0.05
+set clock_slew_limit 60.0
+
+# Repair behind the tree
+set post_tree_setup_margin 10.0
+set hold_margin 10.0
+
+# Global and detailed routing
+set groute_adjustment 0.25
+set groute_setup_margin 5.0
+set droute_end_iteration 64
+set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}

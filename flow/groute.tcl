@@ -1,0 +1,38 @@
+# Global route
+
+source flow/settings.tcl
+source flow/common.tcl
+open_modes 8_repair
+run_hook groute
+set reports $run_dir/reports
+file mkdir $reports
+
+# Route without accepting overflow, so a crowded placement stops here
+set_global_routing_layer_adjustment $signal_layers $groute_adjustment
+global_route -congestion_report_file $reports/congestion_groute.rpt -verbose
+estimate_parasitics -global_routing
+report_scenes $reports/groute_slack_before.txt
+
+# Repair on the global routes and route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $groute_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_scenes $reports/groute_slack.txt
+
+# Check antennas on the global routes
+# The seven-layer kit states no antenna rules and has no diode cell, so the
+# check is expected to find nothing, and a violation stops the flow here.
+set antennas [check_antennas -report_file $reports/antenna_groute.rpt]
+log_step "antenna violations on the global routes: $antennas"
+if {$antennas > 0} {
+  error "$antennas antenna violations on the global routes, see $reports/antenna_groute.rpt"
+}
+
+report_design_area
+write_guides $run_dir/9_groute.guide
+save_stage 9_groute
