@@ -6,6 +6,9 @@ SYNTH_RUN = gatesyn
 SIM_RUN = poppy sim
 EQUIV_RUN = eqcheck --config
 
+# Settings of the layout tool that the stages source as hooks
+FLOW_HOOKS ?= tools/hooks
+
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_THREADS := 4
