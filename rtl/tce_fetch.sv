@@ -448,7 +448,13 @@ module tce_fetch #(
       next_write[slice_now[0]] = 1'b1;
       next_poison[slice_now[0]] = tag_error[release_tag];
       next_in_use[slice_now[0]] = 1'b1;
-      next_version[4*slice_now[0] +: 4] = tag_version[release_tag];
+      // Use fixed ranges, because synthesis reads a part-select at 4*slice_now[0]
+      // as a shift by a negative offset, which simulators resolve differently
+      if (slice_now[0]) begin
+        next_version[7:4] = tag_version[release_tag];
+      end else begin
+        next_version[3:0] = tag_version[release_tag];
+      end
       next_exact[slice_now[0]] = 1'b1;
     end
   end
