@@ -19,14 +19,13 @@ proc run_hook {name} {
   }
 }
 
-proc read_libraries {} {
-  global kit_libs_ss kit_libs_ff kit_macro_libs
-  define_corners ss ff
-  foreach file [concat $kit_libs_ss $kit_macro_libs] {
-    read_liberty -corner ss $file
-  }
-  foreach file [concat $kit_libs_ff $kit_macro_libs] {
-    read_liberty -corner ff $file
+proc read_libraries {{corners {ss ff}}} {
+  global kit_macro_libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [concat [set ::kit_libs_$corner] $kit_macro_libs] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -55,17 +54,19 @@ proc open_stage {name} {
   set_layout_rules
 }
 
-# Open a database behind the clock tree with both modes, each at both corners
+# Open a database behind the clock tree with both modes, each at all three corners
+# Sign-off checks hold at TT as well, so the repairs see TT too.
 proc open_modes {name} {
-  global run_dir sdc_func sdc_shift kit_libs_ss kit_libs_ff clock_wire_layer
+  global run_dir sdc_func sdc_shift clock_wire_layer
   log_step "open $run_dir/$name.odb in func and shift"
-  read_libraries
+  read_libraries {ss ff tt}
   read_db $run_dir/$name.odb
   set ::clock_tree_built 1
   read_sdc -mode func $sdc_func
   read_sdc -mode shift $sdc_shift
-  define_scene ss_shift -mode shift -liberty $kit_libs_ss
-  define_scene ff_shift -mode shift -liberty $kit_libs_ff
+  foreach corner {ss ff tt} {
+    define_scene ${corner}_shift -mode shift -liberty [set ::kit_libs_$corner]
+  }
   foreach mode {shift func} {
     set_mode $mode
     set_propagated_clock [all_clocks]

@@ -28,7 +28,7 @@ extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $run_dir/11_final.spef
 read_spef $run_dir/11_final.spef
 report_scenes $reports/final_slack.txt
-foreach scene {ss ff ss_shift ff_shift} {
+foreach scene {ss ff tt ss_shift ff_shift tt_shift} {
   report_checks -path_delay max -scenes $scene -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -fields {fanout capacitance slew} -digits 1 > $reports/final_setup_$scene.rpt
   report_checks -path_delay min -scenes $scene -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \

@@ -15,7 +15,7 @@ report_scenes $reports/groute_slack_before.txt
 
 # Repair on the global routes and route the changed nets again
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

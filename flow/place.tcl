@@ -61,56 +61,6 @@ foreach bterm [$block getBTerms] {
 }
 log_step "port registers: $ports found, $moved pulled to their pins from over $port_register_reach um along the edge"
 
-# Give each port that meets logic a buffer of its own, placed at the pin
-# The net with the port's name stays on the port side.
-proc buffer_port {bterm master} {
-  set block [ord::get_db_block]
-  set net [$bterm getNet]
-  set inner [odb::dbNet_create $block "[$net getName]_port"]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    $iterm disconnect
-    [$inst findITerm $pin] connect $inner
-  }
-  set buffer [odb::dbInst_create $block $master "[$net getName]_port_buffer"]
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-  } else {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  }
-  set pin [$bterm getBBox]
-  set core [$block getCoreArea]
-  set y [expr {[$pin yMin] < [$core yMin] ? [$core yMin] : [$core yMax] - [$master getHeight]}]
-  $buffer setLocation [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}] $y
-  $buffer setPlacementStatus PLACED
-}
-
-set port_master [[ord::get_db] findMaster $port_buffer_cell]
-set buffered 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getSigType] ne "SIGNAL" || [string match clk_* [$bterm getName]] || $net eq "NULL"} continue
-  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-  set cells {}
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
-      lappend cells [[$iterm getInst] getMaster]
-    } else {
-      incr others
-    }
-  }
-  if {[llength $cells] == 0} continue
-  if {[llength $cells] == 1 && $others == 0 && [regexp {^(BUF|INV)} [[lindex $cells 0] getName]]} continue
-  buffer_port $bterm $port_master
-  incr buffered
-}
-global_connect
-log_step "port buffers: $buffered ports met logic and got a buffer of their own"
-
 # Repair slew, load and fanout, scan_en included
 # The functional constraints hold scan_en at 0, which keeps its net out of the
 # repair, so the case is lifted for this step to give scan_en a buffer tree.

@@ -80,6 +80,8 @@ set clock_slew_limit 60.0
 # Repair behind the tree
 set post_tree_setup_margin 10.0
 set hold_margin 10.0
+set slew_margin 10
+set cap_margin 10
 
 # Global and detailed routing
 set groute_adjustment 0.25
