@@ -1,5 +1,6 @@
 # Routed timing repair
 
-# Repair setup and hold on extracted wires, routing each round again
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $kit_rcx_rules] \
+# Repair setup, hold and limits on extracted wires, routing each round again
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $kit_rcx_rules] \
+  -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
   -route_args [list -droute_end_iter $droute_end_iteration]
