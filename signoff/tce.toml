@@ -4,10 +4,14 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk_eng", "clk_ctl"]]
 
+# layout run to judge, a folder under build/flow
+[vars]
+flow_run = "main"
+
 [files]
 synth = "build/synth/tce_top.v"
-def = "build/flow/final/tce_top.def"
-gds = "build/flow/final/tce_top.gds"
+def = "build/flow/$flow_run/11_final.def"
+gds = "build/flow/$flow_run/11_final.gds"
 
 # seven-layer technology built from the installed kit
 [platform]
@@ -38,3 +42,17 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# each reset is asserted and released through two flops in its own domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_eng_n", "rst_ctl_n"]
+modes = ["func"]
+reason = "outside reset pins, synchronized for assertion and release in their own clock domains"
+
+# scan_mode holds the synchronized resets inactive while shifting
+[[crossing]]
+scheme = "other"
+from = ["rst_eng_n", "rst_ctl_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode forces the synchronizers' outputs inactive, so the reset pins reach no flop"
