@@ -193,9 +193,10 @@ The drain FIFO decouples the read pipeline from ``l2w_ready``. The 350 ps input
 budget leaves 343 ps, which is too little to stop six pipeline stages, so
 ``l2w_ready`` only pops the FIFO and reads are issued against free entries. An
 entry is reserved when its read is issued and freed in the cycle after its beat
-transfers. At one beat a cycle an entry is held for six pipeline cycles, one
-cycle at the head and one cycle until the issue logic sees it free, so the
-FIFO holds 8 beats.
+transfers. The loop from a read issue back to a freed reservation is nine
+cycles, and a row gives two beats at once, so 10 beats in flight keep one beat
+a cycle. The output register holds one of them, and the FIFO holds the other
+nine. The plan had counted 8 beats, before the loop was laid out in the RTL.
 
 ``L2W_CREDITS`` = 128 beats may be uncommitted. The drain keeps one beat a
 cycle while the L2 commits each beat within 127 cycles of its transfer (the
@@ -300,7 +301,7 @@ unless it knows that the context's save area is complete.
 Size
 ----
 
-The flop count is estimated from the stages above.
+The plan estimated the flops from the stages above.
 
 =================================================== ========
 Group                                               Flops
@@ -322,22 +323,45 @@ control domain (context table, registers, mirrors)      810
 total                                                21,500
 =================================================== ========
 
-At the size of a scan flop (0.36 um2) the flops take about 7,800 um2. The
-other 58,500 cells of the 80,000-cell estimate are mostly small (gates of the
-ECC trees, multiplexers, hold buffers) and add about 2,700 um2, so the cells
-take about 10,500 um2. The first synthesis, which has not been run yet, gives
-the real count.
+Synthesis at full size gives these counts, with ``STAGING_SLOTS`` = 4:
 
-A scan chain holds at most 400 flops, all of one clock. The engine's 20,700
-flops need at least 52 chains and the control domain's 810 need three. The top
-level provides ``SCAN_CHAINS`` = 64, about 340 flops a chain on average, and
-the first synthesis fixes the split between the clocks.
+=============== ============================== ============================
+Figure          First synthesis (run synth-1)  RTL of edec58b
+=============== ============================== ============================
+cells           76,198                         79,466
+flops           22,373                         22,893 (801 on ``clk_ctl``)
+clock gates     not counted                    282
+cell area       12,173 um2                     12,528 um2
+SLVT share      12.5%                          22.2%
+=============== ============================== ============================
+
+The flop count is above the plan's 17,000 to 21,000 because the port, ECC,
+capture and transport stages are built at their full widths and the drain FIFO
+holds 10 beats. The cell count stays within the 80,000 of the requirements, so
+``STAGING_SLOTS`` stays at 4. The cell area is about 12,100 to 12,500 um2
+against the plan's 10,500 um2, and the core grows to match (see Floorplan).
+
+Scan
+~~~~
+
+A scan chain holds at most 400 flops, all of one clock. The top level provides
+``SCAN_CHAINS`` = 64. In the layout of run main (RTL edec58b) the chains are
+stitched by location after global placement:
+
+========= ======== ============ ==================
+Clock     Chains   Flops        Flops a chain
+========= ======== ============ ==================
+clk_eng   61       22,089       362 to 363
+clk_ctl   3        798          266
+========= ======== ============ ==================
+
+The six flops of the reset synchronizers stay out of the chains.
 
 Floorplan
 ---------
 
 The outline is a rectangle twice as wide as tall, sized so that macros and
-cells fill 56% of the core.
+cells fill 56% of the core. The plan sized it from an estimate:
 
 ================================== ==================================
 Item                               Area
@@ -348,8 +372,12 @@ standard cells (estimate)          10,500 um2
 core at 56%                        45,980 um2
 ================================== ==================================
 
-A core of 2h by h with 2h x h = 45,980 um2 gives h = 151.6 um. The core is
-304 by 152 um, which is 5,630 sites by 563 rows.
+A core of 2h by h with 2h x h = 45,980 um2 gives h = 151.6 um, so the plan's
+core was 304 by 152 um. The floorplan stage sizes the core from the netlist
+that it reads. With the 12,528 um2 of cells of the RTL of edec58b and
+15,249 um2 of macros, run main has a utilization of 56.05% at the floorplan
+in a core of 315.90 by 156.87 um (581 rows of 5,850 sites). The die is 318.06
+by 159.03 um with a margin of 1.08 um on each side.
 
 South edge pins
 ~~~~~~~~~~~~~~~
@@ -368,13 +396,20 @@ control (snapshot, restore and switch control,           181
 ``l2r_rsp_data`` byte)
 ===================================================== =======
 
-Along 304 um that is one pin every 93.5 nm, so a tile column takes 12.0 um,
-the tile field 191.4 um, the control field 16.9 um and the L2 field 95.7 um.
-The pins alternate between M3 (36 nm pitch) and M5 (48 nm pitch). The edge has
-8,444 M3 tracks and 6,333 M5 tracks, about 6,000 of them free of straps, so the
-1,627 pins on each layer use one M3 track in 5.2 and one free M5 track in 3.7.
-The pins take 23% of the vertical tracks at the edge, which leaves the rest to
-the wiring of the south band.
+The pins alternate between M3 (36 nm pitch) and M5 (48 nm pitch), 1,627 on M3
+and 1,626 on M5. A pin takes two tracks, and no M5 pin is placed under a strap.
+In run main the pins are 97.1 nm apart on average, so a tile column takes about
+12.4 um and the tile field about 199 um.
+
+====== ========= =============== ================= =============
+Layer  Tracks    Clear of straps Pin slots clear   Slots used
+====== ========= =============== ================= =============
+M3     8,775     8,775           4,387             37%
+M5     6,581     6,113           3,056             53%
+====== ========= =============== ================= =============
+
+The rest of the vertical tracks at the edge is left to the wiring of the south
+band.
 
 Staging tiers
 ~~~~~~~~~~~~~
@@ -382,36 +417,79 @@ Staging tiers
 The staging array sits over the tile field in two tiers of nine macro columns.
 Tier A, nearer the pins, holds the even tile columns and their check-bit macro,
 and tier B the odd columns and theirs. Each macro column stacks bank 0 under
-bank 1, so a tier is 2 x 21.6 = 43.2 um tall. The check-bit column is in the
-middle of its tier, and the other eight form four facing pairs (R0 and MY,
-pins on M4 toward the channel). Each pair shares a 12 um channel with its
-write and capture registers and the hold buffers of the macro inputs, and the
-check-bit column has a 9.5 um channel.
+bank 1. The check-bit column is in the middle of its tier, and the other eight
+form four facing pairs (R0 and MY, pins toward the channel). Each pair shares a
+12 um channel with its write and capture registers and the hold buffers of the
+macro inputs, and the check-bit column has a 9.5 um channel. Every macro has a
+halo of 1.08 by 0.54 um.
 
-A tier is therefore 9 x 16.72 + 4 x 12 + 9.5 = 208 um wide. That is 17 um wider
-than the tile field, and the tiers overhang the control field. The datapath of
+The two banks of a column are placed 96 nm apart instead of abutting. The
+lowest pin of a macro lies 48 nm above its edge, and an abutting macro below
+would bring its wide obstruction within the 72 nm of M4 spacing that a wire on
+that pin needs.
+
+A tier is 9 x 16.72 + 4 x 12 + 9.5 = 208 um wide by the plan, which is wider
+than the tile field, so the tiers overhang the control field. The datapath of
 each tile column (port registers, encoder, syndrome and correction) is placed
-in the south band between tier A and the pins. Its 6,550 flops and the ECC
-trees come to about 3,400 um2 of cells, which at 56% over 208 um makes the
-band about 30 um tall. The macros
-block M1 to M4, so the wires of tier B cross tier A on M5 and M7. A tile column
-needs about 144 of them within its 12 um, against about 400 free M5 and M7
-tracks.
+in the 30 um south band between tier A and the pins. In run main tier A stands
+at y = 32.40 um and tier B at y = 82.08 um, and the tiers span x = 3.24 to
+216.40 um. The macros block M1 to M4, so the
+wires of tier B cross tier A on M5 and M7. A tile column needs about 144 of
+them within its 12 um, against about 400 free M5 and M7 tracks.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
 
-The eight reorder macros stand over the L2 field in four facing pairs. A pair
-is 2 x 8.36 = 16.72 um wide, and a 7.3 um channel between pairs gives a pair
-pitch of 24 um and a width of 3 x 24 + 16.72 = 88.7 um. Macro m holds bytes 8m
-to 8m+7 of each beat, so it stays within a few microns of the 128 pins of
-those bytes. A single row of eight macros would leave gaps too narrow for
-cell rows.
+The eight reorder macros stand over the L2 field in four facing pairs at
+y = 32.40 um, east of the tiers. A pair is two 8.36 um macros facing across a
+7.3 um channel, 24.0 um wide, and in run main the pairs stand at a pitch of
+about 24.8 um from x = 218.0 to 316.6 um. Macro m holds bytes 8m to 8m+7 of each beat, so it
+stays within a few microns of the 128 pins of those bytes. A single row of
+eight macros would leave gaps too narrow for cell rows.
 
 The other control logic sits in the south band east of the tiers, with the
 scoreboard beside the ``haz_`` pins. The AXI4-Lite registers are in the
 north-east. AXI4-Lite, trap, interrupt, scan, clock and reset pins are on the
 north edge, with the clocks near its middle.
+
+Clock trees and routed timing
+-----------------------------
+
+Both clock trees are built on M4 to M7 from pins near the middle of the north
+edge. The port budgets count from the mean arrival of each clock, so the
+registers of each port are held within 30 ps of that mean. The figures below
+are from the routed layout of run main (RTL edec58b) on the flow's own
+extraction, with the macros' typical-only Liberty, so the macro paths in them
+are estimates.
+
+========= ====== ======= =============== ======= ======================
+Clock     Corner Sinks   Mean insertion  Skew    Port registers from
+                         (flops)         (flops) the mean
+========= ====== ======= =============== ======= ======================
+clk_eng   SS     22,136  327.9 ps        31.9 ps -7.4 to +15.8 ps
+clk_eng   TT     22,136  246.7 ps        25.1 ps -6.0 to +11.2 ps
+clk_eng   FF     22,136  201.5 ps        23.3 ps -7.5 to +9.4 ps
+clk_ctl   SS     801     343.8 ps        4.7 ps  -2.8 to +0.8 ps
+clk_ctl   TT     801     256.8 ps        3.9 ps  -2.3 to +0.9 ps
+clk_ctl   FF     801     205.9 ps        3.9 ps  -2.1 to +1.1 ps
+========= ====== ======= =============== ======= ======================
+
+The 282 clock gates and the 44 macros hang on ``clk_eng`` as well. The largest
+clock pin slew is 60.3 ps at SS and 53.0 ps at TT.
+
+========= ============ =========== ============ ===========
+Corner    func setup   func hold   shift setup  shift hold
+========= ============ =========== ============ ===========
+SS        10.1 ps      24.5 ps     671.0 ps     24.5 ps
+TT        96.2 ps      16.3 ps     686.3 ps     16.3 ps
+FF        128.2 ps     10.1 ps     693.6 ps     10.1 ps
+========= ============ =========== ============ ===========
+
+The worst setup path at SS runs from a restore port register to
+``rest_data[383]``, and the worst hold path at FF is a scan shift hop between
+two restore port registers. Sign-off times the same layout with its own
+extraction and 5% OCV. That whole sign-off run is pending, so none of these
+figures is a sign-off result.
 
 Power grid
 ----------
@@ -421,19 +499,28 @@ on M5, M6 and M7, and the top level connects and feeds the grid at the M7
 straps. M4 carries no straps, and the macros' M4 power pins join the M5 straps.
 Straps may take at most 20% of the tracks of each of M4 to M7. The share of a
 layer is the number of its tracks that a strap covers or comes within minimum
-spacing of, over all its tracks across the core. The starting widths are:
+spacing of, over all its tracks across the core.
 
-====== ========= ============ ================ ===========================
-Layer  Width     Pair pitch   Tracks per pair  Share
-====== ========= ============ ================ ===========================
-M4     none                                    0%
-M5     0.12 um   5.4 um       6 of 112.5       5.3%
-M6     0.288 um  5.4 um       10 of 84.4       11.9%
-M7     0.576 um  10.8 um      20 of 168.8      11.9%
-====== ========= ============ ================ ===========================
+====== ========= ============ ================ ========== ===========
+Layer  Width     Pair pitch   Tracks per pair  Planned    Run main
+====== ========= ============ ================ ========== ===========
+M4     none                                    0%         10.0%
+M5     0.12 um   5.4 um       6 of 112.5       5.3%       8.7%
+M6     0.288 um  5.4 um       10 of 84.4       11.9%      15.7%
+M7     0.576 um  10.8 um      20 of 168.8      11.9%      13.7%
+====== ========= ============ ================ ========== ===========
 
-The widths will be sized from the power report of the workload run, which has
-not been run yet.
+The last column is the project's strap share check on the placed layout of
+run main. It counts a track as blocked when a wire of minimum width on it
+would break the spacing that the width of the strap requires, and it counts
+every supply shape. The flow's own count uses the minimum spacing of the layer
+and counts stripes only, and gives 0%, 6.4%, 14.2% and 12.6%. The 10.0% on M4
+comes from short fill shapes of the supply nets, since there are no M4
+straps. Every layer is within 20% by either count.
+
+The widths have not yet been resized from the power report of the workload
+run, because the power and IR checks belong to the whole sign-off run, which
+is pending.
 
 IR budget
 ~~~~~~~~~
@@ -461,4 +548,6 @@ Protocol models
 
 The message protocol and the scoreboard pipeline are model-checked before their
 RTL. The Models page describes both models, what they leave out, and what
-they found.
+they found. The scoreboard model showed that the first wording of the replay
+rule let a dropped lookup be granted, and rule 5 of the hazard lookup port
+now starts a replay only from a leading stall.
