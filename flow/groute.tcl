@@ -8,7 +8,9 @@ set reports $run_dir/reports
 file mkdir $reports
 
 # Route without accepting overflow, so a crowded placement stops here
-set_global_routing_layer_adjustment $signal_layers $groute_adjustment
+foreach {layers share} $groute_adjustments {
+  set_global_routing_layer_adjustment $layers $share
+}
 global_route -congestion_report_file $reports/congestion_groute.rpt -verbose
 estimate_parasitics -global_routing
 report_scenes $reports/groute_slack_before.txt

@@ -84,7 +84,7 @@ set slew_margin 10
 set cap_margin 10
 
 # Global and detailed routing
-set groute_adjustment 0.25
+set groute_adjustments {M2-M3 0.25 M4-M7 0.10}
 set groute_setup_margin 5.0
 set droute_end_iteration 64
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
