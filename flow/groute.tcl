@@ -7,7 +7,7 @@ run_hook groute
 set reports $run_dir/reports
 file mkdir $reports
 
-# Route without accepting overflow, so a crowded placement stops here
+# Route, stopping on congestion that the router cannot clear
 foreach {layers share} $groute_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
