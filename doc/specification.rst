@@ -443,9 +443,9 @@ Reorder buffer
 The eight reorder macros stand over the L2 field in four facing pairs at
 y = 32.40 um, east of the tiers. A pair is two 8.36 um macros facing across a
 7.3 um channel, 24.0 um wide, and in run main the pairs stand at a pitch of
-about 24.8 um from x = 218.0 to 316.6 um. Macro m holds bytes 8m to 8m+7 of each beat, so it
-stays within a few microns of the 128 pins of those bytes. A single row of
-eight macros would leave gaps too narrow for cell rows.
+about 24.8 um from x = 218.0 to 316.6 um. Macro m holds bytes 8m to 8m+7 of
+each beat, so it stays within a few microns of the 128 pins of those bytes. A
+single row of eight macros would leave gaps too narrow for cell rows.
 
 The other control logic sits in the south band east of the tiers, with the
 scoreboard beside the ``haz_`` pins. The AXI4-Lite registers are in the
