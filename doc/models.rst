@@ -6,8 +6,8 @@ the RTL of ``tce_switch_ctrl``, ``tce_scoreboard``, ``tce_drain`` and
 ``tce_fetch`` is trusted. The message model follows commands, slots, drain
 beats and L2 reads as events in any order. The scoreboard model steps the
 hazard pipeline one engine cycle at a time. Both are written from the
-interface page (:doc:`interface`), and they check ownership, data, order and
-progress at the smallest size at which requests collide.
+Interface page, and they check ownership, data, order and progress at the
+smallest size at which requests collide.
 
 Running the models
 ------------------
@@ -174,24 +174,28 @@ FIX_SNAPSHOT_RULE
     context's data.
 
 RULE5_AS_WRITTEN
-    This variant applies rule 5 as the interface page words it, where a
-    lookup that is itself one of the two lookups behind a stall, but also
-    meets rules 1 to 4, stalls the two lookups after it. Two overwrites of
-    tiles 0 and 1 both stall on rule 4. The core replays the first, which is
-    now stalled only by rule 5 because of the second. The second lookup is
+    This variant applies the first wording of rule 5, under which a lookup
+    that is itself one of the two lookups behind a stall, but also meets
+    rules 1 to 4, stalls the two lookups after it. Two overwrites of tiles 0
+    and 1 both stall on rule 4. The core replays the first, which is now
+    stalled only by rule 5 because of the second. The second lookup is
     presented next, finds no stall by rules 1 to 4 in the two cycles before
-    it and is granted, although the core discards it. The model passes when
-    only a lookup outside such a shadow opens a new one.
+    it and is granted, although the core discards it.
+
+    The specification was changed as a result. Rule 5 of the hazard lookup
+    port on the Interface page now starts a replay only from a leading stall,
+    a lookup stalled by rules 1 to 4 that was not itself presented in the two
+    cycles after a leading stall. The RTL follows it from commit 722ab4b, and
+    the ``hazards`` run of the testbench checks it. The variant keeps the
+    first wording as a check that must fail.
 
 Decisions taken in the models
 -----------------------------
 
-The following choices were made where the interface page leaves room. Each
-one must match the RTL.
+The following choices were made where the Interface page leaves room. Each
+one must match the RTL. The leading stall of rule 5 began as such a choice and
+is now part of the Interface page.
 
-* Rule 5 is opened only by a lookup that is stalled and is not itself within
-  the two cycles after the lookup that opened a shadow. Bubbles count as
-  cycles.
 * A beat is uncommitted from its staging read until its credit returns, so a
   queued beat in the drain FIFO counts in the slot's own count.
 * One slot reads for a drain at a time. The next drain may start once the
