@@ -76,29 +76,32 @@ Pin order
 ---------
 
 The wide interfaces are on the south edge, in this order from west to east.
-Bits within a group are in increasing order, and the pins alternate between
-M3 and M5.
+Bits within a group are in increasing order. The pins alternate between M3 and
+M5, starting with M3 at the west end, and are spread evenly along the core,
+97.1 nm apart on average in run main.
 
 =============== ===============================================================
 Field           Pins, west to east
 =============== ===============================================================
 tile columns    for c = 0 to 15, ``snap_data[64c+63:64c]``, then
                 ``rest_data[64c+63:64c]``
-control         ``snap_rd_valid``, ``snap_rd_row``, ``snap_valid``,
-                ``snap_row``, ``rest_valid``, ``rest_row``, ``rest_we``,
-                ``rest_poison``, ``sw_*``, ``haz_*``, the L2 write control
-                (``l2w_valid``, ``l2w_ready``, ``l2w_addr``, ``l2w_id``,
-                ``l2w_poison``, ``l2w_credit``, ``l2w_credit_id``), the L2 read
-                control (``l2r_req_valid``, ``l2r_req_ready``,
-                ``l2r_req_addr``, ``l2r_req_tag``, ``l2r_rsp_valid``,
-                ``l2r_rsp_tag``, ``l2r_rsp_err``)
+control         the other ports of the ``snap_``, ``rest_``, ``sw_``,
+                ``haz_``, ``l2w_`` and ``l2r_`` groups, one group after the
+                other in that order, and within a group in the order in which
+                the top module declares them
 L2 bytes        for b = 0 to 63, ``l2w_data[8b+7:8b]``, then
                 ``l2r_rsp_data[8b+7:8b]``
 =============== ===============================================================
 
-The north edge holds the scan pins in the west, the clock and reset pins near
-the middle, and the trap, interrupt and AXI4-Lite pins in the east. The pin
-order file of the hand-off lists all pins with its layer and position.
+The north edge holds the other 246 pins. Each ``scan_in`` and ``scan_out`` pin
+stands over its chain, spread along the edge. ``scan_en`` and ``scan_mode``
+are about 4 um west of the middle, and ``rst_eng_n``, ``clk_eng``, ``clk_ctl`` and
+``rst_ctl_n`` are at the middle in that order. The trap and interrupt pins
+are at 74% of the core width from the west, and the AXI4-Lite pins from 78%.
+
+The floorplan stage places the pins from the port names of the netlist, and
+the floorplan check compares the placed layout with the same order. Every pin
+position and layer is in the DEF and the LEF abstract of the hand-off.
 
 Power
 -----
@@ -112,19 +115,36 @@ the block adds to it, so the chip's budget must leave room for it.
 Hand-off views
 --------------
 
-The views come from the run that passes sign-off. None has been built yet.
+``make layout`` builds the block from floorplan to GDS in ``build/flow/main``
+and writes the hand-off views to ``build/flow/final``. The views of the
+hand-off must come from a run that passes sign-off. The views of run main
+(RTL edec58b) are built, but that run has not passed sign-off yet.
 
-=================== ==========================================================
-View                Content
-=================== ==========================================================
-GDS                 layout of the block, merged with the cell and macro GDS
-LEF                 abstract with pins, obstructions and the M7 straps
-Liberty             timing model of the block, functional mode
-netlist             Verilog netlist after the last ECO
-SPEF                extracted parasitics
-SDC                 constraints by mode (``func``, ``shift``)
-pin order           all pins with their side, layer and position
-=================== ==========================================================
+=========================== ===================================================
+File                        Content
+=========================== ===================================================
+``tce_top.gds``             routed layout merged with the cell GDS of the
+                            kit. The macros are kept as their abstracts,
+                            because the kit has no layout for them.
+``tce_top.def``             routed layout with every pin, its layer and
+                            position
+``tce_top.lef``             abstract with pins and obstructions
+``tce_top_ss.lib``,         timing model of the block in functional mode, at
+``tce_top_tt.lib``,         SS, TT and FF. Each corner is written in a session
+``tce_top_ff.lib``          of its own, so no other corner's delays reach it.
+``tce_top.v``               Verilog netlist of the routed block, scan chains
+                            included
+``tce_top.spef``            parasitics of the routed block
+``tce_views.sdc``           functional constraints that the timing models were
+                            written with, without driving cells
+=========================== ===================================================
+
+The SDC of the views leaves out driving cells because a driving cell would be
+counted into every arc of the timing model. You give the real drivers at the
+top level. Note that it reads the port budgets through the sign-off command's
+own SDC helper, so it needs that command's installation to be read as it is.
+The scan shift constraints are in ``constraints/tce_shift.sdc`` and are not
+copied to the views.
 
 Software
 --------
@@ -146,6 +166,10 @@ running context and ``trap_ctx`` match the core's.
 When a lookup traps, write a save-area base for ``trap_ctx`` and set its enable
 bit. For the running context this also enables its matrix state, and the
 stalled lookup then passes.
+
+Before you issue RESTORE, make sure that the newest image of the running
+context is in a staging slot or complete in L2, because RESTORE drops the tile
+file and does not save it.
 
 Before you move a context to another core, or reuse its number for another
 context, issue FLUSH for it. For the running context, issue SAVE first. The
