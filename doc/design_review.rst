@@ -5,15 +5,22 @@ The plan was reviewed against the requirements before design work, and again
 after it answered the first review. Each reviewer worked concrete cases through
 the plan and reported only the faults that a case could show. Each fault
 below is fixed in the plan as it stands. Findings R1 to R18 come from the first
-review and S1 to S6 from the second.
+review and S1 to S6 from the second. P1 was found by the scoreboard model, and
+the Interface page was changed to fix it.
 
-The last column gives what has been run of the covering tests. The testbench
-runs, the protocol models and the flow have not been run yet, so no finding is
-closed by a result.
+The last column gives the result of the covering tests. The testbench runs
+are on the RTL of edec58b, all 11 at four staging slots (``make bench``) and
+10 at two slots (``make bench-slots2``, which leaves out ``round_robin``).
+Sign-off's bench check passed the 11 runs on the RTL of 6324f25 (run
+lead-bench) with a hazard latency of 2 cycles, a snapshot of 64, a drain of
+128 and a staged restore of 64. Its coverage check gave 99.4% of lines and
+97.5% of branches on the RTL of f24dab1. The protocol models (``make model``)
+pass, and each finding marked with a model below is found again when its fix
+is removed. The Models page gives their figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 30 20 8
+   :widths: 5 26 7 26 18 18
 
    * - Finding
      - Failing case
@@ -31,7 +38,8 @@ closed by a result.
        that was not stalled.
      - ``hazards`` (that pair after a fetched restore),
        ``model/tce_scoreboard.m``
-     - not run yet
+     - passed: ``hazards`` (edec58b), the scoreboard model finds it without the
+       fix
    * - R2
      - With 60 cycles of L2 latency, the reads for tile 0 left after the core's
        overwrite had raised its version, so the late beats matched and replaced
@@ -42,7 +50,8 @@ closed by a result.
        issued for a slice that is no longer pending.
      - ``hazards`` (overwrites of tiles 0 and 7 in the first granted cycle
        after a switch-in from L2 and from staging), ``model/tce_scoreboard.m``
-     - not run yet
+     - passed: ``hazards`` (edec58b), the scoreboard model finds it without the
+       fix
    * - R3
      - An overwrite of pending tile 2 with ``haz_rows`` = 0x00FF cleared all 16
        pending bits, and slices 40 to 47 kept the previous context's data.
@@ -50,7 +59,7 @@ closed by a result.
      - Pending bits and versions change only for the slices named in
        ``haz_rows``.
      - ``hazards`` (that overwrite, then a read of the whole tile)
-     - not run yet
+     - passed: ``hazards`` (edec58b)
    * - R4
      - SWITCH B to A was accepted at cycle 100 while B was still fetched. B's
        snapshot saved A's unrestored rows, and B's late beats reached A's tile
@@ -60,7 +69,9 @@ closed by a result.
        row is written and every L2 read has returned, and ``sw_done`` then
        pulses.
      - ``switch_order``, ``model/tce_messages.m``
-     - not run yet
+     - passed: ``switch_order`` (edec58b), the message model finds it without
+       the
+       fix
    * - R5
      - Five contexts on four slots. SWITCH A to B waited on the oldest drain,
        which was B's own slot, so B was overwritten and fetched from L2.
@@ -69,7 +80,7 @@ closed by a result.
        into that slot, one row behind the restore, and a context holds at most
        one slot.
      - ``round_robin``
-     - not run yet
+     - passed: ``round_robin`` (edec58b, four slots)
    * - R6
      - A full context drained in 129 beats (a header and 128 slices) against
        128 cycles.
@@ -77,7 +88,9 @@ closed by a result.
      - A full context is saved without a header and marked by its ``full`` bit.
        A compacted context then takes at most 128 beats.
      - ``formats``, ``workload`` (``drain_cycles`` = 128)
-     - not run yet
+     - passed: ``formats`` and ``workload`` (edec58b), ``drain_cycles`` = 128
+       (lead-
+       bench, 6324f25)
    * - R7
      - A banked L2 committed slot B's first beat before slot A's header, and A
        became CLEAN on B's credit. A was reused and a later fetch read the old
@@ -87,7 +100,8 @@ closed by a result.
        ``l2w_credit_id``. A slot is CLEAN when its own count is zero after its
        last beat, and a drain starts only from a zero count.
      - ``credits``, ``model/tce_messages.m``
-     - not run yet
+     - passed: ``credits`` (edec58b), the message model finds it without the
+       fix
    * - R8
      - A snapshot of even rows only wrote bank 0 for 32 cycles, and the staged
        restore took 94 cycles instead of 64.
@@ -97,7 +111,9 @@ closed by a result.
        opposite banks.
      - ``compacted`` (even rows and the pattern 0, 2, 3, 5, 6, with
        ``staged_restore_cycles`` = 64), the latency assertion
-     - not run yet
+     - passed: ``compacted`` (edec58b), ``staged_restore_cycles`` = 64
+       (lead-bench,
+       6324f25)
    * - R9
      - A SWITCH in the first cycle after a control reset found the running
        context disabled, did not save it and zero-filled the incoming one, with
@@ -106,7 +122,7 @@ closed by a result.
      - After a control reset ``sw_ready`` stays low until software sets
        ``table_valid``.
      - ``reset_ctl``
-     - not run yet
+     - passed: ``reset_ctl`` (edec58b)
    * - R10
      - An engine reset in mid-fetch let a lookup of an unrestored tile pass for
        about 5 cycles. Without traffic, the cleared in-use flags made the next
@@ -117,7 +133,7 @@ closed by a result.
        ``context_lost`` is set.
      - ``reset_eng`` (mid-fetch with ``haz_valid`` on tile 7 every cycle, and
        without traffic followed by a SWITCH)
-     - not run yet
+     - passed: ``reset_eng`` (edec58b)
    * - R11
      - Pending bits behind a clock gate that stayed closed during an engine
        reset kept their values, and a gated credit counter deadlocked the first
@@ -126,7 +142,9 @@ closed by a result.
      - Every clock gate is held open while its domain is in reset.
      - ``reset_eng`` (SWITCH in the first cycle after the reset), the
        four-state simulation from X
-     - not run yet
+     - passed: ``reset_eng`` and the four-state check, no control output
+       unknown
+       after reset (edec58b)
    * - R12
      - An ECC correction pulse on an odd engine edge was missed by ``clk_ctl``,
        and a one-shot injection strobe lasting two engine cycles injected
@@ -136,7 +154,7 @@ closed by a result.
        control strobes are cut to one engine cycle.
      - ``ecc`` (injections on back-to-back rows at both phases, and a one-shot
        injection)
-     - not run yet
+     - passed: ``ecc`` (edec58b)
    * - R13
      - A double-bit error in staging row 5 was written to the tile file as
        data, and ``l2r_rsp_err`` on a header scrambled the whole expansion.
@@ -145,7 +163,7 @@ closed by a result.
        A bad header poisons every slice of the context.
      - ``ecc`` (double-bit injection before a staged restore, L2 errors on a
        slice and on a header)
-     - not run yet
+     - passed: ``ecc`` (edec58b)
    * - R14
      - The macros' Liberty charges 1.345 pJ a clock edge, so a free-running
        staging macro reads 3.9 mW and a reorder macro 7.7 mW before the stated
@@ -154,16 +172,17 @@ closed by a result.
      - Each wrapper gates its macro's clock, the straps are sized from the
        workload power report, and the IR figure is reported as conservative.
      - power and IR sign-off on the first routed database
-     - not run yet
+     - whole sign-off run pending
    * - R15
      - The listed stages came to about 17,300 flops instead of 14,000, and the
        343 ps left after the ``l2w_ready`` budget cannot stop a drain pipeline
        of six stages.
      - minor
-     - A drain FIFO of 8 beats with reads issued against its free entries, and
-       the flops recounted at about 21,500.
+     - A drain FIFO with reads issued against its free entries (10 beats in
+       the RTL), and the flops recounted.
      - the first synthesis count
-     - not run yet
+     - synth-1: 76,198 cells, 22,373 flops. edec58b: 79,466 cells, 22,893
+       flops (801 on ``clk_ctl``), 282 clock gates, SLVT 22.2%
    * - R16
      - Channels with capture registers and hold buffers make a tier about 208
        um wide, over the control pins, and a single row of reorder macros
@@ -172,21 +191,28 @@ closed by a result.
      - Control logic is placed east of the tiers with the scoreboard beside the
        ``haz_`` pins, and the reorder buffer is four facing pairs.
      - the floorplan check in CI, global-route overflow
-     - not run yet
+     - The floorplan check on run main (RTL edec58b) passes 19 of its 21
+       items. It fails staging tiers, because it expects the banks to abut
+       where the flow leaves 96 nm between them, and full scan, because the
+       six reset synchronizer flops are kept out of the chains. Global routing
+       left overflow against its adjusted capacity (5,919 tracks in run f3e
+       on M2, M4 and M6 in the south band and at the foot of tier A, 192 in
+       run main) with no gcell edge short of real tracks. Detailed routing
+       ended with 0 violations in both runs.
    * - R17
      - SWITCH 3 to 3 restored context 3 from a slot not yet written or from an
        older save in L2.
      - minor
      - A SWITCH whose two contexts are equal does nothing and ends at once.
      - ``switch_order``
-     - not run yet
+     - passed: ``switch_order`` (edec58b)
    * - R18
      - About 3,200 macro inputs need 50 ps of hold (55 ps with the derate of
        the typical view) at the fast corner.
      - minor
      - The macro channels leave room for hold buffers.
      - hold at the fast corner after the clock tree
-     - not run yet
+     - whole sign-off run pending
    * - S1
      - A context moved to another core, or a number reused, was restored from
        an old CLEAN staging slot.
@@ -194,7 +220,8 @@ closed by a result.
      - FLUSH ends with the context's slot FREE, also when it was CLEAN, and
        software must FLUSH before it moves a context or reuses its number.
      - ``credits``
-     - not run yet
+     - passed: ``credits`` (edec58b), the message model finds it without the
+       fix
    * - S2
      - The late writes of an abandoned drain overwrote a newer image of the
        same context in L2.
@@ -202,7 +229,8 @@ closed by a result.
      - Each slot records the context of its queued and uncommitted beats, and a
        drain of a context starts only when no slot has beats of it.
      - ``round_robin``, ``model/tce_messages.m``
-     - not run yet
+     - passed: ``round_robin`` (edec58b), the message model finds it without
+       the fix
    * - S3
      - After an engine reset, contexts that had been staged were restored from
        older data in L2 without any status.
@@ -210,7 +238,7 @@ closed by a result.
      - The control domain mirrors ``NOT_CURRENT``, and on an engine reset it
        disables every context in the frozen mirror and marks it in LOST.
      - ``reset_eng``
-     - not run yet
+     - passed: ``reset_eng`` (edec58b)
    * - S4
      - A control reset cleared the ``full`` bits, and fetches then read full
        save areas as compacted.
@@ -219,7 +247,7 @@ closed by a result.
        from the other after its own reset. A ``CTX_CTRL`` write without bit 31
        keeps them.
      - ``reset_ctl``
-     - not run yet
+     - passed: ``reset_ctl`` (edec58b)
    * - S5
      - A poisoned slice was saved and restored as valid data at the next
        switch.
@@ -228,7 +256,7 @@ closed by a result.
        slot's poison bitmap, sent as ``l2w_poison`` and returned as
        ``rest_poison``.
      - ``ecc``
-     - not run yet
+     - passed: ``ecc`` (edec58b)
    * - S6
      - An asynchronous reset assertion reached flops with a synchronous reset
        at no timed edge, so the flops of one domain could enter reset in
@@ -238,4 +266,17 @@ closed by a result.
        domain enters reset at one timed edge, and the ready and stall overrides
        come from that registered reset.
      - ``reset_eng``, ``tce_reset_sync``
-     - not run yet
+     - passed: ``reset_eng`` (edec58b)
+   * - P1
+     - Overwrites of tiles 0 and 1 in consecutive cycles both stalled on rule
+       4. Under the first wording of rule 5, the replayed first lookup was
+       stalled only by the second one's stall, and the second, presented
+       next, was granted while the core dropped it.
+     - serious
+     - Only a leading stall starts a replay, that is a lookup stalled by rules
+       1 to 4 that was not itself presented in the two cycles after a leading
+       stall (Interface, Hazard lookup port). The RTL follows it from 722ab4b.
+     - ``hazards``, ``model/tce_scoreboard.m`` (the variant with the first
+       wording must fail)
+     - passed: ``hazards`` (edec58b), the variant with the first wording
+       finds the fault
