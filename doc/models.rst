@@ -121,6 +121,10 @@ messages, FIX_FLUSH_FREE=0      50,520    160,341     0 s   staged restore of ol
 messages, FIX_CONTEXT_ORDER=0   63,091    203,020     1 s   context not complete in L2
 =============================== ========= =========== ===== ===========================
 
+The counts of the correct models repeat exactly. Those of a variant change
+from run to run, because the two threads stop at the first counterexample
+that either of them finds.
+
 A state takes 111 bits in the message model and 119 bits in the scoreboard
 model. With 2 contexts instead of 3 the message model has 227,380 states and
 runs in 5 s. The third context is kept because only then can a SAVE wait for
