@@ -11,9 +11,9 @@ the Interface page was changed to fix it.
 The last column gives the result of the covering tests. The testbench runs
 are on the RTL of edec58b, all 11 at four staging slots (``make bench``) and
 10 at two slots (``make bench-slots2``, which leaves out ``round_robin``).
-Sign-off's bench check passed the 11 runs on the RTL of 6324f25 (run
-lead-bench) with a hazard latency of 2 cycles, a snapshot of 64, a drain of
-128 and a staged restore of 64. Its coverage check gave 99.4% of lines and
+Sign-off's bench check passed the 11 runs on the RTL of 6324f25 with a hazard
+latency of 2 cycles, a snapshot of 64, a drain of 128 and a staged restore of
+64. Its coverage check gave 99.4% of lines and
 97.5% of branches on the RTL of f24dab1. The protocol models (``make model``)
 pass, and each finding marked with a model below is found again when its fix
 is removed. The Models page gives their figures.
@@ -89,8 +89,7 @@ is removed. The Models page gives their figures.
        A compacted context then takes at most 128 beats.
      - ``formats``, ``workload`` (``drain_cycles`` = 128)
      - passed: ``formats`` and ``workload`` (edec58b), ``drain_cycles`` = 128
-       (lead-
-       bench, 6324f25)
+       (sign-off bench check, 6324f25)
    * - R7
      - A banked L2 committed slot B's first beat before slot A's header, and A
        became CLEAN on B's credit. A was reused and a later fetch read the old
@@ -112,8 +111,7 @@ is removed. The Models page gives their figures.
      - ``compacted`` (even rows and the pattern 0, 2, 3, 5, 6, with
        ``staged_restore_cycles`` = 64), the latency assertion
      - passed: ``compacted`` (edec58b), ``staged_restore_cycles`` = 64
-       (lead-bench,
-       6324f25)
+       (sign-off bench check, 6324f25)
    * - R9
      - A SWITCH in the first cycle after a control reset found the running
        context disabled, did not save it and zero-filled the incoming one, with
