@@ -141,8 +141,9 @@ File                        Content
 
 The SDC of the views leaves out driving cells because a driving cell would be
 counted into every arc of the timing model. You give the real drivers at the
-top level. Note that it reads the port budgets through the sign-off command's
-own SDC helper, so it needs that command's installation to be read as it is.
+top level. Note that it reads the port budgets through a Tcl file of the
+sign-off command's installation, so it can be read as it is only where that
+command is installed.
 The scan shift constraints are in ``constraints/tce_shift.sdc`` and are not
 copied to the views.
 
