@@ -277,7 +277,8 @@ def check_macros(failures, placed, masters, settings, core):
             tier = (column % 2) if column < 16 else column - 16
             lower = boxes[index[(column, 0)]]
             upper = boxes[index[(column, 1)]]
-            if abs(lower[0] - upper[0]) > 1e-6 or abs(lower[3] - upper[1]) > 1e-6:
+            bank_gap = float(settings.get("staging_bank_gap", 0))
+            if abs(lower[0] - upper[0]) > 1e-6 or abs(upper[1] - lower[3] - bank_gap) > 1e-6:
                 faults.append(f"column {column} banks not stacked")
             if (tier == 0) != (abs(lower[1] - tier_a) < 1e-6):
                 faults.append(f"column {column} in the wrong tier")
@@ -459,7 +460,10 @@ def check_scan(failures, placed, masters, settings):
     resets = first | second
     unscanned = sorted(set(other_flops) - resets)
     in_chains = sorted(resets & seen)
-    failures.check("full scan", not unscanned and not in_chains and len(resets) == 2 * len(settings["reset_ports"].split()),
+    # each reset has one first stage, and the second stage may be doubled for the port overrides
+    reset_count = len(settings["reset_ports"].split())
+    failures.check("full scan", not unscanned and not in_chains and len(first) == reset_count
+                   and reset_count * 2 <= len(resets) <= reset_count * 3,
                    f"{len(other_flops)} flops outside the chains, {len(resets)} of them reset synchronizer stages"
                    + (f", synchronizer in a chain: {in_chains[0]}" if in_chains else "")
                    + (f", first other: {unscanned[0]}" if unscanned else ""))
