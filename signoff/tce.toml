@@ -56,3 +56,15 @@ scheme = "other"
 from = ["rst_eng_n", "rst_ctl_n"]
 modes = ["shift"]
 reason = "in shift mode scan_mode forces the synchronizers' outputs inactive, so the reset pins reach no flop"
+
+# the slave answers every transfer with OKAY
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "the AXI4-Lite slave has no error response: every access is answered OKAY, as the interface specifies"
+
+# inputs that the interface lets the engine ignore
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "snap_row"]
+reason = "registers are word aligned, so address bits 1:0 are ignored; snapshot rows return a fixed two cycles after their request, so the engine places them by its own cadence and not by snap_row"
