@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is the worst
+at the slow corner (SS, ``func``) and hold the worst at the fast corner (FF),
+both from the flow's own extraction unless the row says sign-off. Overflow is
+global routing's count against its adjusted capacity, after its last pass.
+The record of each run is the ``.rst`` file of its name.
+
+================== ========= ================ ========= ========= ======== ========== ===== ==========
+Run                RTL       Stage reached    WNS (ps)  TNS (ns)  Hold     Overflow   DRC   Area (um2)
+================== ========= ================ ========= ========= ======== ========== ===== ==========
+synth-1            8af9d19   synthesis        -137      -26.4     not run  not run    --    26,758
+place-1 (a)        8af9d19   placement        -254.7    -101.5    not run  not run    --    not kept
+place-1 (b)        7217bc7   placement        -123.7    -36.1     not run  not run    --    not kept
+place-1 (c)        6295f1f   placement        +4.3      0         -10.0    not run    --    29,840
+route-1 (f3e)      74edebd   GDS              +32.0     0         +10.2    5,919      0     31,901
+route-2 (main)     edec58b   GDS              +10.1     0         +10.1    231        0     31,812
+signoff-1          edec58b   sign-off, part   pass      pass      pass     --         open  31,812
+================== ========= ================ ========= ========= ======== ========== ===== ==========
+
+The signoff-1 row gives sign-off's own slack checks on route-2; its DRC
+had not finished when the figures were taken. Synthesis slack is the synthesis estimate with ideal clocks. Placement rows
+have ideal clocks. Area is cells and macros in the core, without fill.
+
+The routed figures of the main run, from ``runs/flow/``: clock insertion at
+SS is 328 ps mean on ``clk_eng`` (31.9 ps of skew over 22,136 flops) and
+344 ps on ``clk_ctl``; the port registers arrive within -7.4 to +15.8 ps of
+the mean on ``clk_eng`` and -2.8 to +0.8 ps on ``clk_ctl``, against a limit
+of 30 ps. Shift mode has over 600 ps of setup slack and the same hold as
+``func``.
