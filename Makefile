@@ -11,7 +11,9 @@ help:
 	@echo "make kit        seven-layer ASAP7 platform under $(BUILD)/kit"
 	@echo "make synth      synthesis at full size"
 	@echo "make place      floorplan, power grid, scan and placement"
-	@echo "make check      the project's own checks on what has been built"
+	@echo "make layout     clock trees, routing, GDS and the hand-off views"
+	@echo "make signoff    rebuild everything, then the whole sign-off and the checks"
+	@echo "make checks     the project's own checks on what has been built"
 	@echo "make ci         what CI runs"
 
 -include kit/kit.mk

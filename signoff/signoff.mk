@@ -38,6 +38,9 @@ check-slack-selftest:
 	! python3 scripts/check_slack.py tests/cases/flow_slack/negative_setup.txt signoff/pending
 
 # rebuild every result from the checkout, then judge it
-signoff: layout
+signoff:
+	$(MAKE) --no-print-directory kit
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory layout
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
