@@ -30,40 +30,40 @@ $(FLOW_DIR)/%.done: THREADS = $(FLOW_THREADS)
 $(FLOW_DIR)/.floorplan.inputs: FORCE
 	@scripts/content_stamp.sh $@ flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST)
 
-$(FLOW_DIR)/.pdn.inputs: FORCE
+$(FLOW_DIR)/.pdn.inputs: FORCE $(FLOW_DIR)/.floorplan.inputs
 	@scripts/content_stamp.sh $@ flow/pdn.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/.floorplan.inputs
 
-$(FLOW_DIR)/.scan_swap.inputs: FORCE
+$(FLOW_DIR)/.scan_swap.inputs: FORCE $(FLOW_DIR)/.pdn.inputs
 	@scripts/content_stamp.sh $@ flow/scan_swap.tcl flow/scan_common.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/.pdn.inputs
 
-$(FLOW_DIR)/.place.inputs: FORCE
+$(FLOW_DIR)/.place.inputs: FORCE $(FLOW_DIR)/.scan_swap.inputs
 	@scripts/content_stamp.sh $@ flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/.scan_swap.inputs
 
-$(FLOW_DIR)/.scan_stitch.inputs: FORCE
+$(FLOW_DIR)/.scan_stitch.inputs: FORCE $(FLOW_DIR)/.place.inputs
 	@scripts/content_stamp.sh $@ flow/scan_stitch.tcl flow/scan_common.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/.place.inputs
 
-$(FLOW_DIR)/.place_detail.inputs: FORCE
+$(FLOW_DIR)/.place_detail.inputs: FORCE $(FLOW_DIR)/.scan_stitch.inputs
 	@scripts/content_stamp.sh $@ flow/place_detail.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/.scan_stitch.inputs
 
-$(FLOW_DIR)/.cts.inputs: FORCE
+$(FLOW_DIR)/.cts.inputs: FORCE $(FLOW_DIR)/.place_detail.inputs
 	@scripts/content_stamp.sh $@ flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/.place_detail.inputs
 
-$(FLOW_DIR)/.repair.inputs: FORCE
+$(FLOW_DIR)/.repair.inputs: FORCE $(FLOW_DIR)/.cts.inputs
 	@scripts/content_stamp.sh $@ flow/repair.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_DIR)/.cts.inputs
 
-$(FLOW_DIR)/.groute.inputs: FORCE
+$(FLOW_DIR)/.groute.inputs: FORCE $(FLOW_DIR)/.repair.inputs
 	@scripts/content_stamp.sh $@ flow/groute.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_DIR)/.repair.inputs
 
-$(FLOW_DIR)/.droute.inputs: FORCE
+$(FLOW_DIR)/.droute.inputs: FORCE $(FLOW_DIR)/.groute.inputs
 	@scripts/content_stamp.sh $@ flow/droute.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_DIR)/.groute.inputs
 
-$(FLOW_DIR)/.finish.inputs: FORCE
+$(FLOW_DIR)/.finish.inputs: FORCE $(FLOW_DIR)/.droute.inputs
 	@scripts/content_stamp.sh $@ flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_DIR)/.droute.inputs
 
-$(FLOW_DIR)/.gds.inputs: FORCE
+$(FLOW_DIR)/.gds.inputs: FORCE $(FLOW_DIR)/.finish.inputs
 	@scripts/content_stamp.sh $@ flow/gds.py $(KIT_LYT) $(KIT_CELL_GDS) $(FLOW_DIR)/.finish.inputs
 
-$(FLOW_DIR)/.views.inputs: FORCE
+$(FLOW_DIR)/.views.inputs: FORCE $(FLOW_DIR)/.finish.inputs
 	@scripts/content_stamp.sh $@ flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/.finish.inputs
 
 $(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/.floorplan.inputs
