@@ -4,9 +4,9 @@ signoff-1: first whole sign-off run
 The whole ``signoff run signoff/tce.toml`` ran on layout run ``main`` (RTL
 edec58b, flow scripts of commit d9195dd) with 6 cores. Its report excerpts are
 in ``runs/signoff/excerpts.txt``. The checks that had ended when the session
-landed are below. DRC, routing, clocks, sdc, constrained, exceptions, the
-mutants, goals and record were still running, so this run gives no verdict
-and was not recorded in ``runs/signoff.csv``.
+landed are below. Clocks, sdc, constrained, exceptions, goals, faults and
+record were still running, so this run gives no verdict and was not recorded
+in ``runs/signoff.csv``.
 
 ============ ========= ========================================================
 Check        Result    Figures and notes
@@ -42,15 +42,17 @@ gatesim      pass      22 of 22 items, synthesized and final netlists
 ir           pass      0.99% on VDD (6.94 mV), 0.82% on VSS (5.75 mV),
                        against 3%; conservative, since the stated macro power
                        is added to what the macros' Liberty gives
+routing      pass      no router marker, open or short
+drc          pass      the flow's KLayout deck on the seven-layer GDS
+mutants      fail      21 of 30 caught over all modules (85% needed); the
+                       control-logic draw passes (``signoff/pending``)
 ============ ========= ========================================================
 
-The mutant check was run in CI's function step on the same RTL: the bench
-catches 21 of 30 mutants over all modules (85% needed) and passes the
-control-logic draw. The nine survivors are listed in ``signoff/pending`` and
-need better tests.
+The nine surviving mutants are listed in ``signoff/pending`` and need better
+tests.
 
-Not run to the end in this session: drc, routing, clocks, sdc, constrained,
-exceptions, goals, faults and record. The flow's own checks on the same
+Not run to the end in this session: clocks, sdc, constrained, exceptions,
+goals, faults and record. The flow's own checks on the same
 layout found no router violation and every port register within the 30 ps
 window of its clock's mean, and ``signoff --early`` passes sdc, constrained
 and exceptions on the placed design.
