@@ -59,7 +59,7 @@ Scan inputs are held at 0.
 File                        Contents
 =========================== ===================================================
 ``tb/tce_tb.sv``            top: clocks, ``dut``, sampling and driving, the
-                            helper tasks and the selection of the run
+                            common tasks and the selection of the run
 ``tb/tce_tb_runs.svh``      the runs
 ``tb/tce_tb_pkg.sv``        package: constants, the port structures, and the
                             classes below
