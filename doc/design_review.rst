@@ -263,8 +263,9 @@ is removed. The Models page gives their figures.
        different cycles.
      - serious
      - The reset synchronizers synchronize assertion as well as release, so a
-       domain enters reset at one timed edge, and the ready and stall overrides
-       come from that registered reset.
+       domain enters reset at one timed edge. A doubled third stage behind the
+       synchronizer resets the domain and drives the ready and stall
+       overrides, so both change at the same edge.
      - ``reset_eng``, ``tce_reset_sync``
      - passed: ``reset_eng`` (edec58b)
    * - P1

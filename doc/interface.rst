@@ -46,9 +46,10 @@ Port             Dir    Description
 ================ ====== ===========================================================
 
 Each reset is synchronized in its own domain by two flops, for assertion and
-for release. The logic of a domain enters reset at the second rising edge of
-its clock after the reset input falls, and leaves it at the second rising edge
-after the input rises. The clock must run while a reset is asserted, and a
+for release, and passes one more register stage before it reaches the logic.
+The logic of a domain enters reset at the third rising edge of its clock after
+the reset input falls, and leaves it at the third rising edge after the input
+rises. The clock must run while a reset is asserted, and a
 reset must be held for at least four cycles of its clock. Every ready output
 of a domain is low and ``haz_stall`` is high from the edge at which that
 domain enters reset until the edge at which it leaves it.

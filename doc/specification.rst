@@ -257,8 +257,11 @@ Each reset is synchronized in its own domain by ``tce_reset_sync``, two flops
 that synchronize assertion as well as release. There is no asynchronous path,
 so all flops of a domain enter and leave reset at one timed clock edge. All
 other flops use the synchronized reset as a synchronous reset, because the
-ASAP7 scan flops have no asynchronous reset. The ready overrides and the
-``haz_stall`` override are driven from the same registered reset. Every clock
+ASAP7 scan flops have no asynchronous reset. The synchronized output feeds a
+third stage that is doubled: one copy resets the domain, and the other, with
+few loads, drives the ready overrides and the ``haz_stall`` override, so both
+change at the same edge. The doubled stage sits behind the second flop
+because a synchronizer's first flop must feed exactly one flop. Every clock
 gate of a domain is held open while that domain is in reset, so the reset
 reaches gated registers. In ``scan_mode`` the synchronized resets are held
 inactive, and the synchronizers stay out of the scan chains.

@@ -10,19 +10,22 @@ module tce_reset_sync (
 
   logic first;
   logic second;
-  logic port_second;
+  logic domain_third;
+  logic port_third;
 
-  // Assertion and release both pass the two flops, so every flop of the
-  // domain enters and leaves reset at one timed edge. The second stage is
-  // doubled: one copy for the whole domain, and one with a few loads for
-  // the overrides at the ports, which have little time to reach them.
+  // Assertion and release both pass the first two flops, so every flop of
+  // the domain enters and leaves reset at one timed edge. The third stage is
+  // doubled behind the synchronized output: one copy fans out to the whole
+  // domain, and one with a few loads drives the overrides at the ports,
+  // which have little time to reach them.
   always_ff @(posedge clk) begin
     first <= ~rst_n;
     second <= first;
-    port_second <= first;
+    domain_third <= second;
+    port_third <= second;
   end
 
-  assign reset = second & ~scan_mode;
-  assign port_reset = port_second & ~scan_mode;
+  assign reset = domain_third & ~scan_mode;
+  assign port_reset = port_third & ~scan_mode;
 
 endmodule

@@ -290,7 +290,8 @@ class tce_ref_model;
     idle_since = -1;
     irq_expect_since = -1;
     fill_expected = 0;
-    ctl_reset_enter = 0;
+    // The control domain's first reset acts at its third edge, near cycle 6
+    ctl_reset_enter = 6;
     table_valid_at = 0;
     flush_at = 0;
     both_reset();
@@ -394,10 +395,10 @@ class tce_ref_model;
 
   // Track the reset inputs and act at the edges where a domain enters reset
   function void reset_tracking();
-    dut_in_t two_ago = in_ring[(c + 6) % 8];
-    dut_in_t four_ago = in_ring[(c + 4) % 8];
-    bit eng_now = (c >= 2) ? !two_ago.rst_eng_n : 1'b1;
-    bit ctl_now = (c >= 4) ? !four_ago.rst_ctl_n : 1'b1;
+    dut_in_t three_ago = in_ring[(c + 5) % 8];
+    dut_in_t six_ago = in_ring[(c + 2) % 8];
+    bit eng_now = (c >= 3) ? !three_ago.rst_eng_n : 1'b1;
+    bit ctl_now = (c >= 6) ? !six_ago.rst_ctl_n : 1'b1;
 
     eng_sync_before = eng_sync;
     if (eng_now && !eng_sync && !ctl_now) engine_reset_enter();

@@ -140,8 +140,8 @@ module tce_x_check_tb;
 
   // Ready outputs and haz_stall must be known from the edge at which the domain
   // enters reset, and every control output from the end of a minimum reset.
-  localparam int ENTER_EDGE = 2;
-  localparam int SETTLED_EDGE = 4;
+  localparam int ENTER_EDGE = 3;
+  localparam int SETTLED_EDGE = 5;
   int engine_edges = 0;
   int control_edges = 0;
   int engine_bad [ENGINE_OUTPUTS];
