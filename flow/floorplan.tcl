@@ -380,21 +380,41 @@ proc track_pattern {layer_name} {
 # layer above its pins stands a fixed gap off the pin edge on the channel side.
 # The router then reaches each 24 nm pin by a stub from the channel. Where a
 # track crossed the pin, it put the via on the pin and grew the pin metal into
-# the macro for minimum area, against the supply stripes 24 nm inside.
+# the macro for minimum area, against the supply stripes 24 nm inside. A track
+# of the layer below did the same on mirrored macros, whose pins face east
+# (run main of commit 0e65e34), so those also keep its tracks off the pin.
 proc on_pin_tracks {inst x orient} {
-  global macro_pin_layer macro_pin_track_gap
+  global macro_pin_layer macro_pin_below_layer macro_pin_track_gap macro_pin_width macro_pin_clearance
   set width [microns [[$inst getMaster] getWidth]]
   lassign [track_pattern $macro_pin_layer] origin step
-  if {$orient eq "R0"} {
-    set edge $x
-    set track [expr {$origin + floor(($edge - $origin) / $step) * $step}]
-    set wanted [expr {$track + $macro_pin_track_gap}]
-  } else {
-    set edge [expr {$x + $width}]
-    set track [expr {$origin + ceil(($edge - $origin) / $step) * $step}]
-    set wanted [expr {$track - $macro_pin_track_gap}]
+  lassign [track_pattern $macro_pin_below_layer] below_origin below_step
+
+  # Try each track of the layer above near the wanted place, nearest first
+  set candidates {}
+  for {set shift -4} {$shift <= 4} {incr shift} {
+    if {$orient eq "R0"} {
+      set track [expr {$origin + (floor(($x - $origin) / $step) + $shift) * $step}]
+      set edge [expr {$track + $macro_pin_track_gap}]
+      set pin_low $edge
+      set pin_high [expr {$edge + $macro_pin_width}]
+      set left $edge
+    } else {
+      set track [expr {$origin + (ceil(($x + $width - $origin) / $step) + $shift) * $step}]
+      set edge [expr {$track - $macro_pin_track_gap}]
+      set pin_low [expr {$edge - $macro_pin_width}]
+      set pin_high $edge
+      set left [expr {$edge - $width}]
+    }
+    set below [expr {$below_origin + ceil(($pin_low - $macro_pin_clearance - $below_origin) / $below_step) * $below_step}]
+    if {$orient eq "R0" || $below > $pin_high + $macro_pin_clearance} {
+      lappend candidates [list [expr {abs($left - $x)}] $left]
+    }
   }
-  expr {round(($x + $wanted - $edge) * 1000.0) / 1000.0}
+  if {$candidates eq ""} {
+    error "macros: no place near x = $x keeps the tracks off the pins of [$inst getName]"
+  }
+  set left [lindex [lsort -real -index 0 $candidates] 0 1]
+  expr {round($left * 1000.0) / 1000.0}
 }
 
 proc put_macro {inst x y orient} {

@@ -21,12 +21,15 @@ set rob_pattern {g_buffer\[(\d+)\]}
 set staging_channel 12.0
 set check_channel 9.5
 set rob_channel 7.3
-set south_band 30.0
+set south_band 36.0
 set tier_gap 4.32
 set staging_bank_gap 0.096
 set macro_unit_gap 0.3
 set macro_pin_layer M5
 set macro_pin_track_gap 0.020
+set macro_pin_below_layer M3
+set macro_pin_width 0.024
+set macro_pin_clearance 0.004
 set macro_halo_x 1.08
 set macro_halo_y 0.54
 set macro_grid_x 0.054
