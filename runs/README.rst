@@ -16,6 +16,7 @@ place-1 (b)        7217bc7   placement        -123.7    -36.1     not run  not r
 place-1 (c)        6295f1f   placement        +4.3      0         -10.0    not run    --    29,840
 route-1 (f3e)      74edebd   GDS              +32.0     0         +10.2    5,919      0     31,901
 route-2 (main)     edec58b   GDS              +10.1     0         +10.1    231        0     31,812
+route-3 (main)     0e65e34   GDS              +24.4     0         +10.5    160        0     not kept
 signoff-1          edec58b   sign-off, part   pass      pass      pass     --         open  31,812
 ================== ========= ================ ========= ========= ======== ========== ===== ==========
 
