@@ -404,8 +404,10 @@ class tce_bench;
   // Contexts in L2
   //--------------------------------------------------------------------
 
+  // Save areas are 1024 lines apart. The offset of 56 lines a context gives
+  // bases with low address bits set and beats that carry across bits 8 and 9.
   function addr_t base_of(int ctx);
-    return addr_t'(42'h100_0000 + 42'(ctx) * 42'h400);
+    return addr_t'(42'h100_0000 + 42'(ctx) * 42'h400 + 42'(ctx) * 42'h38);
   endfunction
 
   // Make an image with the given share of live, zero and unused slices

@@ -402,7 +402,10 @@ class tce_ref_model;
 
     eng_sync_before = eng_sync;
     if (eng_now && !eng_sync && !ctl_now) engine_reset_enter();
-    if (eng_now && !eng_sync && ctl_now) both_reset();
+    if (eng_now && !eng_sync && ctl_now) begin
+      note("engine enters reset inside the control reset");
+      both_reset();
+    end
     if (!eng_now && eng_sync) begin
       fill_expected = 1;
       fill_deadline = c + 40;

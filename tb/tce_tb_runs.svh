@@ -92,6 +92,7 @@
     // mix of switches among six contexts
     progress("sustained mix");
     bench.l2.ready_percent = 85;
+    bench.l2.req_ready_percent = 70;
     for (int i = 0; i < 44; i++) begin
       int next = pick_other(1, 6, model.running);
       int pick = bench.rng.below(100);
@@ -175,6 +176,17 @@
     switch_to(3);
     wait_core_idle();
 
+    // A grant of slice 67 alone leaves row 33 to the restore with rest_we = 01.
+    // Slice 66 is zeroed after it, so the next snapshot must skip row 33.
+    progress("zeroing overwrite of slice 67 before row 33 comes from staging");
+    push_look(look(0, 0, 4, 3'b000, 0, 1, 16'h0008));
+    push_read_all();
+    push_look(look(0, 0, 4, 3'b000, 0, 1, 16'h0004));
+    switch_to(1);
+    wait_core_idle();
+    switch_to(3);
+    wait_drained();
+
     // a partial overwrite clears only the named slices
     progress("partial overwrite 0x00FF then a read of the whole tile");
     bench.l2.read_min = 40;
@@ -191,6 +203,7 @@
     progress("random lookups across switches");
     bench.l2.read_min = 4;
     bench.l2.read_max = 50;
+    bench.l2.req_ready_percent = 60;
     bench.core.random_ops = 1;
     core_profile(8'hFF, 45, 6);
     for (int i = 0; i < 16; i++) begin
@@ -254,8 +267,22 @@
     progress("RESTORE drops the tile file");
     command(OP_SAVE, 1, 1);
     command(OP_RESTORE, 1, 3);
+    reg_read(REG_SLOTS);
     cycles(60);
     command(OP_RESTORE, 3, 1);
+    reg_read(REG_SLOTS);
+    cycles(60);
+
+    // a RESTORE from L2 frees no slot
+    progress("RESTORE from L2 beside a clean slot");
+    command(OP_SAVE, 1, 1);
+    wait_drained();
+    reg_read(REG_SLOTS);
+    command(OP_RESTORE, 1, 4);
+    reg_read(REG_SLOTS);
+    cycles(60);
+    command(OP_RESTORE, 4, 1);
+    reg_read(REG_SLOTS);
     cycles(60);
 
     progress("reserved operations");
@@ -455,6 +482,28 @@
     bench.l2.credit_max = 30;
     core_stop();
     wait_drained();
+
+    // every slot clean, then each snapshot takes the lowest clean slot while
+    // the drains wait, and the last one finds no slot
+    progress("snapshots into the lowest clean slot");
+    for (int ctx = 4; ctx < 6 + 2 * SLOTS; ctx++) add_context(ctx, 60, 10);
+    for (int ctx = 4; ctx < 5 + SLOTS; ctx++) switch_to(ctx);
+    wait_drained();
+    reg_read(REG_SLOTS);
+    bench.l2.ready_low = 1;
+    for (int ctx = 5 + SLOTS; ctx < 5 + 2 * SLOTS; ctx++) begin
+      switch_to(ctx);
+      reg_read(REG_SLOTS);
+    end
+    progress("SWITCH that waits for a drain");
+    issue(OP_SWITCH, model.running, 5 + 2 * SLOTS);
+    cycles(100);
+    if (!model.cmd_active) model.fail("SWITCH ended with no slot for its snapshot");
+    reg_read(REG_SLOTS);
+    bench.l2.ready_low = 0;
+    wait_done();
+    wait_drained();
+    reg_read(REG_SLOTS);
     read_status_registers();
     figures(0);
   endtask
@@ -523,6 +572,27 @@
     end
   endtask
 
+  // Release a control reset, start an engine reset lag cycles after
+  // rst_ctl_n rises, and read back the full bit of context 1. The control
+  // domain leaves reset six engine cycles after the rise, so the two resets
+  // overlap for a lag of 1 and not for a lag of 2.
+  task automatic overlap_trial(int lag);
+    reg_write(ctx_reg(1, 2), 32'h8000_0002);
+    reg_read(ctx_reg(1, 2));
+    bench.ctl_reset_cycles = 5;
+    cycles(2);
+    while (bench.ctl_reset_cycles > 0 || !bench.drive.rst_ctl_n) @(stepped);
+    cycles(lag);
+    bench.eng_reset_cycles = 6;
+    cycles(10);
+    while (model.eng_sync || model.ctl_sync || model.fill_expected) @(stepped);
+    progress($sformatf("engine reset %0d cycles after the control reset", lag));
+    cycles(10);
+    reg_read(ctx_reg(1, 2));
+    reg_read(REG_LOST);
+    reg_read(REG_STATUS);
+  endtask
+
   task automatic run_reset_ctl();
     start();
     add_context(1, 100, 0);
@@ -586,6 +656,14 @@
     table_ready();
     switch_to(3);
     wait_drained();
+
+    // an engine reset alone first, so NOT_CURRENT is empty and LOST stays clear
+    progress("resets that overlap by one cycle and miss by one");
+    bench.eng_reset_cycles = 6;
+    cycles(10);
+    while (model.eng_sync || model.fill_expected) @(stepped);
+    overlap_trial(1);
+    overlap_trial(2);
     read_status_registers();
     figures(0);
   endtask
@@ -730,7 +808,9 @@
     reg_read(REG_STATUS);
     cycles(20);
 
+    // poisoned beats wait on l2w_ready beside clean ones
     progress("poison kept across switches");
+    bench.l2.ready_percent = 40;
     switch_to(2);
     wait_drained();
     switch_to(1);
@@ -775,6 +855,7 @@
     add_context(2, 60, 10);
     program_context(6, 0, 0);
     program_context(7, 0, 0);
+    reg_read(ctx_reg(2, 2));
     table_ready();
     switch_to(1);
 
@@ -809,6 +890,7 @@
     progress("a staged context that is disabled comes back as zeros");
     core_stop();
     reg_write(ctx_reg(7, 2), 32'h0);
+    reg_read(ctx_reg(2, 2));
     issue(OP_SWITCH, 1, 7);
     if (model.rs_src != SRC_ZERO) model.fail("disabled context not zero-filled");
     wait_done();
