@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow that decided something. Slack is the worst
 at the slow corner (SS, ``func``) and hold the worst at the fast corner (FF),
 both from the flow's own extraction unless the row says sign-off. Overflow is
-global routing's count against its adjusted capacity, after its last pass.
+global routing's count against its adjusted capacity, after its last pass
+(for route-3 and route-4, the incremental route just before detailed
+routing).
 The record of each run is the ``.rst`` file of its name.
 
 ================== ========= ================ ========= ========= ======== ========== ===== ==========
@@ -16,7 +18,8 @@ place-1 (b)        7217bc7   placement        -123.7    -36.1     not run  not r
 place-1 (c)        6295f1f   placement        +4.3      0         -10.0    not run    --    29,840
 route-1 (f3e)      74edebd   GDS              +32.0     0         +10.2    5,919      0     31,901
 route-2 (main)     edec58b   GDS              +10.1     0         +10.1    231        0     31,812
-route-3 (main)     0e65e34   GDS              +24.4     0         +10.5    160        0     not kept
+route-3 (main)     0e65e34   GDS              +24.4     0         +10.5    131        0     31,609
+route-4 (cand1)    0e65e34   GDS              +10.5     0         +11.9    78         0     31,749
 signoff-1          edec58b   sign-off, part   pass      pass      pass     --         open  31,812
 ================== ========= ================ ========= ========= ======== ========== ===== ==========
 

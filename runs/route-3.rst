@@ -33,7 +33,8 @@ setup, SS shift (ps)       not reached  not reached    +682.8
 
 The slacks are the flow's own extraction. Overflow is counted against the
 adjusted capacity (a quarter of M2 and M3 and a tenth of M4 to M7 held back)
-and is not zero, so the issue's aim of no overflow before detailed routing is
+after the first global route. After the repair on global routes, just before
+detailed routing, it is 131 (see ``route-4.rst``). It is not zero, so the issue's aim of no overflow before detailed routing is
 still open, although the router converges to zero violations. The die is
 318.6 by 159.3 um (50,753 um2) at 55.97% utilization at the floorplan.
 Clock insertion, skew and the port registers are in ``flow/timing.txt``. The
