@@ -34,9 +34,12 @@ cand1 with 15 ps of hold margin behind the      30           112           +19.5
 tree (8)
 same, hold repair only where the margin is      30           118           +22.8
 missed (8)
+cand1, or route-3, with up to 150 rounds of     17 / 160     78 / 131      same
+congestion removal (8 and 4)
 =============================================== ============ ============= =========
 
-Spreading the M5 straps evenly (the same straps, VSS midway between two VDD
+More rounds of congestion removal changed nothing: the router stops after
+26 rounds in either layout. Spreading the M5 straps evenly (the same straps, VSS midway between two VDD
 straps) cleared most of the first route's overflow, as the strap columns
 predicted. The strap share on M5 stays at 6.8%. Routability-driven placement
 changed nothing: the placer's congestion passes were taken back.
