@@ -3,7 +3,7 @@ signoff-1: first whole sign-off run
 
 The whole ``signoff run signoff/tce.toml`` ran on layout run ``main`` (RTL
 edec58b, flow scripts of commit d9195dd) with 6 cores. Its report excerpts are
-in ``runs/signoff/excerpts.txt``. The checks that had ended when the session
+in ``runs/signoff/signoff-1.txt``. The checks that had ended when the session
 landed are below. Clocks, sdc, constrained, exceptions, goals, faults and
 record were still running, so this run gives no verdict and was not recorded
 in ``runs/signoff.csv``.
