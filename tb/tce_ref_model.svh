@@ -461,7 +461,12 @@ class tce_ref_model;
     for (int i = 15; i > 0; i--) not_current_hist[i] = not_current_hist[i-1];
     not_current_hist[0] = {16'h0, not_current_now()};
     reset_tracking();
-    judge = (c >= 3);
+
+    // Judge outputs once the first reset has acted in both domains
+    // The synchronizers assert through three stages, so from a random start
+    // the control domain's outputs hold old values for up to eight engine
+    // cycles after time 0.
+    judge = (c >= 10);
   endfunction
 
   function bit known(logic value);
