@@ -75,6 +75,21 @@ proc open_modes {name} {
   set_wire_rc -clock -layer $clock_wire_layer
 }
 
+# Repair slew, load and fanout with scan_en free
+# Both modes hold scan_en constant, which keeps its buffer tree out of the
+# repair, so the case is lifted while the repair runs.
+proc repair_design_with_scan_enable {args} {
+  foreach mode {shift func} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  repair_design {*}$args
+  foreach {mode value} {shift 1 func 0} {
+    set_mode $mode
+    set_case_analysis $value [get_ports scan_en]
+  }
+}
+
 # Report the worst setup and hold slack of every scene
 proc report_scenes {file} {
   set report [open $file w]

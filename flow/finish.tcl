@@ -34,8 +34,19 @@ foreach scene {ss ff tt ss_shift ff_shift tt_shift} {
   report_checks -path_delay min -scenes $scene -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -fields {fanout capacitance slew} -digits 1 > $reports/final_hold_$scene.rpt
 }
-report_check_types -scenes ss -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
 report_power -scene ss > $reports/final_power.rpt
+
+# Report slew, load and fanout with scan_en free
+# Sign-off checks the scan_en tree too, which the held case would hide.
+foreach mode {shift func} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+report_check_types -scenes {ss ss_shift} -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+set handle [open $reports/final_electrical.rpt]
+set electrical [regexp -all {VIOLATED} [read $handle]]
+close $handle
+log_step "slew, load and fanout violations at SS: $electrical"
 report_design_area
 report_cell_usage -file $reports/final_cell_usage.json
 if {$markers > 0} {

@@ -154,7 +154,8 @@ if {[llength $south] + [llength $north] != $ports || [llength [lsort -unique $so
 log_step "pins: [llength $south] south ($tile_columns tile columns, [llength $control_field] control, $l2_bytes L2 bytes), [llength $north] north"
 
 # Work out where the M5 straps of the grid will stand, so no M5 pin sits under one
-# The grid's offset gives the centre of the first strap of a pair.
+# The grid's offset gives the centre of the first strap of a pair, and the
+# second stands one width and spacing further on.
 proc strap_shadows {layer_name} {
   global core_lx core_ux pdn_m5
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -166,7 +167,9 @@ proc strap_shadows {layer_name} {
   }
   dict with pdn_m5 {
     for {set x [expr {$core_lx + $offset - $width / 2.0}]} {$x < $core_ux} {set x [expr {$x + $pitch}]} {
-      lappend shadows [list [expr {$x - $space - $half_wire}] [expr {$x + 2 * $width + $spacing + $space + $half_wire}]]
+      foreach left [list $x [expr {$x + $width + $spacing}]] {
+        lappend shadows [list [expr {$left - $space - $half_wire}] [expr {$left + $width + $space + $half_wire}]]
+      }
     }
   }
   return $shadows

@@ -16,9 +16,12 @@ estimate_parasitics -global_routing
 report_scenes $reports/groute_slack_before.txt
 
 # Repair on the global routes and route the changed nets again
+# Setup repair works on few cells here. Sizing the whole die for a few
+# failing endpoints resized 6,000 cells, and the incremental route left
+# seven times the overflow (route-4).
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $groute_setup_margin
+repair_design_with_scan_enable -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $groute_setup_margin -few_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

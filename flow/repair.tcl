@@ -6,8 +6,8 @@ open_modes 7_cts
 estimate_parasitics -placement
 run_hook repair
 
-# Repair slew and load on the nets that the tree changed
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Repair slew and load on the nets that the tree changed, scan_en included
+repair_design_with_scan_enable -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Repair setup at the slow corner, then hold in both modes at both corners
 repair_timing -setup -setup_margin $post_tree_setup_margin

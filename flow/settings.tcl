@@ -21,7 +21,7 @@ set rob_pattern {g_buffer\[(\d+)\]}
 set staging_channel 12.0
 set check_channel 9.5
 set rob_channel 7.3
-set south_band 36.0
+set south_band 42.0
 set tier_gap 4.32
 set staging_bank_gap 0.096
 set macro_unit_gap 0.3
@@ -46,7 +46,9 @@ set pin_track_step 2
 
 # Power grid
 set pdn_rail_width 0.018
-set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# VSS straps on M5 stand midway between VDD straps, so the via stacks down to
+# the rails of the two nets take M4 tracks in different gcell columns.
+set pdn_m5 {width 0.12 spacing 2.58 pitch 5.4 offset 0.3}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set pdn_m7 {width 0.576 spacing 0.32 pitch 10.8 offset 2.0}
 set pdn_m67_cut_pitch {0.34 0.08}

@@ -53,7 +53,8 @@ synchronizers assert through three stages, so from a random start the
 control domain keeps old values for up to eight engine cycles, and
 ``axi_bvalid`` was still high at cycle 3 (``AXI response valid during control
 reset``). The testbench now judges from cycle 10. The final netlist's bench,
-rebuilt with that change, passes all 11 runs from seeds 1, 2 and 3.
+rebuilt with that change, passes all 11 runs from random starts 1, 2 and 3 (the all-ones start was not
+rerun).
 
 The surviving mutants 5 (the column 9 compare of an ECC decoder, for an error
 at bit 15) and 17 (the read enable of reorder-buffer macro 2 held high) change
