@@ -329,36 +329,37 @@ total                                                21,500
 Synthesis at full size gives these counts, with ``STAGING_SLOTS`` = 4:
 
 =============== ============================== ============================
-Figure          First synthesis (run synth-1)  RTL of edec58b
+Figure          First synthesis (run synth-1)  RTL of 0e65e34 (frozen)
 =============== ============================== ============================
-cells           76,198                         79,466
-flops           22,373                         22,893 (801 on ``clk_ctl``)
+cells           76,198                         80,135
+flops           22,373                         22,895 (802 on ``clk_ctl``)
 clock gates     not counted                    282
-cell area       12,173 um2                     12,528 um2
-SLVT share      12.5%                          22.2%
+cell area       12,173 um2                     12,584 um2
+SLVT share      12.5%                          24.1%
 =============== ============================== ============================
 
 The flop count is above the plan's 17,000 to 21,000 because the port, ECC,
 capture and transport stages are built at their full widths and the drain FIFO
-holds 10 beats. The cell count stays within the 80,000 of the requirements, so
-``STAGING_SLOTS`` stays at 4. The cell area is about 12,100 to 12,500 um2
+holds 10 beats. The cell count is 0.2% over the 80,000 that the requirements
+estimate, so ``STAGING_SLOTS`` stays at 4. The cell area is about 12,100 to 12,600 um2
 against the plan's 10,500 um2, and the core grows to match (see Floorplan).
 
 Scan
 ~~~~
 
 A scan chain holds at most 400 flops, all of one clock. The top level provides
-``SCAN_CHAINS`` = 64. In the layout of run main (RTL edec58b) the chains are
-stitched by location after global placement:
+``SCAN_CHAINS`` = 64. In the layout of run main (route-5, RTL 0e65e34) the
+chains are stitched by location after global placement:
 
 ========= ======== ============ ==================
 Clock     Chains   Flops        Flops a chain
 ========= ======== ============ ==================
-clk_eng   61       22,089       362 to 363
-clk_ctl   3        798          266
+clk_eng   61       22,091       362 to 363
+clk_ctl   3        800          266 to 267
 ========= ======== ============ ==================
 
-The six flops of the reset synchronizers stay out of the chains.
+The four flops of the reset synchronizers that stay out of the chains are the
+first two stages of each.
 
 Floorplan
 ---------
@@ -377,10 +378,10 @@ core at 56%                        45,980 um2
 
 A core of 2h by h with 2h x h = 45,980 um2 gives h = 151.6 um, so the plan's
 core was 304 by 152 um. The floorplan stage sizes the core from the netlist
-that it reads. With the 12,528 um2 of cells of the RTL of edec58b and
-15,249 um2 of macros, run main has a utilization of 56.05% at the floorplan
-in a core of 315.90 by 156.87 um (581 rows of 5,850 sites). The die is 318.06
-by 159.03 um with a margin of 1.08 um on each side.
+that it reads. With the 12,584 um2 of cells of the RTL of 0e65e34 and
+15,249 um2 of macros, run main has a utilization of 55.97% at the floorplan
+in a core of 316.44 by 157.14 um (582 rows of 5,860 sites). The die is 318.6
+by 159.3 um (50,753 um2) with a margin of 1.08 um on each side.
 
 South edge pins
 ~~~~~~~~~~~~~~~
@@ -401,14 +402,14 @@ control (snapshot, restore and switch control,           181
 
 The pins alternate between M3 (36 nm pitch) and M5 (48 nm pitch), 1,627 on M3
 and 1,626 on M5. A pin takes two tracks, and no M5 pin is placed under a strap.
-In run main the pins are 97.1 nm apart on average, so a tile column takes about
+In run main the pins are 97.3 nm apart on average, so a tile column takes about
 12.4 um and the tile field about 199 um.
 
 ====== ========= =============== ================= =============
 Layer  Tracks    Clear of straps Pin slots clear   Slots used
 ====== ========= =============== ================= =============
-M3     8,775     8,775           4,387             37%
-M5     6,581     6,113           3,056             53%
+M3     8,790     8,790           4,395             37%
+M5     6,592     6,123           3,061             53%
 ====== ========= =============== ================= =============
 
 The rest of the vertical tracks at the edge is left to the wiring of the south
@@ -434,9 +435,10 @@ that pin needs.
 A tier is 9 x 16.72 + 4 x 12 + 9.5 = 208 um wide by the plan, which is wider
 than the tile field, so the tiers overhang the control field. The datapath of
 each tile column (port registers, encoder, syndrome and correction) is placed
-in the 30 um south band between tier A and the pins. In run main tier A stands
-at y = 32.40 um and tier B at y = 82.08 um, and the tiers span x = 3.24 to
-216.40 um. The macros block M1 to M4, so the
+in the 42 um south band between tier A and the pins. In run main tier A stands
+at y = 43.20 um and tier B at y = 92.88 um, and the tiers span x = 3.24 to
+216.51 um. The band is wider than the datapath needs because the wires of the
+L2 data run east and west through it (route-4). The macros block M1 to M4, so the
 wires of tier B cross tier A on M5 and M7. A tile column needs about 144 of
 them within its 12 um, against about 400 free M5 and M7 tracks.
 
@@ -444,9 +446,9 @@ Reorder buffer
 ~~~~~~~~~~~~~~
 
 The eight reorder macros stand over the L2 field in four facing pairs at
-y = 32.40 um, east of the tiers. A pair is two 8.36 um macros facing across a
+y = 43.20 um, east of the tiers. A pair is two 8.36 um macros facing across a
 7.3 um channel, 24.0 um wide, and in run main the pairs stand at a pitch of
-about 24.8 um from x = 218.0 to 316.6 um. Macro m holds bytes 8m to 8m+7 of
+about 24.9 um from x = 218.4 to 317.1 um. Macro m holds bytes 8m to 8m+7 of
 each beat, so it stays within a few microns of the 128 pins of those bytes. A
 single row of eight macros would leave gaps too narrow for cell rows.
 
@@ -461,7 +463,7 @@ Clock trees and routed timing
 Both clock trees are built on M4 to M7 from pins near the middle of the north
 edge. The port budgets count from the mean arrival of each clock, so the
 registers of each port are held within 30 ps of that mean. The figures below
-are from the routed layout of run main (RTL edec58b) on the flow's own
+are from the routed layout of run main (route-5, RTL 0e65e34) on the flow's own
 extraction, with the macros' typical-only Liberty, so the macro paths in them
 are estimates.
 
@@ -469,30 +471,29 @@ are estimates.
 Clock     Corner Sinks   Mean insertion  Skew    Port registers from
                          (flops)         (flops) the mean
 ========= ====== ======= =============== ======= ======================
-clk_eng   SS     22,136  327.9 ps        31.9 ps -7.4 to +15.8 ps
-clk_eng   TT     22,136  246.7 ps        25.1 ps -6.0 to +11.2 ps
-clk_eng   FF     22,136  201.5 ps        23.3 ps -7.5 to +9.4 ps
-clk_ctl   SS     801     343.8 ps        4.7 ps  -2.8 to +0.8 ps
-clk_ctl   TT     801     256.8 ps        3.9 ps  -2.3 to +0.9 ps
-clk_ctl   FF     801     205.9 ps        3.9 ps  -2.1 to +1.1 ps
+clk_eng   SS     22,137  309.4 ps        23.5 ps -7.7 to +11.2 ps
+clk_eng   TT     22,137  232.8 ps        19.9 ps -8.9 to +7.1 ps
+clk_eng   FF     22,137  190.0 ps        21.5 ps -9.3 to +6.7 ps
+clk_ctl   SS     802     316.1 ps        4.3 ps  -2.2 to +1.1 ps
+clk_ctl   TT     802     236.1 ps        3.8 ps  -1.8 to +1.3 ps
+clk_ctl   FF     802     189.4 ps        3.8 ps  -1.7 to +1.4 ps
 ========= ====== ======= =============== ======= ======================
 
 The 282 clock gates and the 44 macros hang on ``clk_eng`` as well. The largest
-clock pin slew is 60.3 ps at SS and 53.0 ps at TT.
+clock pin slew is 49.6 ps at SS and 42.5 ps at TT.
 
 ========= ============ =========== ============ ===========
 Corner    func setup   func hold   shift setup  shift hold
 ========= ============ =========== ============ ===========
-SS        10.1 ps      24.5 ps     671.0 ps     24.5 ps
-TT        96.2 ps      16.3 ps     686.3 ps     16.3 ps
-FF        128.2 ps     10.1 ps     693.6 ps     10.1 ps
+SS        10.5 ps      24.4 ps     679.2 ps     24.4 ps
+TT        94.2 ps      16.4 ps     692.5 ps     16.4 ps
+FF        120.7 ps     11.9 ps     699.7 ps     11.9 ps
 ========= ============ =========== ============ ===========
 
 The worst setup path at SS runs from a restore port register to
-``rest_data[383]``, and the worst hold path at FF is a scan shift hop between
+``rest_data[283]``, and the worst hold path at FF is a scan shift hop between
 two restore port registers. Sign-off times the same layout with its own
-extraction and 5% OCV. That whole sign-off run is pending, so none of these
-figures is a sign-off result.
+extraction and 5% OCV, and its figures are in the Runs table of the README.
 
 Power grid
 ----------
@@ -507,23 +508,28 @@ spacing of, over all its tracks across the core.
 ====== ========= ============ ================ ========== ===========
 Layer  Width     Pair pitch   Tracks per pair  Planned    Run main
 ====== ========= ============ ================ ========== ===========
-M4     none                                    0%         10.0%
-M5     0.12 um   5.4 um       6 of 112.5       5.3%       8.7%
-M6     0.288 um  5.4 um       10 of 84.4       11.9%      15.7%
-M7     0.576 um  10.8 um      20 of 168.8      11.9%      13.7%
+M4     none                                    0%         0.0%
+M5     0.12 um   5.4 um       6 of 112.5       5.3%       10.4%
+M6     0.288 um  5.4 um       10 of 84.4       11.9%      15.8%
+M7     0.576 um  10.8 um      20 of 168.8      11.9%      14.0%
 ====== ========= ============ ================ ========== ===========
 
-The last column is the project's strap share check on the placed layout of
-run main. It counts a track as blocked when a wire of minimum width on it
-would break the spacing that the width of the strap requires, and it counts
-every supply shape. The flow's own count uses the minimum spacing of the layer
-and counts stripes only, and gives 0%, 6.4%, 14.2% and 12.6%. The 10.0% on M4
-comes from short fill shapes of the supply nets, since there are no M4
-straps. Every layer is within 20% by either count.
+On M6 and M7 the VDD and VSS straps of a pair stand side by side. On M5 the
+VSS strap stands midway between two VDD straps, 2.7 um from each. A pair of
+M5 straps side by side put both nets' via stacks down to the rails into one
+column of global-routing cells, where their M4 landing pads took enough
+tracks to overflow the horizontal capacity of the south band (route-4).
 
-The widths have not yet been resized from the power report of the workload
-run, because the power and IR checks belong to the whole sign-off run, which
-is pending.
+The last column is the project's strap share check on the final layout of
+run main (route-5). It counts a track as blocked when a wire of minimum width
+on it would break the spacing that the width of the strap requires. The
+flow's own count uses the minimum spacing of the layer and counts stripes
+only, and gives 0%, 6.8%, 14.3% and 12.7%. Every layer is within 20% by
+either count.
+
+The widths were kept as planned. On route-3 sign-off gave a static IR drop of
+0.76% on VDD and 0.79% on VSS against 3%, with the workload's power, so the
+grid has room to spare and no strap was widened.
 
 IR budget
 ~~~~~~~~~

@@ -5,8 +5,7 @@ Each row is one run of the flow that decided something. Slack is the worst
 at the slow corner (SS, ``func``) and hold the worst at the fast corner (FF),
 both from the flow's own extraction unless the row says sign-off. Overflow is
 global routing's count against its adjusted capacity, after its last pass
-(for route-3 and route-4, the incremental route just before detailed
-routing).
+(from route-3 on, the incremental route just before detailed routing).
 The record of each run is the ``.rst`` file of its name.
 
 ================== ========= ================ ========= ========= ======== ========== ===== ==========
@@ -20,16 +19,19 @@ route-1 (f3e)      74edebd   GDS              +32.0     0         +10.2    5,919
 route-2 (main)     edec58b   GDS              +10.1     0         +10.1    231        0     31,812
 route-3 (main)     0e65e34   GDS              +24.4     0         +10.5    131        0     31,609
 route-4 (cand1)    0e65e34   GDS              +10.5     0         +11.9    78         0     31,749
+route-5 (main)     0e65e34   GDS              +10.5     0         +11.9    78         0     31,749
 signoff-1          edec58b   sign-off, part   pass      pass      pass     --         open  31,812
+signoff-2          0e65e34   sign-off, whole  +41.0     0         +8.1     --         0     31,609
 ================== ========= ================ ========= ========= ======== ========== ===== ==========
 
-The signoff-1 row gives sign-off's own slack checks on route-2; its DRC
-had not finished when the figures were taken. Synthesis slack is the synthesis estimate with ideal clocks. Placement rows
-have ideal clocks. Area is cells and macros in the core, without fill.
+The signoff rows give sign-off's own slack, on its extraction with 5% OCV
+(signoff-1 on route-2, whose DRC had not finished when the figures were taken,
+and signoff-2 on route-3). Synthesis slack is the synthesis estimate with
+ideal clocks. Placement rows have ideal clocks. Area is cells and macros in
+the core, without fill.
 
-The routed figures of the main run, from ``runs/flow/``: clock insertion at
-SS is 328 ps mean on ``clk_eng`` (31.9 ps of skew over 22,136 flops) and
-344 ps on ``clk_ctl``; the port registers arrive within -7.4 to +15.8 ps of
-the mean on ``clk_eng`` and -2.8 to +0.8 ps on ``clk_ctl``, against a limit
-of 30 ps. Shift mode has over 600 ps of setup slack and the same hold as
-``func``.
+The routed figures of route-5, from ``runs/flow/``: clock insertion at SS is
+309 ps mean on ``clk_eng`` (23.5 ps of skew over 22,137 flops) and 316 ps on
+``clk_ctl``. The port registers arrive within -7.7 to +11.2 ps of the mean on
+``clk_eng`` and -2.2 to +1.1 ps on ``clk_ctl``, against a limit of 30 ps.
+Shift mode has over 670 ps of setup slack and the same hold as ``func``.
