@@ -9,12 +9,14 @@ review and S1 to S6 from the second. P1 was found by the scoreboard model, and
 the Interface page was changed to fix it.
 
 The last column gives the result of the covering tests. The testbench runs
-are on the RTL of edec58b, all 11 at four staging slots (``make bench``) and
-10 at two slots (``make bench-slots2``, which leaves out ``round_robin``).
-Sign-off's bench check passed the 11 runs on the RTL of 6324f25 with a hazard
+are on the frozen RTL of 0e65e34 with the testbench of 63cab5a, all 11 at
+four staging slots (``make bench``) and 10 at two slots (``make
+bench-slots2``, which leaves out ``round_robin``). In the whole sign-off run
+signoff-2, on the same RTL, the bench check passed the 11 runs with a hazard
 latency of 2 cycles, a snapshot of 64, a drain of 128 and a staged restore of
-64. Its coverage check gave 99.4% of lines and
-97.5% of branches on the RTL of f24dab1. The protocol models (``make model``)
+64, the coverage check gave 99.7% of lines and 98.3% of branches, and the
+mutant check caught 28 of 30 mutants over all modules and 20 of 20 in control
+logic. The protocol models (``make model``)
 pass, and each finding marked with a model below is found again when its fix
 is removed. The Models page gives their figures.
 
@@ -38,7 +40,7 @@ is removed. The Models page gives their figures.
        that was not stalled.
      - ``hazards`` (that pair after a fetched restore),
        ``model/tce_scoreboard.m``
-     - passed: ``hazards`` (edec58b), the scoreboard model finds it without the
+     - passed: ``hazards`` (0e65e34), the scoreboard model finds it without the
        fix
    * - R2
      - With 60 cycles of L2 latency, the reads for tile 0 left after the core's
@@ -50,7 +52,7 @@ is removed. The Models page gives their figures.
        issued for a slice that is no longer pending.
      - ``hazards`` (overwrites of tiles 0 and 7 in the first granted cycle
        after a switch-in from L2 and from staging), ``model/tce_scoreboard.m``
-     - passed: ``hazards`` (edec58b), the scoreboard model finds it without the
+     - passed: ``hazards`` (0e65e34), the scoreboard model finds it without the
        fix
    * - R3
      - An overwrite of pending tile 2 with ``haz_rows`` = 0x00FF cleared all 16
@@ -59,7 +61,7 @@ is removed. The Models page gives their figures.
      - Pending bits and versions change only for the slices named in
        ``haz_rows``.
      - ``hazards`` (that overwrite, then a read of the whole tile)
-     - passed: ``hazards`` (edec58b)
+     - passed: ``hazards`` (0e65e34)
    * - R4
      - SWITCH B to A was accepted at cycle 100 while B was still fetched. B's
        snapshot saved A's unrestored rows, and B's late beats reached A's tile
@@ -69,7 +71,7 @@ is removed. The Models page gives their figures.
        row is written and every L2 read has returned, and ``sw_done`` then
        pulses.
      - ``switch_order``, ``model/tce_messages.m``
-     - passed: ``switch_order`` (edec58b), the message model finds it without
+     - passed: ``switch_order`` (0e65e34), the message model finds it without
        the
        fix
    * - R5
@@ -80,7 +82,7 @@ is removed. The Models page gives their figures.
        into that slot, one row behind the restore, and a context holds at most
        one slot.
      - ``round_robin``
-     - passed: ``round_robin`` (edec58b, four slots)
+     - passed: ``round_robin`` (0e65e34, four slots)
    * - R6
      - A full context drained in 129 beats (a header and 128 slices) against
        128 cycles.
@@ -88,7 +90,7 @@ is removed. The Models page gives their figures.
      - A full context is saved without a header and marked by its ``full`` bit.
        A compacted context then takes at most 128 beats.
      - ``formats``, ``workload`` (``drain_cycles`` = 128)
-     - passed: ``formats`` and ``workload`` (edec58b), ``drain_cycles`` = 128
+     - passed: ``formats`` and ``workload`` (0e65e34), ``drain_cycles`` = 128
        (sign-off bench check, 6324f25)
    * - R7
      - A banked L2 committed slot B's first beat before slot A's header, and A
@@ -99,7 +101,7 @@ is removed. The Models page gives their figures.
        ``l2w_credit_id``. A slot is CLEAN when its own count is zero after its
        last beat, and a drain starts only from a zero count.
      - ``credits``, ``model/tce_messages.m``
-     - passed: ``credits`` (edec58b), the message model finds it without the
+     - passed: ``credits`` (0e65e34), the message model finds it without the
        fix
    * - R8
      - A snapshot of even rows only wrote bank 0 for 32 cycles, and the staged
@@ -110,7 +112,7 @@ is removed. The Models page gives their figures.
        opposite banks.
      - ``compacted`` (even rows and the pattern 0, 2, 3, 5, 6, with
        ``staged_restore_cycles`` = 64), the latency assertion
-     - passed: ``compacted`` (edec58b), ``staged_restore_cycles`` = 64
+     - passed: ``compacted`` (0e65e34), ``staged_restore_cycles`` = 64
        (sign-off bench check, 6324f25)
    * - R9
      - A SWITCH in the first cycle after a control reset found the running
@@ -120,7 +122,7 @@ is removed. The Models page gives their figures.
      - After a control reset ``sw_ready`` stays low until software sets
        ``table_valid``.
      - ``reset_ctl``
-     - passed: ``reset_ctl`` (edec58b)
+     - passed: ``reset_ctl`` (0e65e34)
    * - R10
      - An engine reset in mid-fetch let a lookup of an unrestored tile pass for
        about 5 cycles. Without traffic, the cleared in-use flags made the next
@@ -131,7 +133,7 @@ is removed. The Models page gives their figures.
        ``context_lost`` is set.
      - ``reset_eng`` (mid-fetch with ``haz_valid`` on tile 7 every cycle, and
        without traffic followed by a SWITCH)
-     - passed: ``reset_eng`` (edec58b)
+     - passed: ``reset_eng`` (0e65e34)
    * - R11
      - Pending bits behind a clock gate that stayed closed during an engine
        reset kept their values, and a gated credit counter deadlocked the first
@@ -142,7 +144,7 @@ is removed. The Models page gives their figures.
        four-state simulation from X
      - passed: ``reset_eng`` and the four-state check, no control output
        unknown
-       after reset (edec58b)
+       after reset (0e65e34)
    * - R12
      - An ECC correction pulse on an odd engine edge was missed by ``clk_ctl``,
        and a one-shot injection strobe lasting two engine cycles injected
@@ -152,7 +154,7 @@ is removed. The Models page gives their figures.
        control strobes are cut to one engine cycle.
      - ``ecc`` (injections on back-to-back rows at both phases, and a one-shot
        injection)
-     - passed: ``ecc`` (edec58b)
+     - passed: ``ecc`` (0e65e34)
    * - R13
      - A double-bit error in staging row 5 was written to the tile file as
        data, and ``l2r_rsp_err`` on a header scrambled the whole expansion.
@@ -161,7 +163,7 @@ is removed. The Models page gives their figures.
        A bad header poisons every slice of the context.
      - ``ecc`` (double-bit injection before a staged restore, L2 errors on a
        slice and on a header)
-     - passed: ``ecc`` (edec58b)
+     - passed: ``ecc`` (0e65e34)
    * - R14
      - The macros' Liberty charges 1.345 pJ a clock edge, so a free-running
        staging macro reads 3.9 mW and a reorder macro 7.7 mW before the stated
@@ -170,8 +172,9 @@ is removed. The Models page gives their figures.
      - Each wrapper gates its macro's clock, the straps are sized from the
        workload power report, and the IR figure is reported as conservative.
      - power and IR sign-off on the first routed database
-     - passed: signoff-1 power and ir, 0.99% drop on VDD and 0.82% on VSS
-       against 3% (edec58b, layout run main)
+     - passed: signoff-2 power and ir, 0.76% drop on VDD and 0.79% on VSS
+       against 3% (0e65e34, route-3); signoff-1 gave 0.99% and 0.82% on
+       route-2
    * - R15
      - The listed stages came to about 17,300 flops instead of 14,000, and the
        343 ps left after the ``l2w_ready`` budget cannot stop a drain pipeline
@@ -180,8 +183,9 @@ is removed. The Models page gives their figures.
      - A drain FIFO with reads issued against its free entries (10 beats in
        the RTL), and the flops recounted.
      - the first synthesis count
-     - synth-1: 76,198 cells, 22,373 flops. edec58b: 79,466 cells, 22,893
-       flops (801 on ``clk_ctl``), 282 clock gates, SLVT 22.2%
+     - synth-1: 76,198 cells, 22,373 flops. 0e65e34: 80,135 cells, 22,895
+       flops (802 on ``clk_ctl``), 282 clock gates, SLVT 24.1% after synthesis
+       and 3.8% after layout
    * - R16
      - Channels with capture registers and hold buffers make a tier about 208
        um wide, over the control pins, and a single row of reorder macros
@@ -190,28 +194,27 @@ is removed. The Models page gives their figures.
      - Control logic is placed east of the tiers with the scoreboard beside the
        ``haz_`` pins, and the reorder buffer is four facing pairs.
      - the floorplan check in CI, global-route overflow
-     - The floorplan check passes 21 of its 21 items on run main (RTL
-       edec58b) once it allows the 96 nm seam between the banks and the
-       doubled reset synchronizer stage. Global routing
-       left overflow against its adjusted capacity (5,919 tracks in run f3e
-       on M2, M4 and M6 in the south band and at the foot of tier A, 192 in
-       run main) with no gcell edge short of real tracks. Detailed routing
-       ended with 0 violations in both runs.
+     - The floorplan check passes 21 of its 21 items on route-5 (RTL
+       0e65e34). Global routing still leaves overflow against its adjusted
+       capacity before detailed routing (5,919 tracks in run f3e, 131 in
+       route-3, 78 in route-5), on M2 and M4 in the south band, with no gcell
+       edge short of real tracks. Detailed routing ended with 0 violations in
+       each run. Open: the overflow is not zero (route-4).
    * - R17
      - SWITCH 3 to 3 restored context 3 from a slot not yet written or from an
        older save in L2.
      - minor
      - A SWITCH whose two contexts are equal does nothing and ends at once.
      - ``switch_order``
-     - passed: ``switch_order`` (edec58b)
+     - passed: ``switch_order`` (0e65e34)
    * - R18
      - About 3,200 macro inputs need 50 ps of hold (55 ps with the derate of
        the typical view) at the fast corner.
      - minor
      - The macro channels leave room for hold buffers.
      - hold at the fast corner after the clock tree
-     - passed: signoff-1 slack, hold in both modes at SS, TT and FF
-       (edec58b, layout run main); macro paths are estimates on typical-only
+     - passed: signoff-2 slack, hold in both modes at SS, TT and FF, worst
+       +8.1 ps (0e65e34, route-3); macro paths are estimates on typical-only
        views
    * - S1
      - A context moved to another core, or a number reused, was restored from
@@ -220,7 +223,7 @@ is removed. The Models page gives their figures.
      - FLUSH ends with the context's slot FREE, also when it was CLEAN, and
        software must FLUSH before it moves a context or reuses its number.
      - ``credits``
-     - passed: ``credits`` (edec58b), the message model finds it without the
+     - passed: ``credits`` (0e65e34), the message model finds it without the
        fix
    * - S2
      - The late writes of an abandoned drain overwrote a newer image of the
@@ -229,7 +232,7 @@ is removed. The Models page gives their figures.
      - Each slot records the context of its queued and uncommitted beats, and a
        drain of a context starts only when no slot has beats of it.
      - ``round_robin``, ``model/tce_messages.m``
-     - passed: ``round_robin`` (edec58b), the message model finds it without
+     - passed: ``round_robin`` (0e65e34), the message model finds it without
        the fix
    * - S3
      - After an engine reset, contexts that had been staged were restored from
@@ -238,7 +241,7 @@ is removed. The Models page gives their figures.
      - The control domain mirrors ``NOT_CURRENT``, and on an engine reset it
        disables every context in the frozen mirror and marks it in LOST.
      - ``reset_eng``
-     - passed: ``reset_eng`` (edec58b)
+     - passed: ``reset_eng`` (0e65e34)
    * - S4
      - A control reset cleared the ``full`` bits, and fetches then read full
        save areas as compacted.
@@ -247,7 +250,7 @@ is removed. The Models page gives their figures.
        from the other after its own reset. A ``CTX_CTRL`` write without bit 31
        keeps them.
      - ``reset_ctl``
-     - passed: ``reset_ctl`` (edec58b)
+     - passed: ``reset_ctl`` (0e65e34)
    * - S5
      - A poisoned slice was saved and restored as valid data at the next
        switch.
@@ -256,7 +259,7 @@ is removed. The Models page gives their figures.
        slot's poison bitmap, sent as ``l2w_poison`` and returned as
        ``rest_poison``.
      - ``ecc``
-     - passed: ``ecc`` (edec58b)
+     - passed: ``ecc`` (0e65e34)
    * - S6
      - An asynchronous reset assertion reached flops with a synchronous reset
        at no timed edge, so the flops of one domain could enter reset in
@@ -267,7 +270,7 @@ is removed. The Models page gives their figures.
        synchronizer resets the domain and drives the ready and stall
        overrides, so both change at the same edge.
      - ``reset_eng``, ``tce_reset_sync``
-     - passed: ``reset_eng`` (edec58b)
+     - passed: ``reset_eng`` (0e65e34)
    * - P1
      - Overwrites of tiles 0 and 1 in consecutive cycles both stalled on rule
        4. Under the first wording of rule 5, the replayed first lookup was
@@ -279,5 +282,5 @@ is removed. The Models page gives their figures.
        stall (Interface, Hazard lookup port). The RTL follows it from 722ab4b.
      - ``hazards``, ``model/tce_scoreboard.m`` (the variant with the first
        wording must fail)
-     - passed: ``hazards`` (edec58b), the variant with the first wording
+     - passed: ``hazards`` (0e65e34), the variant with the first wording
        finds the fault
