@@ -527,9 +527,10 @@ flow's own count uses the minimum spacing of the layer and counts stripes
 only, and gives 0%, 6.8%, 14.3% and 12.7%. Every layer is within 20% by
 either count.
 
-The widths were kept as planned. On route-3 sign-off gave a static IR drop of
-0.76% on VDD and 0.79% on VSS against 3%, with the workload's power, so the
-grid has room to spare and no strap was widened.
+The widths were kept as planned. On route-5 sign-off gives a static IR drop of
+0.74% on VDD and 1.12% on VSS against 3%, with the workload's power (0.76% and
+0.79% on route-3, with the M5 straps in pairs), so the grid has room to spare
+and no strap was widened.
 
 IR budget
 ~~~~~~~~~
