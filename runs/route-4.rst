@@ -36,6 +36,8 @@ same, hold repair only where the margin is      30           118           +22.8
 missed (8)
 cand1, or route-3, with up to 150 rounds of     17 / 160     78 / 131      same
 congestion removal (8 and 4)
+route-5 with a full global route after the     17           57            +20.4
+repair, then a setup repair of few cells (8)
 =============================================== ============ ============= =========
 
 More rounds of congestion removal changed nothing: the router stops after
@@ -60,8 +62,11 @@ and +10.5 for route-3. It was not adopted, because it does not reach zero
 and gives up 14 ps of setup, and because route-3 is the layout that the
 whole sign-off run judges.
 
-Next step: keep the spread M5 straps and the south band of 42 um, and make
-the repair on global routes converge, for example a second full global
-route followed by a setup repair of few cells before the incremental route.
+The spread straps, the 42 um band and the setup repair on few cells went into
+route-5. Tried on it after its sign-off run, a full global route after the
+repair, followed by a setup repair of few cells, brought the count to 57 with
++20.4 ps of setup at global route. That layout was not routed further or
+signed off. Next step: start from that change and look at the 57 edges that
+remain.
 Not tried: sign-off's checks on ``cand1``, and IR drop with the spread
 straps.
