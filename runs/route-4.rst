@@ -6,7 +6,8 @@ capacity on 131 gcell edges (160 after the first route, before repair). The
 router then ended with no violation, but the flow is meant to start detailed
 routing with no overflow. These runs looked for the cause, on the RTL of
 0e65e34 and the flow of ab9bd3d with one change at a time. None of them
-reached zero, so route-3 stays the layout of record and no setting changed.
+reached zero. The changes that helped went into route-5, together with the
+repair of the ``scan_en`` tree that signoff-2 called for.
 
 The overflow is horizontal, on M2 and M4, and sits in the south band. Of the
 edges left after the first route, three quarters lie exactly on the M5 strap
@@ -58,9 +59,10 @@ brought it to 35, but setup at SS fell to -49.8 ps on the new routes.
 
 The run ``cand1`` went on to GDS with no router or antenna violation, +10.5
 ps of setup at SS and +11.9 ps of hold at FF (flow extraction), against +24.4
-and +10.5 for route-3. It was not adopted, because it does not reach zero
-and gives up 14 ps of setup, and because route-3 is the layout that the
-whole sign-off run judges.
+and +10.5 for route-3. It was first held back, because it does not reach
+zero and gives up 14 ps of setup. Once signoff-2 failed on route-3's
+``scan_en`` tree and a new layout was needed anyway, its changes were taken
+into route-5, which signoff-3 passes with +19.7 ps of setup at SS.
 
 The spread straps, the 42 um band and the setup repair on few cells went into
 route-5. Tried on it after its sign-off run, a full global route after the
