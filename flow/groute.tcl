@@ -18,11 +18,13 @@ report_scenes $reports/groute_slack_before.txt
 # Repair on the global routes and route the changed nets again
 # Setup repair works on few cells here. Sizing the whole die for a few
 # failing endpoints resized 6,000 cells, and the incremental route left
-# seven times the overflow (route-4).
+# seven times the overflow (route-4). Hold repair pads only the ends that miss
+# the margin: padding those that met it narrowly added 2,900 buffers here, and
+# the incremental route then left three times the overflow (route-6).
 global_route -start_incremental
 repair_design_with_scan_enable -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $groute_setup_margin -few_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -67,6 +67,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
 set port_register_reach 40.0
+set port_chain_reach 5.0
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFL* SDFL* DFFASRHQNx1* ICGx*DC*}
 set setup_margin 0.0
