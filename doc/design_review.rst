@@ -194,12 +194,12 @@ is removed. The Models page gives their figures.
      - Control logic is placed east of the tiers with the scoreboard beside the
        ``haz_`` pins, and the reorder buffer is four facing pairs.
      - the floorplan check in CI, global-route overflow
-     - The floorplan check passes 21 of its 21 items on route-5 (RTL
+     - The floorplan check passes 21 of its 21 items on route-6 (RTL
        0e65e34). Global routing still leaves overflow against its adjusted
        capacity before detailed routing (5,919 tracks in run f3e, 131 in
-       route-3, 78 in route-5), on M2 and M4 in the south band, with no gcell
-       edge short of real tracks. Detailed routing ended with 0 violations in
-       each run. Open: the overflow is not zero (route-4).
+       route-3, 78 in route-5, 2 in route-6), in the south band, with no
+       gcell edge short of real tracks. Detailed routing ended with 0
+       violations in each run. Open: the overflow is not zero (route-6).
    * - R17
      - SWITCH 3 to 3 restored context 3 from a slot not yet written or from an
        older save in L2.

@@ -348,7 +348,7 @@ Scan
 ~~~~
 
 A scan chain holds at most 400 flops, all of one clock. The top level provides
-``SCAN_CHAINS`` = 64. In the layout of run main (route-5, RTL 0e65e34) the
+``SCAN_CHAINS`` = 64. In the layout of run main (route-6, RTL 0e65e34) the
 chains are stitched by location after global placement:
 
 ========= ======== ============ ==================
@@ -438,9 +438,12 @@ each tile column (port registers, encoder, syndrome and correction) is placed
 in the 42 um south band between tier A and the pins. In run main tier A stands
 at y = 43.20 um and tier B at y = 92.88 um, and the tiers span x = 3.24 to
 216.51 um. The band is wider than the datapath needs because the wires of the
-L2 data run east and west through it (route-4). The macros block M1 to M4, so the
-wires of tier B cross tier A on M5 and M7. A tile column needs about 144 of
-them within its 12 um, against about 400 free M5 and M7 tracks.
+L2 data run east and west through it (route-4). The buffers and inverters
+between a port register and its pin are placed at the pin with the register,
+so that no port net runs out along the edge and back (route-6). The macros
+block M1 to M4, so the wires of tier B cross tier A on M5 and M7. A tile
+column needs about 144 of them within its 12 um, against about 400 free M5
+and M7 tracks.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
@@ -463,7 +466,7 @@ Clock trees and routed timing
 Both clock trees are built on M4 to M7 from pins near the middle of the north
 edge. The port budgets count from the mean arrival of each clock, so the
 registers of each port are held within 30 ps of that mean. The figures below
-are from the routed layout of run main (route-5, RTL 0e65e34) on the flow's own
+are from the routed layout of run main (route-6, RTL 0e65e34) on the flow's own
 extraction, with the macros' typical-only Liberty, so the macro paths in them
 are estimates.
 
@@ -471,29 +474,30 @@ are estimates.
 Clock     Corner Sinks   Mean insertion  Skew    Port registers from
                          (flops)         (flops) the mean
 ========= ====== ======= =============== ======= ======================
-clk_eng   SS     22,137  309.4 ps        23.5 ps -7.7 to +11.2 ps
-clk_eng   TT     22,137  232.8 ps        19.9 ps -8.9 to +7.1 ps
-clk_eng   FF     22,137  190.0 ps        21.5 ps -9.3 to +6.7 ps
-clk_ctl   SS     802     316.1 ps        4.3 ps  -2.2 to +1.1 ps
-clk_ctl   TT     802     236.1 ps        3.8 ps  -1.8 to +1.3 ps
-clk_ctl   FF     802     189.4 ps        3.8 ps  -1.7 to +1.4 ps
+clk_eng   SS     22,137  303.3 ps        28.1 ps -10.4 to +11.0 ps
+clk_eng   TT     22,137  228.5 ps        24.1 ps -7.1 to +7.6 ps
+clk_eng   FF     22,137  186.8 ps        25.4 ps -8.2 to +7.3 ps
+clk_ctl   SS     802     318.8 ps        5.4 ps  -2.9 to +1.6 ps
+clk_ctl   TT     802     237.3 ps        4.3 ps  -2.2 to +1.4 ps
+clk_ctl   FF     802     189.4 ps        3.8 ps  -1.8 to +1.4 ps
 ========= ====== ======= =============== ======= ======================
 
 The 282 clock gates and the 44 macros hang on ``clk_eng`` as well. The largest
-clock pin slew is 49.6 ps at SS and 42.5 ps at TT.
+clock pin slew is 63.3 ps at SS and 53.1 ps at TT, against 60 ps at TT.
 
 ========= ============ =========== ============ ===========
 Corner    func setup   func hold   shift setup  shift hold
 ========= ============ =========== ============ ===========
-SS        10.5 ps      24.4 ps     679.2 ps     24.4 ps
-TT        94.2 ps      16.4 ps     692.5 ps     16.4 ps
-FF        120.7 ps     11.9 ps     699.7 ps     11.9 ps
+SS        33.6 ps      21.8 ps     679.3 ps     21.8 ps
+TT        133.2 ps     15.2 ps     692.5 ps     15.2 ps
+FF        175.2 ps     10.1 ps     699.6 ps     10.1 ps
 ========= ============ =========== ============ ===========
 
-The worst setup path at SS runs from a restore port register to
-``rest_data[283]``, and the worst hold path at FF is a scan shift hop between
-two restore port registers. Sign-off times the same layout with its own
-extraction and 5% OCV, and its figures are in the Runs table of the README.
+The worst setup path at SS runs from the restore row counter to the
+in-use flags of the issue stage, and the worst hold path at FF from the
+transport bank select of column 12 to a capture register beside its macro.
+Sign-off times the same layout with its own extraction and 5% OCV, and its
+figures are in the Runs table of the README.
 
 Power grid
 ----------
@@ -521,7 +525,7 @@ column of global-routing cells, where their M4 landing pads took enough
 tracks to overflow the horizontal capacity of the south band (route-4).
 
 The last column is the project's strap share check on the final layout of
-run main (route-5). It counts a track as blocked when a wire of minimum width
+run main (route-6). It counts a track as blocked when a wire of minimum width
 on it would break the spacing that the width of the strap requires. The
 flow's own count uses the minimum spacing of the layer and counts stripes
 only, and gives 0%, 6.8%, 14.3% and 12.7%. Every layer is within 20% by
