@@ -12,8 +12,8 @@ The last column gives the result of the covering tests. The testbench runs
 are on the frozen RTL of 0e65e34 with the testbench of 63cab5a, all 11 at
 four staging slots (``make bench``) and 10 at two slots (``make
 bench-slots2``, which leaves out ``round_robin``). In the whole sign-off runs
-signoff-2 and signoff-3, on the same RTL, the bench check passed the 11 runs with a hazard
-latency of 2 cycles, a snapshot of 64, a drain of 128 and a staged restore of
+signoff-2, signoff-3 and signoff-4, on the same RTL, the bench check passed
+the 11 runs with a hazard latency of 2 cycles, a snapshot of 64, a drain of 128 and a staged restore of
 64, the coverage check gave 99.7% of lines and 98.3% of branches, and the
 mutant check caught 28 of 30 mutants over all modules and 20 of 20 in control
 logic. The protocol models (``make model``)
@@ -172,9 +172,9 @@ is removed. The Models page gives their figures.
      - Each wrapper gates its macro's clock, the straps are sized from the
        workload power report, and the IR figure is reported as conservative.
      - power and IR sign-off on the first routed database
-     - passed: signoff-3 power and ir, 0.74% drop on VDD and 1.12% on VSS
-       against 3% (0e65e34, route-5); signoff-2 gave 0.76% and 0.79% on
-       route-3
+     - passed: signoff-4 power and ir, 1.00% drop on VDD and 1.20% on VSS
+       against 3% (0e65e34, route-6); signoff-3 gave 0.74% and 1.12% on
+       route-5
    * - R15
      - The listed stages came to about 17,300 flops instead of 14,000, and the
        343 ps left after the ``l2w_ready`` budget cannot stop a drain pipeline
@@ -213,9 +213,9 @@ is removed. The Models page gives their figures.
      - minor
      - The macro channels leave room for hold buffers.
      - hold at the fast corner after the clock tree
-     - passed: signoff-3 slack, hold in both modes at SS, TT and FF, worst
-       +11.6 ps (0e65e34, route-5); macro paths are estimates on typical-only
-       views
+     - passed: signoff-4 slack, hold in both modes at SS, TT and FF, worst
+       +7.8 ps at a staging macro input (0e65e34, route-6); macro paths are
+       estimates on typical-only views
    * - S1
      - A context moved to another core, or a number reused, was restored from
        an old CLEAN staging slot.

@@ -531,8 +531,8 @@ flow's own count uses the minimum spacing of the layer and counts stripes
 only, and gives 0%, 6.8%, 14.3% and 12.7%. Every layer is within 20% by
 either count.
 
-The widths were kept as planned. On route-5 sign-off gives a static IR drop of
-0.74% on VDD and 1.12% on VSS against 3%, with the workload's power (0.76% and
+The widths were kept as planned. On route-6 sign-off gives a static IR drop of
+1.00% on VDD and 1.20% on VSS against 3%, with the workload's power (0.76% and
 0.79% on route-3, with the M5 straps in pairs), so the grid has room to spare
 and no strap was widened.
 
