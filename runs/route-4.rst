@@ -37,7 +37,7 @@ same, hold repair only where the margin is      30           118           +22.8
 missed (8)
 cand1, or route-3, with up to 150 rounds of     17 / 160     78 / 131      same
 congestion removal (8 and 4)
-route-5 with a full global route after the     17           57            +20.4
+route-5 with a full global route after the      17           57            +20.4
 repair, then a setup repair of few cells (8)
 =============================================== ============ ============= =========
 
@@ -72,3 +72,7 @@ signed off. Next step: start from that change and look at the 57 edges that
 remain.
 Not tried: sign-off's checks on ``cand1``, and IR drop with the spread
 straps.
+
+Route-6 later found the main cause that these runs missed: the buffers and
+inverters between each output port register and its pin stayed far along the
+south edge after the register was pulled to the pin (``route-6.rst``).
