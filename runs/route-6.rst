@@ -72,6 +72,7 @@ HB delay cells for hold, all near ends padded   5            11            -39.9
 M6 straps spread like those of M5               2            3             +19.5
 missed-only hold padding behind the tree too    3            3             +20.0
 a full global route after the repair            2            3             +18.0
+port registers pulled from over 10 um, not 40   3            3             +16.9
 =============================================== ============ ============= =========
 
 The full global route after the repair left hold at FF at -0.7 ps, and a full
