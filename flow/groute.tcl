@@ -7,13 +7,30 @@ run_hook groute
 set reports $run_dir/reports
 file mkdir $reports
 
+proc crowded_edges {} {
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}
+}
+
 # Route, stopping on congestion that the router cannot clear
 foreach {layers share} $groute_adjustments {
   set_global_routing_layer_adjustment $layers $share
 }
 global_route -congestion_report_file $reports/congestion_groute.rpt -verbose
+log_step "gcell edges over capacity after the first route: [crowded_edges]"
 estimate_parasitics -global_routing
 report_scenes $reports/groute_slack_before.txt
+
+# Keep the first route's congestion apart
+# A later route that leaves no edge over capacity writes the first route's
+# markers into its report again, so they are moved aside and cleared.
+if {[file exists $reports/congestion_groute.rpt]} {
+  file rename -force $reports/congestion_groute.rpt $reports/congestion_first.rpt
+}
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 
 # Repair on the global routes and route the changed nets again
 # Setup repair works on few cells here. Sizing the whole die for a few
@@ -28,6 +45,7 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 global_route -end_incremental
+log_step "gcell edges over capacity before detailed routing: [crowded_edges]"
 estimate_parasitics -global_routing
 report_scenes $reports/groute_slack.txt
 
