@@ -38,10 +38,21 @@ proc read_physical {} {
 }
 
 proc set_layout_rules {} {
-  global kit_set_rc signal_layers clock_layers dont_use_cells
+  global kit_set_rc signal_layers clock_layers dont_use_cells flop_padding_masters flop_padding_sites
   source $kit_set_rc
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use $dont_use_cells
+
+  # Keep free sites beside each scan flop in every placement step
+  set flops {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[string match $flop_padding_masters [$master getName]]} {
+        lappend flops [$master getName]
+      }
+    }
+  }
+  set_placement_padding -masters $flops -left $flop_padding_sites -right $flop_padding_sites
 }
 
 # Open the database of an earlier stage with timing

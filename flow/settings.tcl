@@ -68,6 +68,12 @@ set clock_layers M4-M7
 set place_density 0.62
 set port_register_reach 40.0
 set port_chain_reach 5.0
+# A scan flop covers three of the seven M2 tracks of its row across its width.
+# Side by side in the south band, flops left the gcell edges there the least
+# horizontal capacity, and every edge that global routing left over its
+# capacity held some (route-7). A free site on each side spreads them out.
+set flop_padding_masters SDFH*
+set flop_padding_sites 1
 set port_buffer_cell BUFx4_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFL* SDFL* DFFASRHQNx1* ICGx*DC*}
 set setup_margin 0.0
