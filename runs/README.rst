@@ -21,6 +21,7 @@ route-3 (main)     0e65e34   GDS              +24.4     0         +10.5    131  
 route-4 (cand1)    0e65e34   GDS              +10.5     0         +11.9    78         0     31,749
 route-5 (main)     0e65e34   GDS              +10.5     0         +11.9    78         0     31,749
 route-6 (main)     0e65e34   GDS              +33.6     0         +10.1    2          0     31,558
+route-7 (main)     0e65e34   GDS              +31.6     0         +10.1    0          0     31,515
 signoff-1          edec58b   sign-off, part   pass      pass      pass     --         open  31,812
 signoff-2          0e65e34   sign-off, whole  +41.0     0         +8.1     --         0     31,609
 signoff-3          0e65e34   sign-off, pass   +19.7     0         +11.6    --         0     31,749
@@ -33,8 +34,8 @@ signoff-2 on route-3, signoff-3 on route-5 and signoff-4 on route-6).
 Synthesis slack is the synthesis estimate with ideal clocks. Placement rows have ideal clocks. Area is cells and macros in
 the core, without fill.
 
-The routed figures of route-6, from ``runs/flow/``: clock insertion at SS is
-303 ps mean on ``clk_eng`` (28.1 ps of skew over 22,137 flops) and 319 ps on
-``clk_ctl``. The port registers arrive within -10.4 to +11.0 ps of the mean on
-``clk_eng`` and -2.9 to +1.6 ps on ``clk_ctl``, against a limit of 30 ps.
-Shift mode has over 670 ps of setup slack and the same hold as ``func``.
+The routed figures of route-7, from ``runs/flow/``: clock insertion at SS is
+314 ps mean on ``clk_eng`` (27.5 ps of skew over 22,137 flops) and 317 ps on
+``clk_ctl``. The port registers arrive within -9.5 to +8.8 ps of the mean on
+``clk_eng`` and -4.2 to +1.0 ps on ``clk_ctl``, against a limit of 30 ps.
+Shift mode has over 680 ps of setup slack and the same hold as ``func``.

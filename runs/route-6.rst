@@ -79,6 +79,7 @@ The full global route after the repair left hold at FF at -0.7 ps, and a full
 route that ignores timing left 2 edges with -41.4 ps of setup. Routability-
 driven placement found its routing estimate within target and changed
 nothing. Density 0.55 routed with +32.2 ps of setup but 3% more wire. None
-of these went into the flow.
+of these went into the flow. Route-7 traced both edges to the scan flops that
+stand side by side in the band (``route-7.rst``).
 
 The whole sign-off run on this layout is recorded in ``signoff-4.rst``.
