@@ -348,7 +348,7 @@ Scan
 ~~~~
 
 A scan chain holds at most 400 flops, all of one clock. The top level provides
-``SCAN_CHAINS`` = 64. In the layout of run main (route-6, RTL 0e65e34) the
+``SCAN_CHAINS`` = 64. In the layout of run main (route-7, RTL 0e65e34) the
 chains are stitched by location after global placement:
 
 ========= ======== ============ ==================
@@ -440,7 +440,11 @@ at y = 43.20 um and tier B at y = 92.88 um, and the tiers span x = 3.24 to
 216.51 um. The band is wider than the datapath needs because the wires of the
 L2 data run east and west through it (route-4). The buffers and inverters
 between a port register and its pin are placed at the pin with the register,
-so that no port net runs out along the edge and back (route-6). The macros
+so that no port net runs out along the edge and back (route-6). A scan flop
+blocks three of the seven M2 tracks of its row over most of its width, and
+the band holds about 10,200 flops, so every placement step keeps one free site
+on each side of each scan flop. Without it the band's gcells of packed flops
+were the ones that global routing left over capacity (route-7). The macros
 block M1 to M4, so the wires of tier B cross tier A on M5 and M7. A tile
 column needs about 144 of them within its 12 um, against about 400 free M5
 and M7 tracks.
@@ -466,7 +470,7 @@ Clock trees and routed timing
 Both clock trees are built on M4 to M7 from pins near the middle of the north
 edge. The port budgets count from the mean arrival of each clock, so the
 registers of each port are held within 30 ps of that mean. The figures below
-are from the routed layout of run main (route-6, RTL 0e65e34) on the flow's own
+are from the routed layout of run main (route-7, RTL 0e65e34) on the flow's own
 extraction, with the macros' typical-only Liberty, so the macro paths in them
 are estimates.
 
@@ -474,28 +478,28 @@ are estimates.
 Clock     Corner Sinks   Mean insertion  Skew    Port registers from
                          (flops)         (flops) the mean
 ========= ====== ======= =============== ======= ======================
-clk_eng   SS     22,137  303.3 ps        28.1 ps -10.4 to +11.0 ps
-clk_eng   TT     22,137  228.5 ps        24.1 ps -7.1 to +7.6 ps
-clk_eng   FF     22,137  186.8 ps        25.4 ps -8.2 to +7.3 ps
-clk_ctl   SS     802     318.8 ps        5.4 ps  -2.9 to +1.6 ps
-clk_ctl   TT     802     237.3 ps        4.3 ps  -2.2 to +1.4 ps
-clk_ctl   FF     802     189.4 ps        3.8 ps  -1.8 to +1.4 ps
+clk_eng   SS     22,137  314.4 ps        27.5 ps -9.5 to +8.8 ps
+clk_eng   TT     22,137  236.4 ps        20.3 ps -7.9 to +6.8 ps
+clk_eng   FF     22,137  192.3 ps        19.9 ps -9.2 to +6.0 ps
+clk_ctl   SS     802     317.3 ps        6.4 ps  -4.2 to +1.0 ps
+clk_ctl   TT     802     237.0 ps        5.2 ps  -3.1 to +1.3 ps
+clk_ctl   FF     802     190.1 ps        4.9 ps  -2.6 to +1.6 ps
 ========= ====== ======= =============== ======= ======================
 
 The 282 clock gates and the 44 macros hang on ``clk_eng`` as well. The largest
-clock pin slew is 63.3 ps at SS and 53.1 ps at TT, against 60 ps at TT.
+clock pin slew is 45.3 ps at SS and 37.9 ps at TT, against 60 ps at TT.
 
 ========= ============ =========== ============ ===========
 Corner    func setup   func hold   shift setup  shift hold
 ========= ============ =========== ============ ===========
-SS        33.6 ps      21.8 ps     679.3 ps     21.8 ps
-TT        133.2 ps     15.2 ps     692.5 ps     15.2 ps
-FF        175.2 ps     10.1 ps     699.6 ps     10.1 ps
+SS        31.6 ps      22.3 ps     684.8 ps     22.3 ps
+TT        131.1 ps     15.0 ps     695.4 ps     15.0 ps
+FF        170.5 ps     10.1 ps     701.6 ps     10.1 ps
 ========= ============ =========== ============ ===========
 
-The worst setup path at SS runs from the restore row counter to the
-in-use flags of the issue stage, and the worst hold path at FF from the
-transport bank select of column 12 to a capture register beside its macro.
+The worst setup path at SS runs from the snapshot's zero-row register to its
+saved zero flags, and the worst hold path at FF from one entry of a drain
+FIFO group to the next.
 Sign-off times the same layout with its own extraction and 5% OCV, and its
 figures are in the Runs table of the README.
 
@@ -525,7 +529,7 @@ column of global-routing cells, where their M4 landing pads took enough
 tracks to overflow the horizontal capacity of the south band (route-4).
 
 The last column is the project's strap share check on the final layout of
-run main (route-6). It counts a track as blocked when a wire of minimum width
+run main (route-7). It counts a track as blocked when a wire of minimum width
 on it would break the spacing that the width of the strap requires. The
 flow's own count uses the minimum spacing of the layer and counts stripes
 only, and gives 0%, 6.8%, 14.3% and 12.7%. Every layer is within 20% by
