@@ -118,8 +118,8 @@ Hand-off views
 ``make layout`` builds the block from floorplan to GDS in ``build/flow/main``
 and writes the hand-off views to ``build/flow/final``. The views of the
 hand-off must come from a run that passes sign-off. The views of run main
-(route-6, frozen RTL 0e65e34, flow d8e4873) are built from the layout that
-signoff-4 passes. The block's outline is 318.6 by 159.3 um (50,753 um2), and it stays fixed
+(route-7, frozen RTL 0e65e34, flow 273e76c) are built from the layout that
+signoff-5 passes. The block's outline is 318.6 by 159.3 um (50,753 um2), and it stays fixed
 from the RTL freeze on.
 
 =========================== ===================================================
