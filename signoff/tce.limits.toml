@@ -106,3 +106,8 @@ max = 64
 [[goal]]
 figure = "bench_max_hazard_latency_cycles"
 max = 3
+
+# outline fixed at RTL freeze: 318.6 x 159.3 um from the 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 50753
