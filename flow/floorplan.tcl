@@ -29,41 +29,23 @@ foreach inst [$block getInsts] {
 log_step [format "netlist: %d cells, %.1f um2; %d macros, %.1f um2" \
   $cell_count $cell_area $macro_count $macro_area]
 
-# Size the core for the target utilization
+# Fit the core into the outline of the RTL freeze
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} break
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set target_area [expr {($cell_area + $macro_area) * 100.0 / $core_utilization}]
-
-# The core height in rows solves a*h^2*N^2 + 2*m*(a-1)*h*N = area for a die
-# of aspect a with margin m, so the die and not the core is twice as wide as tall.
-set a $die_aspect
 set m $core_margin
-set h $row_height
-set linear [expr {2.0 * $m * ($a - 1.0) * $h}]
-set quadratic [expr {$a * $h * $h}]
-set rows_exact [expr {(-$linear + sqrt($linear * $linear + 4.0 * $quadratic * $target_area)) / (2.0 * $quadratic)}]
-set best_error 1e9
-foreach rows [list [expr {int(floor($rows_exact))}] [expr {int(ceil($rows_exact))}]] {
-  set core_height [expr {$rows * $h}]
-  set sites [expr {round(($a * ($core_height + 2.0 * $m) - 2.0 * $m) / $site_width)}]
-  set core_width [expr {$sites * $site_width}]
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-  if {abs($utilization - $core_utilization) < $best_error} {
-    set best_error [expr {abs($utilization - $core_utilization)}]
-    set chosen [list $rows $sites $core_width $core_height $utilization]
-  }
-}
-lassign $chosen rows sites core_width core_height utilization
-set die_width [expr {$core_width + 2.0 * $m}]
-set die_height [expr {$core_height + 2.0 * $m}]
+set rows [expr {int(floor(($die_height - 2.0 * $m) / $row_height + 1e-6))}]
+set sites [expr {int(floor(($die_width - 2.0 * $m) / $site_width + 1e-6))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
 set core_lx $m
 set core_ly $m
 set core_ux [expr {$m + $core_width}]
 set core_uy [expr {$m + $core_height}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 log_step [format "die %.3f x %.3f um (aspect %.3f), core %.3f x %.3f um, %d rows of %d sites" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $rows $sites]
 log_step [format "utilization at the floorplan %.2f%% (target %.1f%%): cells %.1f + macros %.1f over core %.1f um2" \

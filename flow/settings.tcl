@@ -10,8 +10,12 @@ set sdc_shift [expr {[info exists ::env(FLOW_SDC_SHIFT)] ? $::env(FLOW_SDC_SHIFT
 set kit_paths [expr {[info exists ::env(FLOW_KIT)] ? $::env(FLOW_KIT) : "$build_dir/kit/kit.tcl"}]
 
 # Floorplan
+# The outline is fixed at the RTL freeze. The specification derives it from
+# the cell area at 56% utilization; the floorplan check holds the utilization
+# that results within half a point of that.
+set die_width 318.6
+set die_height 159.3
 set core_utilization 56.0
-set die_aspect 2.0
 set core_margin 1.08
 set site_name asap7sc7p5t
 set staging_master fakeram7_128x64

@@ -201,10 +201,12 @@ def check_utilization(failures, floorplan, masters, settings):
                    f"{utilization:.2f}% at the floorplan (cells {cells:.0f} + macros {macros:.0f} um2 "
                    f"over a core of {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um), target {target}%")
     die = floorplan["die"]
-    aspect = (die[2] - die[0]) / (die[3] - die[1])
-    wanted = float(settings["die_aspect"])
-    failures.check("outline", abs(aspect - wanted) <= 0.005 * wanted,
-                   f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, width over height {aspect:.4f}")
+    width, height = die[2] - die[0], die[3] - die[1]
+    wanted = (float(settings["die_width"]), float(settings["die_height"]))
+    failures.check("outline", abs(width - wanted[0]) < 0.001 and abs(height - wanted[1]) < 0.001
+                   and abs(width - 2.0 * height) < 0.001,
+                   f"die {width:.3f} x {height:.3f} um, width over height {width / height:.4f}, "
+                   f"frozen outline {wanted[0]} x {wanted[1]} um")
     return core
 
 

@@ -79,7 +79,7 @@ define expect_failure
 	echo "selftest: $(1) failed as expected"
 endef
 
-SELFTESTS := slvt straps scan xprop latency latency-idle layers
+SELFTESTS := slvt straps scan xprop latency latency-idle layers floorplan
 
 checks-selftest:
 	$(call run_all,selftest,$(SELFTESTS))
@@ -119,5 +119,12 @@ selftest-layers:
 	$(call expect_failure,layers,$(CHECK_PYTHON) $(CASES)/layers/m8_shape.py $(CHECKS_DIR)/selftest/m8_shape.gds \
 	  && $(KIT_PYTHON) kit/check_layers.py $(CASES)/layers/tech_with_m8.lef $(CHECKS_DIR)/selftest/m8_shape.gds,\
 	  "routing layer M8 lies above M7" "shapes on 80/0 .M8." "0 passed.+2 failed")
+
+selftest-floorplan:
+	@mkdir -p $(CHECKS_DIR)/selftest
+	sed -f $(CASES)/floorplan/off_outline.sed flow/settings.tcl > $(CHECKS_DIR)/selftest/off_outline_settings.tcl
+	$(call expect_failure,floorplan,python3 scripts/check_floorplan.py --kit $(KIT_TCL) \
+	  --settings $(CHECKS_DIR)/selftest/off_outline_settings.tcl --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(PLACED_DEF),\
+	  "FAIL utilization: .* target 62.0%" "FAIL outline: .* frozen outline 330.0 x 159.3 um" "19 passed. 2 failed")
 
 .PHONY: checks checks-selftest check-netlist $(addprefix check-,$(CHECKS)) $(addprefix selftest-,$(SELFTESTS))
