@@ -67,8 +67,8 @@ proc open_stage {name} {
 
 # Open a database behind the clock tree with both modes, each at all three corners
 # Sign-off checks hold at TT as well, so the repairs see TT too.
-proc open_modes {name} {
-  global run_dir sdc_func sdc_shift clock_wire_layer
+proc open_modes {name {macro_guard 1}} {
+  global run_dir sdc_func sdc_shift clock_wire_layer macro_hold_uncertainty
   log_step "open $run_dir/$name.odb in func and shift"
   read_libraries {ss ff tt}
   read_db $run_dir/$name.odb
@@ -84,6 +84,32 @@ proc open_modes {name} {
   }
   set_layout_rules
   set_wire_rc -clock -layer $clock_wire_layer
+
+  # Guard hold at the macro inputs during repairs
+  if {$macro_guard} {
+    set pins [macro_clock_pins]
+    foreach mode {shift func} {
+      set_mode $mode
+      set_clock_uncertainty -hold $macro_hold_uncertainty $pins
+    }
+    log_step "hold uncertainty $macro_hold_uncertainty ps at [llength $pins] macro clock pins"
+  }
+}
+
+proc macro_instances {} {
+  global staging_master rob_master
+  return [get_cells -hierarchical -filter "ref_name == $staging_master || ref_name == $rob_master" *]
+}
+
+proc macro_clock_pins {} {
+  global macro_clock_pins
+  set pins {}
+  foreach pin [get_pins -of_objects [macro_instances]] {
+    if {[get_name $pin] in $macro_clock_pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 
 # Repair slew, load and fanout with scan_en free

@@ -60,11 +60,17 @@ $(FLOW_DIR)/.droute.inputs: FORCE $(FLOW_DIR)/.groute.inputs
 $(FLOW_DIR)/.finish.inputs: FORCE $(FLOW_DIR)/.droute.inputs
 	@scripts/content_stamp.sh $@ flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_DIR)/.droute.inputs
 
+$(FLOW_DIR)/.extract.inputs: FORCE $(FLOW_DIR)/.finish.inputs
+	@scripts/content_stamp.sh $@ flow/extract.tcl flow/settings.tcl $(BUILD)/kit/kit.tcl $(FLOW_DIR)/.finish.inputs
+
+$(FLOW_DIR)/.report.inputs: FORCE $(FLOW_DIR)/.extract.inputs
+	@scripts/content_stamp.sh $@ flow/report.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_DIR)/.extract.inputs
+
 $(FLOW_DIR)/.gds.inputs: FORCE $(FLOW_DIR)/.finish.inputs
 	@scripts/content_stamp.sh $@ flow/gds.py $(KIT_LYT) $(KIT_CELL_GDS) $(FLOW_DIR)/.finish.inputs
 
-$(FLOW_DIR)/.views.inputs: FORCE $(FLOW_DIR)/.finish.inputs
-	@scripts/content_stamp.sh $@ flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/.finish.inputs
+$(FLOW_DIR)/.views.inputs: FORCE $(FLOW_DIR)/.extract.inputs
+	@scripts/content_stamp.sh $@ flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_DIR)/.extract.inputs
 
 $(FLOW_DIR)/floorplan.done: $(FLOW_DIR)/.floorplan.inputs
 	$(call flow_stage,floorplan)
@@ -99,6 +105,15 @@ $(FLOW_DIR)/droute.done: $(FLOW_DIR)/.droute.inputs $(FLOW_DIR)/groute.done
 $(FLOW_DIR)/finish.done: $(FLOW_DIR)/.finish.inputs $(FLOW_DIR)/droute.done
 	$(call flow_stage,finish)
 
+# Extract the final wires as sign-off does, in OpenROAD
+$(FLOW_DIR)/extract.done: $(FLOW_DIR)/.extract.inputs $(FLOW_DIR)/finish.done
+	set -o pipefail; $(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/extract.log
+	@touch $@
+
+$(FLOW_DIR)/report.done: $(FLOW_DIR)/.report.inputs $(FLOW_DIR)/extract.done
+	$(call flow_stage,report)
+
 # Merge the cell layouts into the routed block and check that nothing lies above M7
 $(FLOW_DIR)/gds.done: $(FLOW_DIR)/.gds.inputs $(FLOW_DIR)/finish.done
 	set -o pipefail; $(GDS_RUN) -rd lyt=$(KIT_LYT) -rd def_file=$(FLOW_DIR)/11_final.def \
@@ -108,13 +123,13 @@ $(FLOW_DIR)/gds.done: $(FLOW_DIR)/.gds.inputs $(FLOW_DIR)/finish.done
 	@touch $@
 
 # Write the timing model of each corner in a session of its own
-$(FLOW_DIR)/views_%.done: $(FLOW_DIR)/.views.inputs $(FLOW_DIR)/finish.done
+$(FLOW_DIR)/views_%.done: $(FLOW_DIR)/.views.inputs $(FLOW_DIR)/extract.done
 	@test -n "$(PNR_RUN)" || { echo "flow: PNR_RUN is not defined"; exit 1; }
 	set -o pipefail; $(FLOW_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
 	@touch $@
 
 # Report insertion delay, skew, port registers and clock pin slew at each corner
-$(FLOW_DIR)/reports/clock_%.txt: $(FLOW_DIR)/finish.done scripts/clock_report.tcl
+$(FLOW_DIR)/reports/clock_%.txt: $(FLOW_DIR)/extract.done scripts/clock_report.tcl
 	@test -n "$(PNR_RUN)" || { echo "flow: PNR_RUN is not defined"; exit 1; }
 	set -o pipefail; BUILD=$(BUILD) FLOW_SDC=$(FLOW_SDC) CLOCK_REPORT_DB=$(FLOW_DIR)/11_final.odb \
 	  CLOCK_REPORT_CORNER=$* CLOCK_REPORT_WIRES=$(FLOW_DIR)/11_final.spef CLOCK_REPORT_FILE=$@.part \
@@ -138,9 +153,9 @@ pdn: $(FLOW_DIR)/pdn.done
 place: $(FLOW_DIR)/place_detail.done
 cts: $(FLOW_DIR)/repair.done
 route: $(FLOW_DIR)/droute.done
-finish: $(FLOW_DIR)/finish.done
+finish: $(FLOW_DIR)/report.done
 clock-report: $(foreach corner,ss tt ff,$(FLOW_DIR)/reports/clock_$(corner).txt)
-layout: gds views clock-report
+layout: gds views clock-report $(FLOW_DIR)/report.done
 
 # Draw the routed layout
 picture: $(FLOW_DIR)/finish.done

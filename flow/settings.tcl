@@ -96,6 +96,14 @@ set clock_slew_limit 60.0
 # Repair behind the tree
 set post_tree_setup_margin 10.0
 set hold_margin 10.0
+
+# Hold uncertainty at the macro clock pins while the flow repairs, the SDC's
+# 8 ps and a guard of 7 ps. The layout tool's own extraction reads about 12%
+# more wire capacitance than sign-off's, so hold at the macro inputs came out
+# 2.5 ps better in the median and up to 11 ps better than in sign-off (route-7).
+# The guard applies to repairs only, never to the final reports.
+set macro_clock_pins {clk wclk rclk}
+set macro_hold_uncertainty 15.0
 set slew_margin 10
 set cap_margin 10
 
@@ -104,3 +112,8 @@ set groute_adjustments {M2-M3 0.25 M4-M7 0.10}
 set groute_setup_margin 5.0
 set droute_end_iteration 64
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+
+# Final reports
+# Timing is reported on the wires as sign-off extracts them, with the
+# platform's rules, so the flow's figures predict sign-off's.
+set report_rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

@@ -31,7 +31,7 @@ signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # negative slack in the flow's final report fails unless signoff/pending lists it
-check-slack: $(FLOW_DIR)/finish.done
+check-slack: $(FLOW_DIR)/report.done
 	python3 scripts/check_slack.py $(FLOW_DIR)/reports/final_slack.txt signoff/pending
 
 check-slack-selftest:
