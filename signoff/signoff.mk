@@ -5,21 +5,30 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: ci ci-steps signoff-function signoff-early signoff check-slack check-slack-selftest
 
-# list the CI steps as NAME TARGET, in order
+# CI lanes run side by side after the setup lane, each with its own pinned
+# threads: the flow 8, the function check 5 and the benches 2, 15 cores in all.
+CI_FLOW_THREADS ?= 8
+CI_FUNCTION_CORES ?= 5
+CI_BENCH_JOBS ?= 2
+ci_flow = THREADS=$(CI_FLOW_THREADS) FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_CORES=$(CI_FLOW_THREADS)
+ci_function = SIGNOFF_CORES=$(CI_FUNCTION_CORES)
+ci_bench = TB_JOBS=$(CI_BENCH_JOBS)
+
+# list the CI steps as LANE NAME TARGET and the lane's settings, in order within each lane
 ci-steps:
-	@echo "kit kit"
-	@echo "kit-check check-kit"
-	@echo "function signoff-function"
-	@echo "bench-slots2 bench-slots2"
-	@echo "synth synth"
-	@echo "place place"
-	@echo "floorplan-check check-floorplan"
-	@echo "early signoff-early"
-	@echo "route route"
-	@echo "finish finish"
-	@echo "slack check-slack"
-	@echo "slack-selftest check-slack-selftest"
-	@echo "equivalence equiv"
+	@echo "setup kit kit"
+	@echo "setup kit-check check-kit"
+	@echo "function function signoff-function $(ci_function)"
+	@echo "bench bench-slots2 bench-slots2 $(ci_bench)"
+	@echo "flow synth synth $(ci_flow)"
+	@echo "flow place place $(ci_flow)"
+	@echo "flow floorplan-check check-floorplan $(ci_flow)"
+	@echo "flow early signoff-early $(ci_flow)"
+	@echo "flow route route $(ci_flow)"
+	@echo "flow finish finish $(ci_flow)"
+	@echo "flow slack check-slack $(ci_flow)"
+	@echo "flow slack-selftest check-slack-selftest $(ci_flow)"
+	@echo "flow equivalence equiv $(ci_flow)"
 
 ci:
 	scripts/ci.sh
@@ -28,7 +37,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 signoff-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES)
 
 # negative slack in the flow's final report fails unless signoff/pending lists it
 check-slack: $(FLOW_DIR)/finish.done

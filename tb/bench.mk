@@ -5,7 +5,8 @@ TB_SLOTS2_DIR := $(BUILD)/tb-slots2
 TB_SOURCES := tb/tce_tb_pkg.sv tb/tce_tb.sv
 TB_INCLUDES := $(wildcard tb/*.svh)
 TB_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/macros/*.v)) $(sort $(wildcard sim/cells/*.v))
-TB_FLAGS := --binary --timing -Wno-fatal -j 4 --build-jobs 4 --top-module tce_tb \
+TB_JOBS ?= 4
+TB_FLAGS := --binary --timing -Wno-fatal -j $(TB_JOBS) --build-jobs $(TB_JOBS) --top-module tce_tb \
             --timescale 1ns/1ps -Itb -Irtl
 TB_PERIOD := +period_ns=0.714
 
