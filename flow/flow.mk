@@ -12,7 +12,7 @@ FLOW_ENV = BUILD=$(BUILD) FLOW_RUN_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) 
   FLOW_SDC_SHIFT=$(FLOW_SDC_SHIFT) FLOW_HOOKS=$(FLOW_HOOKS)
 PLACED_DEF := $(FLOW_DIR)/6_place.def
 FINAL_DIR := $(BUILD)/flow/final
-FLOW_PICTURE := $(FLOW_DIR)/layout.png
+PICTURE_DIR ?= runs/flow
 GDS_RUN ?= klayout -zz
 
 # Run one stage script with its log, and mark it done only when it ends cleanly
@@ -142,10 +142,16 @@ finish: $(FLOW_DIR)/finish.done
 clock-report: $(foreach corner,ss tt ff,$(FLOW_DIR)/reports/clock_$(corner).txt)
 layout: gds views clock-report
 
-# Draw the routed layout
+# Draw the routed layout and its cell density into the run records
 picture: $(FLOW_DIR)/finish.done
-	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) PICTURE_DEF=$(FLOW_DIR)/11_final.def PICTURE_PNG=$(FLOW_PICTURE) \
-	  openroad -no_init -no_splash -exit scripts/picture.tcl
+	set -o pipefail; klayout -zz -rd lyt=$(KIT_LYT) -rd settings_file=flow/settings.tcl \
+	  -rd def_file=$(FLOW_DIR)/11_final.def -rd png_file=$(PICTURE_DIR)/layout.png -rd width=600 -rd oversampling=3 \
+	  -r scripts/picture.py 2>&1 | tee $(FLOW_DIR)/picture.log
+	python3 scripts/png_note.py $(PICTURE_DIR)/layout.png "made by scripts/picture.py through make picture"
+	set -o pipefail; QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) PICTURE_DEF=$(FLOW_DIR)/11_final.def \
+	  PICTURE_PNG=$(PICTURE_DIR)/congestion.png openroad -no_init -no_splash -threads $(THREADS) -exit \
+	  scripts/congestion.tcl 2>&1 | tee $(FLOW_DIR)/congestion.log
+	python3 scripts/png_note.py $(PICTURE_DIR)/congestion.png "made by scripts/congestion.tcl through make picture"
 
 # Hold the placed layout to the floorplan and scan targets
 check-floorplan: $(FLOW_DIR)/place_detail.done

@@ -41,3 +41,13 @@ The routed figures of route-7, from ``runs/flow/``: clock insertion at SS is
 ``clk_ctl``. The port registers arrive within -9.5 to +8.8 ps of the mean on
 ``clk_eng`` and -4.2 to +1.0 ps on ``clk_ctl``, against a limit of 30 ps.
 Shift mode has over 680 ps of setup slack and the same hold as ``func``.
+
+The pictures in ``runs/flow`` are made from the routed DEF by ``make
+picture``. ``layout.png`` comes from ``scripts/picture.py``. It shows the
+staging macros of tier A (next to the south pins) and tier B, the
+reorder-buffer macros, the standard-cell rows, the M7 straps and the pin
+fields of both edges, with the M5, M6 and M7 straps of one window magnified
+below the block. ``congestion.png`` comes from ``scripts/congestion.tcl`` and
+shows the placement density of the cells, with its scale, under the macros
+and the clock nets. Both files carry the name of their script in a PNG
+comment. The pictures now in ``runs/flow`` are of route-7.

@@ -1,4 +1,4 @@
-# Layout picture
+# Cell density picture
 
 set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set kit_paths [expr {[info exists ::env(FLOW_KIT)] ? $::env(FLOW_KIT) : "$build_dir/kit/kit.tcl"}]
@@ -13,10 +13,11 @@ foreach file [concat $kit_cell_lefs $kit_macro_lefs] {
   read_lef $file
 }
 read_def $def_file
-puts "picture: read $def_file"
+puts "congestion: read $def_file"
 
-# Show the macros over the cell density, with the clock nets and the pins
+# Show the macros over the cell density, with its scale, the clock nets and the pins
 # Signal wires and the lower layers would cover everything else at this scale.
+gui::set_heatmap Placement ShowLegend 1
 set options [list -display_option {{Heat Maps/Placement Density} true}]
 foreach layer {M1 M2 M3 V1 V2 V3 V4 V5 V6} {
   lappend options -display_option [list Layers/$layer false]
@@ -25,8 +26,9 @@ foreach kind {Signal Power Ground} {
   lappend options -display_option [list Nets/$kind false]
 }
 lappend options -display_option {{Misc/Instances/Names} false}
+file delete $png_file
 save_image -width $width {*}$options $png_file
 if {![file exists $png_file]} {
-  error "picture: no image was written"
+  error "congestion: no image was written"
 }
-puts "picture: wrote $png_file"
+puts "congestion: wrote $png_file"
