@@ -11,8 +11,8 @@ class tce_drain;
   int next;
   bit abandoned;
   bit closed;
-  int inject_mode[ROWS];
-  int inject_column[ROWS];
+  bit [15:0] corrected[ROWS];
+  bit [15:0] uncorrectable[ROWS];
   bit row_read[ROWS];
   longint first_cycle;
   longint last_cycle;
@@ -114,8 +114,8 @@ class tce_ref_model;
   int rs_ctx;
   tce_image rs_image;
   int rs_slot;
-  int rs_inject_mode[ROWS];
-  int rs_inject_column[ROWS];
+  bit [15:0] rs_corrected[ROWS];
+  bit [15:0] rs_uncorrectable[ROWS];
   bit rs_row_known[ROWS];
   longint rs_start;
   int rs_step;
@@ -172,8 +172,8 @@ class tce_ref_model;
   longint held_counter;
   tce_drain slot_drain[SLOTS];
   tce_drain drains[$];
-  int inject_mode[SLOTS][ROWS];
-  int inject_column[SLOTS][ROWS];
+  bit [15:0] row_corrected[SLOTS][ROWS];
+  bit [15:0] row_uncorrectable[SLOTS][ROWS];
   bit row_written[SLOTS][ROWS];
   int uncommitted;
   int flush_front;
@@ -262,8 +262,8 @@ class tce_ref_model;
     for (int s = 0; s < SLOTS; s++) begin
       slot_image[s] = new(0);
       for (int k = 0; k < ROWS; k++) begin
-        inject_mode[s][k] = 0;
-        inject_column[s][k] = 0;
+        row_corrected[s][k] = '0;
+        row_uncorrectable[s][k] = '0;
         row_written[s][k] = 0;
       end
     end
@@ -578,11 +578,22 @@ class tce_ref_model;
     end
   endfunction
 
-  // The snapshot writes a requested row into staging, with any injection
+  // The snapshot writes a requested row into staging, with the bits that
+  // ECC_INJECT and the macro model's flip table invert
   function void stage_row_write(int slot, int k);
     row_written[slot][k] = 1;
-    inject_mode[slot][k] = (inject_armed_mode == 1 || inject_armed_mode == 2) ? int'(inject_armed_mode) : 0;
-    inject_column[slot][k] = int'(inject_col);
+    row_corrected[slot][k] = '0;
+    row_uncorrectable[slot][k] = '0;
+    for (int column = 0; column < 16; column++) begin
+      bit [63:0] data = staged_flips(slot, k, column);
+      bit [63:0] check = staged_flips(slot, k, 16 + column % 2);
+      int wrong;
+      if (inject_armed_mode != 0 && int'(inject_col) == column) data ^= (inject_armed_mode == 2) ? 64'h3 : 64'h1;
+      wrong = $countones(data) + $countones(check[8 * (column / 2) +: 8]);
+      if (wrong == 1) row_corrected[slot][k][column] = 1'b1;
+      if (wrong == 2) row_uncorrectable[slot][k][column] = 1'b1;
+      if (wrong > 2) fail($sformatf("%0d wrong bits in column %0d of staged row %0d, which the Interface page leaves open", wrong, column, k));
+    end
     if (inject_armed_mode != 0 && !inject_repeat) inject_armed_mode = 0;
   endfunction
 
@@ -789,8 +800,9 @@ class tce_ref_model;
   // Restore port
   //--------------------------------------------------------------------
 
-  function bit unc_slice(int mode, int column, int half);
-    return mode == 2 && (column / 8) == half;
+  // A slice is poisoned by an uncorrectable word among its eight columns
+  function bit unc_slice(bit [15:0] uncorrectable, int half);
+    return |uncorrectable[8*half +: 8];
   endfunction
 
   // Count the ECC result of a staged row read
@@ -802,14 +814,13 @@ class tce_ref_model;
       uncorrectable_hi += 16;
       status_maybe[ST_ECC_CORRECTED] = 1'b1;
       status_maybe[ST_ECC_UNCORRECTABLE] = 1'b1;
-    end else if (rs_inject_mode[k] == 1) begin
-      corrected_lo++;
-      corrected_hi++;
-      status[ST_ECC_CORRECTED] = 1'b1;
-    end else if (rs_inject_mode[k] == 2) begin
-      uncorrectable_lo++;
-      uncorrectable_hi++;
-      status[ST_ECC_UNCORRECTABLE] = 1'b1;
+    end else begin
+      corrected_lo += $countones(rs_corrected[k]);
+      corrected_hi += $countones(rs_corrected[k]);
+      uncorrectable_lo += $countones(rs_uncorrectable[k]);
+      uncorrectable_hi += $countones(rs_uncorrectable[k]);
+      if (rs_corrected[k] != 0) status[ST_ECC_CORRECTED] = 1'b1;
+      if (rs_uncorrectable[k] != 0) status[ST_ECC_UNCORRECTABLE] = 1'b1;
     end
   endfunction
 
@@ -908,7 +919,7 @@ class tce_ref_model;
         SRC_STAGED: begin
           want = rs_image.restored(s);
           if (rs_image.live(s)) begin
-            want_poison = rs_image.poison[s] || (rs_row_known[k] && unc_slice(rs_inject_mode[k], rs_inject_column[k], i));
+            want_poison = rs_image.poison[s] || (rs_row_known[k] && unc_slice(rs_uncorrectable[k], i));
           end
         end
         SRC_FETCH: begin
@@ -1027,7 +1038,7 @@ class tce_ref_model;
       end
       return 1;
     end
-    want_poison = d.image.poison[s] || unc_slice(d.inject_mode[s / 2], d.inject_column[s / 2], s % 2);
+    want_poison = d.image.poison[s] || unc_slice(d.uncorrectable[s / 2], s % 2);
     if (poisoned !== want_poison) begin
       why = $sformatf("l2w_poison %b for slice %0d, expected %b", poisoned, s, want_poison);
       return 0;
@@ -1041,8 +1052,8 @@ class tce_ref_model;
 
   function void count_drain_row(tce_drain d, int s);
     int k = s / 2;
-    int count_corr = (d.inject_mode[k] == 1) ? 1 : 0;
-    int count_unc = (d.inject_mode[k] == 2) ? 1 : 0;
+    int count_corr = $countones(d.corrected[k]);
+    int count_unc = $countones(d.uncorrectable[k]);
     if (!d.row_read[k]) begin
       d.row_read[k] = 1;
       corrected_lo += count_corr;
@@ -1098,14 +1109,17 @@ class tce_ref_model;
         return;
       end
 
-      // late beats of an abandoned drain come first
+      // Late beats of abandoned drains come first, the oldest drain's first.
+      // A record that a beat does not match has sent all it had read.
       d = null;
-      foreach (drains[i])
-        if (drains[i].slot == id && drains[i].abandoned && drains[i].open_for_beats()) d = drains[i];
-      if (d != null) begin
-        accepted = beat_matches(d, out.l2w_addr, out.l2w_data, out.l2w_poison, why);
-        if (!accepted) d.closed = 1;
-        else late_beats++;
+      foreach (drains[i]) begin
+        if (accepted) break;
+        if (drains[i].slot == id && drains[i].abandoned && drains[i].open_for_beats()) begin
+          d = drains[i];
+          accepted = beat_matches(d, out.l2w_addr, out.l2w_data, out.l2w_poison, why);
+          if (!accepted) d.closed = 1;
+          else late_beats++;
+        end
       end
       if (!accepted) begin
         d = slot_drain[id];
@@ -1133,8 +1147,8 @@ class tce_ref_model;
         check_drain_order(id);
         d = new(id, slot_image[id], slot_base[id]);
         for (int k = 0; k < ROWS; k++) begin
-          d.inject_mode[k] = inject_mode[id][k];
-          d.inject_column[k] = inject_column[id][k];
+          d.corrected[k] = row_corrected[id][k];
+          d.uncorrectable[k] = row_uncorrectable[id][k];
         end
         slot_drain[id] = d;
         drains.push_back(d);
@@ -1325,8 +1339,8 @@ class tce_ref_model;
     if (st[s] != SLOT_HELD || slot_drain[s] != null) return;
     d = new(s, slot_image[s], slot_base[s]);
     for (int k = 0; k < ROWS; k++) begin
-      d.inject_mode[k] = inject_mode[s][k];
-      d.inject_column[k] = inject_column[s][k];
+      d.corrected[k] = row_corrected[s][k];
+      d.uncorrectable[k] = row_uncorrectable[s][k];
     end
     d.abandoned = 1;
     drains.push_back(d);
@@ -1438,8 +1452,8 @@ class tce_ref_model;
         rs_slot = in_slot;
         rs_image = slot_image[in_slot];
         for (int k = 0; k < ROWS; k++) begin
-          rs_inject_mode[k] = inject_mode[in_slot][k];
-          rs_inject_column[k] = inject_column[in_slot][k];
+          rs_corrected[k] = row_corrected[in_slot][k];
+          rs_uncorrectable[k] = row_uncorrectable[in_slot][k];
           rs_row_known[k] = row_written[in_slot][k];
         end
       end else begin
@@ -1659,12 +1673,14 @@ class tce_ref_model;
       if (!(st[i] == SLOT_HELD || st[i] == SLOT_DRAIN)) continue;
       for (int j = first; j < first + 10 && j < image.beat_count(); j++) begin
         int s = image.beat_slice(j);
-        int mode;
         if (s < 0) continue;
-        mode = inject_mode[i][s / 2];
-        if (d != null) mode = d.inject_mode[s / 2];
-        if (mode == 1) corr++;
-        if (mode == 2) unc++;
+        if (d != null) begin
+          corr += $countones(d.corrected[s / 2]);
+          unc += $countones(d.uncorrectable[s / 2]);
+        end else begin
+          corr += $countones(row_corrected[i][s / 2]);
+          unc += $countones(row_uncorrectable[i][s / 2]);
+        end
       end
     end
     foreach (drains[i]) begin
@@ -1672,8 +1688,8 @@ class tce_ref_model;
       for (int j = drains[i].next; j < drains[i].next + 10 && j < drains[i].count; j++) begin
         int s = drains[i].image.beat_slice(j);
         if (s < 0) continue;
-        if (drains[i].inject_mode[s / 2] == 1) corr++;
-        if (drains[i].inject_mode[s / 2] == 2) unc++;
+        corr += $countones(drains[i].corrected[s / 2]);
+        unc += $countones(drains[i].uncorrectable[s / 2]);
       end
     end
   endfunction

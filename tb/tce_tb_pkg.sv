@@ -64,6 +64,28 @@ package tce_tb_pkg;
     return 12'h100 + 12'(16 * ctx) + 12'(4 * word);
   endfunction
 
+  // Place and address of a staging row in a macro column (0 to 15 data, 16
+  // and 17 check bits), as the Staging section of the specification gives them
+  function automatic int staging_place(int row, int macro_column);
+    int bank = (SLOTS > 2) ? row % 2 : 0;
+    return 18 * bank + macro_column;
+  endfunction
+
+  function automatic bit [6:0] staging_address(int slot, int row);
+    return (SLOTS > 2) ? 7'(32 * slot + row / 2) : 7'(64 * slot + row);
+  endfunction
+
+  // Bits that the macro model inverts when a staging row is written
+  function automatic bit [63:0] staged_flips(int slot, int row, int macro_column);
+    return fakeram7_faults::flips_at(staging_place(row, macro_column), staging_address(slot, row));
+  endfunction
+
+  function automatic void set_staged_flips(int slot, int row, int macro_column, bit [63:0] bits);
+    int key = fakeram7_faults::key_of(staging_place(row, macro_column), staging_address(slot, row));
+    if (bits == '0) fakeram7_faults::flips.delete(key);
+    else fakeram7_faults::flips[key] = bits;
+  endfunction
+
   typedef struct packed {
     logic          snap_rd_valid;
     logic [5:0]    snap_rd_row;
