@@ -70,6 +70,7 @@
       "+test=reset_ctl",
       "+test=reset_eng",
       "+test=ecc",
+      "+test=ecc_sweep",
       "+test=trap"
     ]
   },

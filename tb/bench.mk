@@ -11,9 +11,9 @@ TB_PERIOD := +period_ns=0.714
 
 # the runs, and the ones that make sense with two staging slots
 TB_RUNS := workload hazards switch_order round_robin formats credits compacted \
-           reset_ctl reset_eng ecc trap
+           reset_ctl reset_eng ecc ecc_sweep trap
 TB_RUNS_SLOTS2 := workload hazards switch_order formats credits compacted \
-                  reset_ctl reset_eng ecc trap
+                  reset_ctl reset_eng ecc ecc_sweep trap
 
 $(TB_DIR)/tce_tb: $(TB_SOURCES) $(TB_INCLUDES) $(TB_RTL)
 	@mkdir -p $(TB_DIR)

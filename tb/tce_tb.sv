@@ -412,6 +412,7 @@ module tce_tb;
       "reset_ctl": run_reset_ctl();
       "reset_eng": run_reset_eng();
       "ecc": run_ecc();
+      "ecc_sweep": run_ecc_sweep();
       "trap": run_trap();
       default: model.fail($sformatf("unknown test %s", test));
     endcase

@@ -846,6 +846,158 @@
   endtask
 
   //----------------------------------------------------------------------
+  // Errors at every bit of every staged word, through the macro model
+  //----------------------------------------------------------------------
+
+  // Syndrome of a wrong bit at a word position, 0 to 63 for data and 64 to
+  // 71 for check bits, in the code of the Poison and ECC section
+  function automatic bit [7:0] code_column(int position);
+    int weight3 = 0;
+    int weight5 = 0;
+    if (position >= 64) return 8'(1 << (position - 64));
+    for (int value = 1; value < 256; value++) begin
+      if ($countones(8'(value)) == 3) begin
+        if (weight3 == position) return 8'(value);
+        weight3++;
+      end
+      if ($countones(8'(value)) == 5) begin
+        if (56 + weight5 == position) return 8'(value);
+        weight5++;
+      end
+    end
+    return 8'h00;
+  endfunction
+
+  // Every even syndrome of weight 2, 4 or 6, with the position pairs that give it
+  bit [7:0] sweep_syndromes[$];
+  int sweep_pairs[256][$];
+
+  function automatic void sweep_build_pairs();
+    sweep_syndromes.delete();
+    for (int value = 1; value < 256; value++) begin
+      sweep_pairs[value].delete();
+      if ($countones(8'(value)) inside {2, 4, 6}) sweep_syndromes.push_back(8'(value));
+    end
+    for (int first = 0; first < 72; first++)
+      for (int second = first + 1; second < 72; second++)
+        sweep_pairs[code_column(first) ^ code_column(second)].push_back(72 * first + second);
+  endfunction
+
+  // Invert a word position of a column in the masks of a row's 18 macros
+  function automatic void sweep_flip(ref bit [63:0] masks[18], input int column, input int position);
+    if (position < 64) masks[column][position] ^= 1'b1;
+    else masks[16 + column % 2][8 * (column / 2) + position - 64] ^= 1'b1;
+  endfunction
+
+  function automatic void sweep_single(ref bit [63:0] masks[18], input int column, input int position);
+    sweep_flip(masks, column, position % 72);
+  endfunction
+
+  // Two wrong bits whose syndrome is the index-th even syndrome, with the pair
+  // among those that give it chosen by variant
+  function automatic void sweep_double(ref bit [63:0] masks[18], input int column, input int index, input int variant);
+    bit [7:0] syndrome = sweep_syndromes[index % sweep_syndromes.size()];
+    int pair = sweep_pairs[syndrome][variant % sweep_pairs[syndrome].size()];
+    sweep_flip(masks, column, pair / 72);
+    sweep_flip(masks, column, pair % 72);
+  endfunction
+
+  // Rounds 0 to 3 leave rows 0 to 4 clean, because a drain stalled by the L2
+  // reads them ahead and would blur the counters. Over their other 236 rows,
+  // each half of a row carries one kind of error in its eight columns: the 72
+  // single positions, the 126 even syndromes, or a lone double in one column.
+  // The second half runs 118 rows behind the first, so singles meet doubles
+  // in one row. Round 4 mixes the kinds for the drain.
+  function automatic void sweep_plan(int round, int k, ref bit [63:0] masks[18]);
+    foreach (masks[m]) masks[m] = '0;
+    for (int column = 0; column < 16; column++) begin
+      int half = column / 8;
+      if (round < 4) begin
+        int r = 59 * round + k - 5;
+        int i = (half == 0) ? r : (r + 118) % 236;
+        if (k < 5) continue;
+        if (i < 72) sweep_single(masks, column, i + 9 * column);
+        else if (i < 198) sweep_double(masks, column, i - 72 + 16 * column, column);
+        else if (column % 8 == i % 8) sweep_double(masks, column, 5 * i + column, i);
+      end else begin
+        int kind = (k + 2 * half) % 3;
+        if (kind == 1) sweep_single(masks, column, 5 * k + 11 * column);
+        if (kind == 2) sweep_double(masks, column, 7 * k + 3 * column, k + column);
+      end
+    end
+  endfunction
+
+  // Ask for a round's errors in every slot, so whichever slot the next
+  // snapshot takes gets them
+  task automatic sweep_arm(int round);
+    bit [63:0] masks[18];
+    fakeram7_faults::flips.delete();
+    for (int k = 0; k < ROWS; k++) begin
+      sweep_plan(round, k, masks);
+      for (int s = 0; s < SLOTS; s++)
+        for (int m = 0; m < 18; m++) set_staged_flips(s, k, m, masks[m]);
+    end
+  endtask
+
+  // Read the counters and STATUS, then clear the ECC bits of STATUS
+  task automatic sweep_counters(string what);
+    progress($sformatf("%s: %0d corrected and %0d uncorrectable words expected", what,
+                       model.corrected_lo, model.uncorrectable_lo));
+    reg_read(REG_ECC_CORRECTED);
+    reg_read(REG_ECC_UNCORRECTABLE);
+    reg_read(REG_STATUS);
+    cycles(20);
+    reg_write(REG_STATUS, 32'h06);
+    reg_read(REG_STATUS);
+  endtask
+
+  // Let the core write every slice, which clears the poison of the restore
+  task automatic sweep_rewrite();
+    for (int t = 0; t < 8; t++) push_look(look(0, 0, t, 3'b000, 1, 0, 16'hFFFF));
+    wait_core_idle();
+  endtask
+
+  task automatic run_ecc_sweep();
+    start();
+    add_context(1, 100, 0);
+    add_context(2, 100, 0);
+    table_ready();
+    sweep_build_pairs();
+    bench.core_on = 1;
+    bench.core.random_ops = 0;
+    switch_to(1);
+
+    // two contexts swap through one slot while the L2 holds the drains
+    progress("staged restores of rounds 0 to 3, drains held");
+    bench.l2.ready_low = 1;
+    sweep_arm(0);
+    switch_to(2);
+    for (int round = 1; round <= 4; round++) begin
+      sweep_arm(round);
+      issue(OP_SWITCH, model.running, 3 - model.running);
+      if (model.rs_src != SRC_STAGED) model.fail("sweep context not restored from staging");
+      wait_done();
+      sweep_rewrite();
+      sweep_counters($sformatf("round %0d restored", round - 1));
+    end
+
+    // the drain reads round 4, then a staged restore reads it again
+    progress("drain of round 4");
+    fakeram7_faults::flips.delete();
+    bench.l2.ready_low = 0;
+    wait_drained();
+    sweep_counters("round 4 drained");
+    issue(OP_SWITCH, model.running, 3 - model.running);
+    if (model.rs_src != SRC_STAGED) model.fail("sweep context not restored from staging");
+    wait_done();
+    sweep_counters("round 4 restored");
+    core_stop();
+    wait_drained();
+    read_status_registers();
+    figures(0);
+  endtask
+
+  //----------------------------------------------------------------------
   // Disabled contexts and the trap
   //----------------------------------------------------------------------
 
