@@ -113,7 +113,10 @@ A staging row is one tile-port row plus SEC-DED check bits, eight for each
 64-bit column, so 1,024 + 128 = 1,152 bits. That is 18 macros of 64 bits side
 by side, 16 for data (one for each tile column) and two for check bits. Four
 slots of 64 rows are 256 rows, and a ``fakeram7_128x64`` holds 128, so the
-array is two banks of 18 macros, 36 in all.
+array is two banks of 18 macros, 36 in all. Macro column c (0 to 15) holds
+tile column c. Macro column 16 holds the check bits of the even tile columns
+and macro column 17 those of the odd ones, with the check bits of tile column
+2p or 2p+1 in bits 8p to 8p+7.
 
 Row r of slot s is placed in bank r[0] at address {s, r[5:1]}. Consecutive rows
 therefore alternate banks, and a stream of one row a cycle uses each bank every
@@ -213,6 +216,12 @@ Poison and ECC
 --------------
 
 Each 64-bit word in staging carries eight check bits of a (72,64) SEC-DED code.
+It is a Hsiao code. Data bit i (0 to 55) has the i-th check-matrix column of
+weight 3, taken as 8-bit values in increasing order, data bits 56 to 63 have
+the first eight columns of weight 5, and check bit j has the column with only
+bit j set. A syndrome equal to a data column corrects that bit, a syndrome of
+weight 1 is a corrected check bit, and any other nonzero syndrome is
+uncorrectable.
 A single-bit error is corrected and counted. A double-bit error poisons the
 slice of the word. Poison is kept per slice in the tracker until the core
 writes the slice. The snapshot saves a poisoned slice as live and nonzero and
