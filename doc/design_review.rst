@@ -20,6 +20,10 @@ logic. The protocol models (``make model``)
 pass, and each finding marked with a model below is found again when its fix
 is removed. The Models page gives their figures.
 
+V1 and V2 are the two mutants that the mutant check left on the frozen RTL.
+The testbench answers V1 with the run ``ecc_sweep``, added after the freeze
+and run on the same RTL. V2 changes no output, as its row shows.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 26 7 26 18 18
@@ -285,3 +289,37 @@ is removed. The Models page gives their figures.
        wording must fail)
      - passed: ``hazards`` (0e65e34), the variant with the first wording
        finds the fault
+   * - V1
+     - The compare of syndrome bit 1 in one of the 64 correction compares of
+       the decoder of column 9, stuck at 1, survived the bench. ECC_INJECT
+       inverts only data bits 0 and 1 of a word, so no run made the syndrome
+       that the changed compare sees.
+     - minor
+     - The staging macro model inverts requested bits as a row is written,
+       and ``ecc_sweep`` gives every column all 72 single positions and a
+       double-bit pair for each of the 126 even syndromes.
+     - ``ecc_sweep``
+     - passed: ``ecc_sweep`` (0e65e34), and it fails on each of 16,384
+       copies of the RTL with one compare input of one decoder stuck at 0 or
+       1 (run outside the repository)
+   * - V2
+     - The read enable of reorder macro 2 held high at the macro pin
+       (``ren_in`` of ``u_fetch.g_buffer[2]``) survived the bench, and the
+       mutant check compares every output in every cycle.
+     - none
+     - No fix, because no output can change. The macro's read clock is gated
+       by the unchanged enable, so the held pin adds reads only while the
+       gate's test input is high, in an engine reset or with ``scan_en``.
+       Those reads change the macro output and the capture register behind
+       it (``release_data``). ``release_data`` reaches only ``rest_data``,
+       through ``take_fetched``, which is set at the edge that also reloads
+       the capture register. That load takes the read of the cycle before,
+       made in both designs from the same address and contents, because
+       ``stage_read[2]`` follows ``stage_read[1]``. The changed value is
+       therefore never selected. The mutant stays a survivor.
+     - every output compared in every cycle against a copy of the RTL with
+       the pin tied high
+     - no output differed in about 150,000 cycles: the twelve runs at seeds
+       1 to 3, and ``reset_eng``, ``workload`` and ``ecc_sweep`` with
+       ``scan_en`` raised in random cycles, while the macro output differed
+       in 809 cycles of ``reset_eng`` (0e65e34)

@@ -86,6 +86,21 @@ that a snapshot has not yet considered cannot change before it reads them.
 The L2 model makes a write visible only at its credit, so a read that the
 engine issues before a commit returns the older data.
 
+Errors inside staging are placed through the staging macro model
+(``sim/macros/fakeram7_128x64.v``). Its package ``fakeram7_faults`` holds a
+table of bits to invert when a word is written, keyed by bank, macro column
+and address. Each macro takes its bank and column from its instance path
+(``g_bank[B].g_column[C]``), which the synthesized and the routed netlists
+keep, so the same run works on the RTL and on both netlists. With the table
+empty the model behaves as the plain macro. The testbench changes the table
+only between commands. The reference model reads it when the snapshot
+requests a row, using the row placement and the check-bit layout of the
+Staging section of the specification, and adds the bits that ECC_INJECT
+inverts. A word with one wrong bit is expected corrected and one with two
+uncorrectable. This is the only place where the testbench relies on the
+inside of the design, and a placement that differs from the specification
+makes the run fail.
+
 Before a command, the core stops presenting lookups, and it resumes in the
 cycle after the transfer (three cycles after a RELEASE). From the moment the
 testbench wants to issue a command until 16 cycles after its transfer, the L2
@@ -227,6 +242,21 @@ Runs
        poisoned slice kept through staging, a drain and L2, and L2 errors on a
        slice and on a header.
      - R12, R13, S5
+   * - ``ecc_sweep``
+     - Two full contexts swap through one staging slot while ``l2w_ready``
+       stays low, so a drain stalls after reading rows 0 to 4 and the
+       counters stay exact. Before each of five snapshots the run fills the
+       flip table. In rounds 0 to 3, rows 5 to 63 give every column each of
+       the 72 single-bit positions and, for each of the 126 even syndromes of
+       weight 2, 4 and 6 in the code, one double-bit pair that gives it (the
+       pair varies by column). Each half row holds one kind, and the second
+       half runs 118 rows behind the first, so singles and doubles meet in
+       one row. 76 further words are the only uncorrectable word of their
+       slice. After each staged restore the run reads ECC_CORRECTED,
+       ECC_UNCORRECTABLE and STATUS, clears STATUS, and lets the core write
+       every slice to clear its poison. Round 4 mixes clean, single and double
+       half rows, is drained to L2, and is then restored from the clean slot.
+     - V1
    * - ``trap``
      - A switch-in of a disabled context, the single trap, the enable by AXI, a
        second disabled context that traps again, and a staged context that is
@@ -235,6 +265,13 @@ Runs
 
 At two staging slots ``bench-slots2`` leaves out ``round_robin``, which needs
 four slots to keep five contexts staged.
+
+The corrected data of ``ecc_sweep`` is checked on ``rest_data`` and
+``l2w_data`` for every slice without an uncorrectable word. Poison is checked
+for every slice, and the counters must match exactly after each staged
+restore of rounds 0 to 3 (1,152 corrected and 2,092 uncorrectable words in
+the four rounds), and
+within the range of assumption 6 after the drain of round 4.
 
 Figures
 -------
@@ -263,12 +300,34 @@ at half rate, which gives 127.
 Results on the RTL
 ------------------
 
-The runs were last made on the RTL of commit 74edebd. Every run passes at
-four slots and at two slots in Verilator, with seeds 1 to 4 at four slots and
-1 to 6 at two. The eleven runs at four slots take about 1.9 s of wall time
-together (the workload 0.55 s), and the ten at two slots about 1.6 s. In the
-four-state simulator every run ends with ``BENCH PASS`` and the simulator
-exits 0.
+The runs were last made on the RTL of commit 0e65e34. In Verilator every run
+passes with seeds 1 to 6 at four slots and at two slots, except ``workload``
+with seed 5 at two slots (below). The twelve runs at four slots take about
+2.0 s of wall time together (the workload 0.55 s, ``ecc_sweep`` under 0.1 s
+for 1,802 cycles), and the eleven at two slots about 1.9 s. In the four-state
+simulator ``ecc_sweep`` ends with ``BENCH PASS`` and the simulator exits 0.
+Sign-off's gate-level check passes all twelve runs on the synthesized netlist
+and on the routed netlist of run main, from three random starts and from all
+ones. There ``ecc_sweep`` takes about 0.2 s on the synthesized netlist and
+2.8 s on the routed one, and the whole check 394 s with 3 jobs.
+
+At two slots ``workload`` with seed 5 fails at cycle 5202 with ``read issued
+for slice 5, which a grant had cleared``. An overwrite of tile 0 presented in
+cycle 5189 was granted, and the read of slice 5 of the fetch appeared on
+``l2r_req_addr`` in cycle 5199, nine cycles later, where the Interface page
+allows no read for a slice that is no longer pending (assumption 13 allows two
+cycles). The beat is dropped at the port by its version, so the tile file
+holds the right data. The testbench of 63cab5a fails in the same cycle, so the
+fault is in the RTL and not in this change. It stays in as a listed miss.
+
+The ECC-decoder mutant that sign-off's mutant check left (syndrome bit 1
+stuck at 1 in a compare of the decoder of column 9) was tried on a copy of
+the RTL outside the repository, in which any compare input of any decoder can
+be stuck at 0 or at 1. ``ecc_sweep`` fails on each of the 16,384 such mutants
+(16 decoders, 64 compares, 8 bits, 2 values) and on the 512 inverted bits in
+the decoder of column 9. ``ecc``, ``workload``, ``compacted`` and
+``round_robin`` pass with any of the 64 mutants of syndrome bit 1 stuck at 1
+in that decoder, because ECC_INJECT inverts only data bits 0 and 1.
 
 On the earlier RTL of commit 8b0a363, ``reset_eng`` failed at cycle 1977:
 after an engine reset that began four cycles after the SWITCH 5 to 1 of cycle
@@ -352,7 +411,14 @@ Known weaknesses
 * The latency of drains and fetches is free, so a mutant that only delays them
   is caught only through ``sw_done``, the figures or a watchdog.
 * The data of poisoned slices and the context number in a fetched header are
-  not checked, and neither is ``scan_out``.
+  not checked, and neither is ``scan_out``. A double-bit error in a slice
+  that holds another uncorrectable word shows only in the counters.
+* Words with three or more wrong bits are never made, because the Interface
+  page does not say what they give.
+* ECC counters that include drain reads are checked against a range, so
+  ``ecc_sweep`` checks exact counts only after staged restores.
+* A read enable of reorder-buffer macro 2 held high changes no output in any
+  cycle (Design review, V2), so that mutant stays a survivor.
 * The saturating ECC counters and the wrapping command counter never reach
   their limits.
 * Contexts lost in an engine reset are not restored again with their old
