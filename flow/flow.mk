@@ -113,6 +113,15 @@ $(FLOW_DIR)/views_%.done: $(FLOW_DIR)/.views.inputs $(FLOW_DIR)/finish.done
 	set -o pipefail; $(FLOW_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
 	@touch $@
 
+# Cut the pins free of the abstract that the SS session closed over the die
+$(FLOW_DIR)/views/tce_top.lef: $(FLOW_DIR)/views_ss.done scripts/abstract_lef.py scripts/layout_shapes.py
+	python3 scripts/abstract_lef.py --tech $(KIT_TECH_LEF) $(FLOW_DIR)/views/tce_top.closed.lef $@
+
+# List the pins of the routed layout in order along each edge
+$(FLOW_DIR)/views/tce_top.pins: $(FLOW_DIR)/finish.done scripts/pin_order.py scripts/layout_shapes.py
+	@mkdir -p $(dir $@)
+	python3 scripts/pin_order.py $(FLOW_DIR)/11_final.def $@
+
 # Report insertion delay, skew, port registers and clock pin slew at each corner
 $(FLOW_DIR)/reports/clock_%.txt: $(FLOW_DIR)/finish.done scripts/clock_report.tcl
 	@test -n "$(PNR_RUN)" || { echo "flow: PNR_RUN is not defined"; exit 1; }
@@ -127,11 +136,12 @@ gds: $(FLOW_DIR)/gds.done
 	ln -sfn $(abspath $(FLOW_DIR))/11_final.def $(FINAL_DIR)/tce_top.def
 	ln -sfn $(abspath $(FLOW_DIR))/11_final.gds $(FINAL_DIR)/tce_top.gds
 
-views: $(foreach corner,ss tt ff,$(FLOW_DIR)/views_$(corner).done)
+views: $(foreach corner,ss tt ff,$(FLOW_DIR)/views_$(corner).done) $(FLOW_DIR)/views/tce_top.lef $(FLOW_DIR)/views/tce_top.pins
 	@mkdir -p $(FINAL_DIR)
 	cp $(FLOW_DIR)/11_final.v $(FINAL_DIR)/tce_top.v
 	cp $(FLOW_DIR)/11_final.spef $(FINAL_DIR)/tce_top.spef
-	cp $(FLOW_DIR)/views/tce_top.lef $(FLOW_DIR)/views/tce_top_*.lib $(FLOW_DIR)/views/tce_views.sdc $(FINAL_DIR)/
+	cp $(FLOW_DIR)/views/tce_top.lef $(FLOW_DIR)/views/tce_top.pins $(FLOW_DIR)/views/tce_top_*.lib \
+	  $(FLOW_DIR)/views/tce_views.sdc $(FINAL_DIR)/
 
 floorplan: $(FLOW_DIR)/floorplan.done
 pdn: $(FLOW_DIR)/pdn.done
@@ -152,5 +162,11 @@ check-floorplan: $(FLOW_DIR)/place_detail.done
 	python3 scripts/check_floorplan.py --kit $(BUILD)/kit/kit.tcl --settings flow/settings.tcl \
 	  --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(PLACED_DEF)
 
-.PHONY: floorplan pdn place cts route finish gds views clock-report layout picture check-floorplan FORCE
+# Hold the pins of the routed layout to the same order as the placed one
+check-floorplan-routed: $(FLOW_DIR)/place_detail.done $(FLOW_DIR)/finish.done
+	python3 scripts/check_floorplan.py --kit $(BUILD)/kit/kit.tcl --settings flow/settings.tcl \
+	  --floorplan $(FLOW_DIR)/1_floorplan.def --placed $(PLACED_DEF) --routed $(FLOW_DIR)/11_final.def
+
+.PHONY: floorplan pdn place cts route finish gds views clock-report layout picture check-floorplan \
+  check-floorplan-routed FORCE
 FORCE:

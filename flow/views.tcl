@@ -3,8 +3,23 @@
 source flow/settings.tcl
 source flow/common.tcl
 set corner $::env(VIEW_CORNER)
-set view_dir $run_dir/views
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$run_dir/views"}]
 file mkdir $view_dir
+
+# Replace the writer's own first comment line of a view with the project's header
+proc set_header {file header comment} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set lines [split $text \n]
+  if {[regexp "^\\s*($comment)" [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  set handle [open $file w]
+  puts $handle $header
+  puts -nonewline $handle [join $lines \n]
+  close $handle
+}
 
 # Read the corner's libraries alone, so no other corner's delays reach the model
 switch $corner {
@@ -35,11 +50,19 @@ read_sdc $view_dir/tce_views.sdc
 set_propagated_clock [all_clocks]
 read_spef $run_dir/11_final.spef
 
-# Write the timing model, and the abstract and netlist once
-write_timing_model -library_name tce_top_$corner $view_dir/tce_top_$corner.lib
-log_step "wrote $view_dir/tce_top_$corner.lib"
+# Write the timing model
+set model $view_dir/tce_top_$corner.lib
+write_timing_model -library_name tce_top_$corner $model
+set_header $model "/* Timing model of tce_top at [string toupper $corner] in functional mode, written by flow/views.tcl\
+  from the routed layout and its parasitics. Do not edit. */" {/\*}
+log_step "wrote $model"
+
+# Write the abstract and the netlist once
+# Every layer in use is closed over the whole die here, and the pins are cut
+# free of it afterwards, because the open shapes of a plain abstract would let
+# top-level wires into the block.
 if {$corner eq "ss"} {
-  write_abstract_lef $view_dir/tce_top.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/tce_top.closed.lef
   write_verilog $view_dir/tce_top.v
-  log_step "wrote $view_dir/tce_top.lef and tce_top.v"
+  log_step "wrote $view_dir/tce_top.closed.lef and tce_top.v"
 }

@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+import layout_shapes
+
 ORIENT_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
                 "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
@@ -296,31 +298,43 @@ def check_macros(failures, placed, masters, settings, core):
                    f"west to east: {numbers}")
 
 
-def check_pins(failures, placed, settings):
+def read_routed_pins(path):
+    """Die and pins of a routed DEF, read from its PINS section alone."""
+    die, pins = layout_shapes.read_def_pins(path)
+    placed = {}
+    for name, pin in pins.items():
+        layer, (x0, y0, x1, y1) = pin["shapes"][0]
+        net = name if pin["use"] not in ("POWER", "GROUND") else pin["use"]
+        placed[name] = {"net": "VDD" if net == "POWER" else "VSS" if net == "GROUND" else net,
+                        "layer": layer, "x": (x0 + x1) / 2, "y": (y0 + y1) / 2}
+    return {"die": die, "pins": placed}
+
+
+def check_pins(failures, placed, settings, label=""):
     die = placed["die"]
     pins = placed["pins"]
     ports = [name for name in pins if pins[name]["net"] not in ("VDD", "VSS")]
     expected = south_order(ports)
     unplaced = [n for n in ports if pins[n]["x"] is None]
-    failures.check("pins placed", not unplaced, f"{len(ports) - len(unplaced)} of {len(ports)} pins placed")
+    failures.check("pins placed" + label, not unplaced, f"{len(ports) - len(unplaced)} of {len(ports)} pins placed")
     south = sorted((n for n in ports if pins[n]["y"] is not None and abs(pins[n]["y"] - die[1]) < 1.0),
                    key=lambda n: pins[n]["x"])
     north = [n for n in ports if pins[n]["y"] is not None and abs(pins[n]["y"] - die[3]) < 1.0]
-    failures.check("south pin order", south == expected,
+    failures.check("south pin order" + label, south == expected,
                    f"{len(south)} south pins, {len(expected)} expected in the neighbour's order"
                    + ("" if south == expected else f", first difference at position "
                       f"{next((i for i, (a, b) in enumerate(zip(south, expected)) if a != b), min(len(south), len(expected)))}"))
     north_wanted = [n for n in ports if n not in expected]
-    failures.check("north pins", sorted(north) == sorted(north_wanted),
+    failures.check("north pins" + label, sorted(north) == sorted(north_wanted),
                    f"{len(north)} on the north edge, {len(north_wanted)} expected (AXI4-Lite, trap, interrupt, scan, clocks, resets)")
     layers = settings["pin_layers"].split()
     alternate = all(pins[n]["layer"] == layers[i % len(layers)] for i, n in enumerate(south))
-    failures.check("south pin layers", alternate, f"south pins alternate over {' '.join(layers)}")
+    failures.check("south pin layers" + label, alternate, f"south pins alternate over {' '.join(layers)}")
     middle = (die[0] + die[2]) / 2
     span = 0.1 * (die[2] - die[0])
     clocks = [n for n in settings["scan_clocks"].split() if n in pins]
     far = [n for n in clocks if abs(pins[n]["x"] - middle) > span]
-    failures.check("clock pins", len(clocks) == 2 and not far and all(n in north for n in clocks),
+    failures.check("clock pins" + label, len(clocks) == 2 and not far and all(n in north for n in clocks),
                    ", ".join(f"{n} at x = {pins[n]['x']:.2f} um" for n in clocks) + f", middle {middle:.2f} um")
 
 
@@ -475,6 +489,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--routed", help="routed DEF, whose pins are checked as well")
     args = parser.parse_args()
 
     failures = Failures()
@@ -492,6 +507,10 @@ def main():
         check_pins(failures, placed, settings)
         check_layers(failures, placed, settings, tech_layers)
         check_scan(failures, placed, masters, settings)
+        if args.routed:
+            routed = read_routed_pins(args.routed)
+            print(f"check_floorplan: read the pins of {args.routed}, {len(routed['pins'])} pins", flush=True)
+            check_pins(failures, routed, settings, " (routed)")
     except (OSError, KeyError, AttributeError, ValueError, IndexError, TypeError) as error:
         failures.check("inputs", False, f"could not be read or checked: {type(error).__name__}: {error}")
     print(f"check_floorplan: {failures.passed} passed, {failures.failed} failed")
