@@ -68,3 +68,12 @@ reason = "the AXI4-Lite slave has no error response: every access is answered OK
 what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "snap_row"]
 reason = "registers are word aligned, so address bits 1:0 are ignored; snapshot rows return a fixed two cycles after their request, so the engine places them by its own cadence and not by snap_row"
+
+# hand-off views that make layout writes, committed from the last signed-off layout
+[[rebuilt]]
+committed = "views/tce_top.lef"
+built = "build/flow/$flow_run/views/tce_top.lef"
+
+[[rebuilt]]
+committed = "views/tce_top.pins"
+built = "build/flow/$flow_run/views/tce_top.pins"
