@@ -1,0 +1,22 @@
+# Hand-off constraints on the hand-off netlist
+
+source $::env(KIT_TCL)
+source scripts/read_constraints.tcl
+set corner $::env(SDC_CORNER)
+
+# Read the kit's cells of the corner and the routed netlist, nothing else
+switch $corner {
+  ss { set libraries $kit_libs_ss }
+  tt { set libraries $kit_libs_tt }
+  ff { set libraries $kit_libs_ff }
+  default { error "sdc check: unknown corner '$corner'" }
+}
+foreach file [concat $libraries $kit_macro_libs] {
+  read_liberty $file
+}
+read_verilog $::env(SDC_NETLIST)
+link_design tce_top
+
+# Read the constraints
+read_constraints $::env(SDC_FILE)
+puts "sdc check: PASS $::env(SDC_FILE)"
