@@ -12,6 +12,7 @@ help:
 	@echo "make synth      synthesis at full size"
 	@echo "make place      floorplan, power grid, scan and placement"
 	@echo "make layout     clock trees, routing, GDS and the hand-off views"
+	@echo "make handoff    the hand-off set in \$$(BUILD)/handoff from the signed-off layout, with its checks"
 	@echo "make signoff    rebuild everything, then the whole sign-off and the checks"
 	@echo "make checks     the project's own checks on what has been built"
 	@echo "make ci         what CI runs"
@@ -22,5 +23,6 @@ help:
 -include tb/bench.mk
 -include model/model.mk
 -include signoff/signoff.mk
+-include flow/handoff.mk
 
 .PHONY: help
