@@ -92,7 +92,8 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_DIR)/.inputs $(FLOW_DIR)/gds.done $(VIEWS_DON
 	  $(addprefix $(VIEW_DIR)/,$(HANDOFF_SDCS)) $(HANDOFF_DIR).part/
 	$(KIT_PYTHON) kit/check_layers.py $(HANDOFF_DIR).part/tce_top.gds $(HANDOFF_DIR).part/tce_top.lef
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR).part --run $(FLOW_RUN) --report $(HANDOFF_REPORT) \
-	  --judged def $(FLOW_DIR)/11_final.def --judged gds $(FLOW_DIR)/11_final.gds $(if $(HANDOFF_DRAFT),--draft)
+	  --judged def $(FLOW_DIR)/11_final.def --judged gds $(FLOW_DIR)/11_final.gds \
+	  --key finish $(FLOW_DIR)/.finish.inputs --key views $(FLOW_DIR)/.views.inputs $(if $(HANDOFF_DRAFT),--draft)
 	rm -rf $(HANDOFF_DIR) && mv $(HANDOFF_DIR).part $(HANDOFF_DIR)
 	@ls -l $(HANDOFF_DIR)
 

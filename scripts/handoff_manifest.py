@@ -41,6 +41,7 @@ def sign_off(path, judged):
         report = json.load(handle)
     verdict = report.get("verdict", "none")
     text = f"{path}: configuration {report.get('name')}, signoff {report.get('version')}, verdict {verdict}"
+    text += ", on the same " + " and ".join(name.upper() for name, _ in judged)
     if verdict != "PASS" or report.get("not_run"):
         reasons.append(f"the sign-off verdict is {verdict}, not SIGNOFF PASS"
                        + (f", with {report['not_run']} not run" if report.get("not_run") else ""))
@@ -50,6 +51,8 @@ def sign_off(path, judged):
             reasons.append(f"the sign-off report did not read {path_judged}")
         elif inputs[path_judged] != sha256(path_judged):
             reasons.append(f"{path_judged} has changed since the sign-off run judged it")
+    if reasons:
+        text = f"{path}: configuration {report.get('name')}, signoff {report.get('version')}, verdict {verdict}"
     return text, reasons
 
 
@@ -60,6 +63,8 @@ def main():
     parser.add_argument("--report", required=True, help="report.json of the sign-off run")
     parser.add_argument("--judged", nargs=2, action="append", default=[], metavar=("NAME", "PATH"),
                         help="a layout file as sign-off read it, which must be unchanged")
+    parser.add_argument("--key", nargs=2, action="append", default=[], metavar=("STAGE", "STAMP"),
+                        help="content key of a stage of the layout run")
     parser.add_argument("--draft", action="store_true", help="write a draft where the hand-off is not signed off")
     args = parser.parse_args()
 
@@ -71,7 +76,11 @@ def main():
             lines.append(f"{label} commit: {line}")
             if changed:
                 reasons.append(f"{folder}/ has uncommitted changes")
-        lines.append(f"layout run: {args.run}")
+        keys = []
+        for stage, stamp in args.key:
+            with open(stamp) as handle:
+                keys.append(f"{stage} {handle.read().strip()[:12]}")
+        lines.append(f"layout run: {args.run}" + (f", content keys {', '.join(keys)}" if keys else ""))
         text, found = sign_off(args.report, args.judged)
         lines.append(f"sign-off: {text}")
         reasons += found
