@@ -100,54 +100,247 @@ are about 4 um west of the middle, and ``rst_eng_n``, ``clk_eng``, ``clk_ctl`` a
 are at 74% of the core width from the west, and the AXI4-Lite pins from 78%.
 
 The floorplan stage places the pins from the port names of the netlist, and
-the floorplan check compares the placed layout with the same order. Every pin
-position and layer is in the DEF and the LEF abstract of the hand-off.
+the floorplan check compares the placed layout and the routed one with the
+same order (``make check-floorplan`` and ``make check-floorplan-routed``).
+Every pin position and layer is in the DEF, the LEF abstract and the pin
+order file of the hand-off set.
 
 Power
 -----
 
-The block uses M1 to M7 and has no shape or via above M7. Its grid has VDD and
-VSS straps on M7 across the whole block, and the top level must connect to
-them over the block. The static IR drop of the block is signed off at 3% of
-the supply, measured from its M7 straps. The drop in the chip's grid above
-the block adds to it, so the chip's budget must leave room for it.
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
 
-Hand-off views
---------------
+The figures below come from sign-off run signoff-5 on layout run route-7, at
+TT with the activity of the testbench's workload run (9,391 ns, 1,610 nJ).
+Sign-off adds a fixed 1.8 mW for each of the 36 staging macros and 2.4 mW for
+each of the 8 reorder-buffer macros, 84.0 mW in all, to what the macros'
+Liberty gives, as the requirements ask for the IR drop. That allowance is
+part of the total and of the macro row.
 
-``make layout`` builds the block from floorplan to GDS in ``build/flow/main``
-and writes the hand-off views to ``build/flow/final``. The views of the
-hand-off must come from a run that passes sign-off. The views of run main
-(route-7, frozen RTL 0e65e34, flow 273e76c) are built from the layout that
-signoff-5 passes. The block's outline is 318.6 by 159.3 um (50,753 um2), and it stays fixed
-from the RTL freeze on.
+============================= =========
+Figure                        mW
+============================= =========
+total (``power_mw``)          171.5
+of it, the macro allowance    84.0
+internal                      65.8
+switching                     15.9
+leakage                       5.8
+clock network                 12.1
+sequential cells              21.3
+combinational cells           10.1
+macros, allowance included    127.9
+============================= =========
 
-=========================== ===================================================
-File                        Content
-=========================== ===================================================
-``tce_top.gds``             routed layout merged with the cell GDS of the
-                            kit. The macros are kept as their abstracts,
-                            because the kit has no layout for them.
-``tce_top.def``             routed layout with every pin, its layer and
-                            position
-``tce_top.lef``             abstract with pins and obstructions
-``tce_top_ss.lib``,         timing model of the block in functional mode, at
-``tce_top_tt.lib``,         SS, TT and FF. Each corner is written in a session
-``tce_top_ff.lib``          of its own, so no other corner's delays reach it.
-``tce_top.v``               Verilog netlist of the routed block, scan chains
-                            included
-``tce_top.spef``            parasitics of the routed block
-``tce_views.sdc``           functional constraints that the timing models were
-                            written with, without driving cells
-=========================== ===================================================
+Leakage is measured at two corners. At TT it is 5.76 mW (signoff-5). At SS
+the flow's final power report of route-7 gives 6.29 mW, of which 5.67 mW is
+the macros' and 0.62 mW the standard cells'. The macros have a typical view
+only, so their leakage is the same at every corner.
 
-The SDC of the views leaves out driving cells because a driving cell would be
-counted into every arc of the timing model. You give the real drivers at the
-top level. Note that it reads the port budgets through a Tcl file of the
-sign-off command's installation, so it can be read as it is only where that
-command is installed.
-The scan shift constraints are in ``constraints/tce_shift.sdc`` and are not
-copied to the views.
+Grid
+~~~~
+
+The block uses M1 to M7 and has no shape or via above M7. M1 and M2 rails
+follow the rows, and straps run on M5, M6 and M7. The top level connects to
+the block at its M7 straps only, so your M7 straps must lie on the block's,
+with the same width and positions. The straps are the ``VDD`` and ``VSS``
+pins of the LEF abstract and the DEF.
+
+============================= ==============================================
+M7 strap                      Value
+============================= ==============================================
+width                         0.576 um
+pitch of each net             10.8 um
+gap between VSS and VDD       0.32 um, VSS to the west of VDD
+first VSS centre              x = 3.080 um (2.0 um from the west core edge
+                              at 1.08 um)
+first VDD centre              x = 3.976 um
+count                         30 of each net, the last VDD at x = 317.176 um
+extent                        y = 1.071 um to 158.229 um (VDD) and
+                              158.337 um (VSS)
+============================= ==============================================
+
+The block is signed off alone, so its own limit is the whole 3% of the supply
+per rail, measured from the M7 straps. signoff-5 measured 0.74% on VDD and
+0.81% on VSS. Because the drops of the levels add, the block claims 1% of the
+3% budget, which covers its measured drop. The chip's grid down to the
+block's M7 straps must then stay within 2%.
+
+M7 is both the block's top signal layer and its strap layer, and the stack
+has no layer above it. No top-level signal can therefore cross the block. The
+abstract closes every layer from M1 to M7 over the whole block except the
+pins and the straps, so your router cannot enter it.
+
+Clock pins
+----------
+
+The timing models give the clock pin capacitance and the insertion delay to
+the registers, as the shortest and longest clock tree path at 0 ps input
+slew. The mean arrival is that of the clock report of route-7, midway between
+early and late, with the constraints' driving cell on the clock pin.
+
+======== ======== ============ ============== ============== ===============
+Corner   Clock    Pin cap fF   Shortest ps    Longest ps     Mean arrival ps
+======== ======== ============ ============== ============== ===============
+SS       clk_eng  2.81         255.6          295.2          291.5
+SS       clk_ctl  0.64         282.7          298.0          296.8
+TT       clk_eng  2.99         192.6          222.1          219.6
+TT       clk_ctl  0.67         212.1          223.4          222.0
+FF       clk_eng  3.27         157.7          183.3          179.1
+FF       clk_ctl  0.71         170.7          180.2          178.3
+======== ======== ============ ============== ============== ===============
+
+Hand-off set
+------------
+
+``make handoff`` gathers the hand-off set into ``build/handoff`` from the
+layout run that sign-off passed (``FLOW_RUN``, by default ``main``). It runs
+the checks below first, and it fails unless the sign-off report
+``build/signoff/tce/report.json`` gives SIGNOFF PASS on the same DEF and GDS
+and ``rtl/``, ``flow/`` and ``constraints/`` have no uncommitted change.
+``make handoff HANDOFF_DRAFT=1`` writes a draft, which its manifest names as
+one. The set of route-7 is checked against signoff-5 (RTL 0e65e34).
+
+=========================== ============================================== ===============
+File                        Content                                        Written by
+=========================== ============================================== ===============
+``tce_top.gds``             routed layout merged with the kit's cell GDS.  ``make layout``
+                            The macros stay as their abstracts, because
+                            the kit has no layout for them.
+``tce_top.def``             routed layout with every pin and strap         ``make layout``
+``tce_top.lef``             abstract: pins, and every layer from M1 to M7  ``make layout``
+                            closed over the die outside the pins
+``tce_top.v``               routed netlist, scan chains included           ``make layout``
+``tce_top.chains``          scan chains: clock, length, first and last     ``make layout``
+                            flop of each
+``tce_top.spef``            parasitics of the routed layout                ``make layout``
+``tce_top_ss.lib``,         timing model in functional mode, each corner   ``make layout``
+``tce_top_tt.lib``,         written in a session of its own
+``tce_top_ff.lib``
+``tce_top_MODE_CORNER.sdc`` constraints of ``func`` and ``shift`` at SS,   ``make handoff``
+                            TT and FF, with the port budgets as numbers
+``tce_top.pins``            pin order: side, layer, x and y of each pin    ``make layout``
+``MANIFEST``                RTL, flow and constraints commits, the layout  ``make handoff``
+                            run and its content keys, the sign-off
+                            verdict, and the SHA-256 and size of each file
+=========================== ============================================== ===============
+
+The abstract and the pin order are also committed under ``views/``, and
+sign-off's rebuilt check holds them equal to the ones that ``make layout``
+builds. The timing models are about 9.3 to 9.6 MB each and are not
+committed.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints count each port budget from the mean clock
+arrival at its registers, through a reference pin that a helper of the
+sign-off installation chooses. The hand-off files need no such helper. Each
+is written for one mode and one corner, and each delay is a number relative
+to the clock edge at the block's clock pin. An input delay is the budget plus
+the arrival at the reference register, and an output delay is the budget less
+it, late for ``-max`` and early for ``-min``. The header of each file names
+the register and its arrivals. Use the file of the corner that you time, with
+the model of the same corner.
+
+The files keep the block's derates, driving cell and loads. The model's delay
+arcs carry no derate of their own, so you must apply the derates of the file
+at the top, as the model check below does. ``make handoff`` reads each file
+with OpenSTA on the hand-off netlist and the kit's Liberty alone, and fails
+on any warning or error, such as a name that matches nothing.
+
+Checks of the set
+~~~~~~~~~~~~~~~~~
+
+============================= ===============================================
+Check                         What it holds
+============================= ===============================================
+timing model                  each corner's model, instantiated in a small top
+                              and timed with its hand-off SDC, gives the same
+                              worst setup and hold slack on every interface
+                              as the routed block timed flat with its own
+                              constraints and the flow's SPEF, to 10 ps
+abstract                      the abstract's pins equal the DEF's in name,
+                              layer and shape, every layer from M1 to M7 is
+                              closed except within one spacing of a pin, no
+                              pin is covered, and no layer lies above M7
+hand-off SDC                  OpenSTA reads each file without a message
+pin order                     the routed pins keep the order of the floorplan
+layers                        the GDS and the abstract have nothing above M7
+============================= ===============================================
+
+``make handoff-selftest`` runs the timing model, abstract and SDC checks and
+the interface report on their bad inputs under ``tests/cases/`` and passes
+only when each fails for the expected reason. The bad timing model is written
+by the views script without parasitics.
+
+On route-7 the model check passes at all three corners for setup and hold.
+The largest difference at the worst port of an interface is 7.0 ps (the trap
+output at SS, where the model is optimistic), and the next is 4.7 ps (the
+L2 write inputs, hold at SS). The model written without parasitics fails 30
+of the 32 comparisons at SS, by up to 228 ps. The two that it passes (switch
+inputs for setup, 9.5 ps off, and AXI4-Lite inputs for hold, 7.8 ps off) show
+that a tolerance much wider than 10 ps would let such a model through.
+
+Tolerance of the model check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model can't agree exactly with the block's own timing, because its
+format leaves out two things:
+
+* Each port's net inside the block becomes one capacitance on the model's
+  pin. Your driver then sees all of it, where the block's own timing sees part
+  of it behind the wire's resistance. This makes the model pessimistic at
+  inputs with long nets, by up to 16.6 ps at one tile input (``snap_data[763]``)
+  at SS, but by under 1 ps at the worst port of every interface.
+* One arc stands for all paths behind an output pin and edge. At
+  ``trap_valid`` it comes out 7.0 ps optimistic at SS.
+
+Table interpolation adds under 1 ps. The tolerance must lie above these
+errors at the worst port of an interface, 7.0 ps on route-7. It must also
+stay below the margin that an unseen error could use up: the flow repairs
+hold to 10 ps on every endpoint (``hold_margin``), and an error of the model
+larger than that could hide a hold miss on a boundary path that the block
+closed only to its margin. The check therefore allows 10 ps at each
+interface, inputs and outputs apart. Single ports may differ by more, and the
+check prints the largest difference of each interface.
+
+Per-interface timing
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` also writes ``reports/interfaces.txt`` in the layout run's
+folder, from the routed netlist and the flow's SPEF in OpenSTA. On route-7:
+
+============================ ========= ========== ========= ===============
+Interface                    Budget ps Setup SS   Hold FF   Hold FF, shift
+============================ ========= ========== ========= ===============
+tile snapshot and restore    280       +31.1      +11.6     +47.0
+switch commands              280       +60.2      +13.2     +15.1
+hazard lookup                300       +69.0      +15.7     +17.6
+L2 write                     350       +56.7      +20.4     +22.3
+L2 read                      350       +57.4      +12.5     +20.7
+AXI4-Lite                    600       +162.2     +10.4     +10.4
+trap                         280       +142.9     +55.9     +54.1
+interrupt                    280       +858.5     +61.6     +61.6
+scan chains                  280       +173.1     +11.3     +11.3
+============================ ========= ========== ========= ===============
+
+Register paths on ``clk_ctl`` have +348.8 ps of setup at SS and +16.9 ps of
+hold at FF. From ``clk_eng`` to ``clk_ctl`` they have +154.4 and +20.4 ps,
+and from ``clk_ctl`` to ``clk_eng`` +126.0 and +28.7 ps. 15,008 of the
+22,895 flops (65.6%) take their clock through one of the 282 clock gates.
+In shift mode the timer passes no clock edge through a clock gate whose test
+enable is held at 1, so the shift column leaves out the flops behind gates.
+Sign-off times them.
+
+What rests on an estimate
+-------------------------
+
+The macros have a typical view only. Every figure that passes through a macro
+is therefore an estimate at SS and FF: setup and hold at the macro pins, the
+models' minimum period (682 ps at SS), the macros' power (43.9 mW of Liberty
+power on the workload, besides the allowance) and their leakage. The port
+paths and the clock insertion delays of the models pass through no macro.
 
 Software
 --------
