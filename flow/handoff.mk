@@ -74,13 +74,13 @@ $(REPORT_DIR)/interfaces.txt: $(TIMING_DIR)/func_ss.done $(TIMING_DIR)/func_ff.d
 HANDOFF_CHECKS := $(addprefix $(REPORT_DIR)/,timing_model.txt abstract.txt handoff_sdc.txt floorplan_routed.txt interfaces.txt)
 
 # Key the gathered set on the layout, its views, the sign-off report and the scripts
-$(HANDOFF_DIR)/.inputs: FORCE $(FLOW_DIR)/.gds.inputs $(FLOW_DIR)/.views.inputs $(FLOW_DIR)/.timing.inputs
+$(BUILD)/.handoff.inputs: FORCE $(FLOW_DIR)/.gds.inputs $(FLOW_DIR)/.views.inputs $(FLOW_DIR)/.timing.inputs
 	@scripts/content_stamp.sh $@ $(FLOW_DIR)/.gds.inputs $(FLOW_DIR)/.views.inputs $(FLOW_DIR)/.timing.inputs \
 	  scripts/handoff_manifest.py scripts/abstract_lef.py scripts/pin_order.py $(wildcard $(HANDOFF_REPORT)) \
 	  <(echo $(FLOW_RUN) $(HANDOFF_DRAFT))
 
 # Gather the set from the layout run, check the GDS and the abstract for layers above M7, and write the manifest
-$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_DIR)/.inputs $(FLOW_DIR)/gds.done $(VIEWS_DONE) $(VIEW_DIR)/tce_top.lef \
+$(HANDOFF_DIR)/MANIFEST: $(BUILD)/.handoff.inputs $(FLOW_DIR)/gds.done $(VIEWS_DONE) $(VIEW_DIR)/tce_top.lef \
   $(VIEW_DIR)/tce_top.pins $(HANDOFF_CHECKS)
 	rm -rf $(HANDOFF_DIR).part && mkdir -p $(HANDOFF_DIR).part
 	cp $(FLOW_DIR)/11_final.gds $(HANDOFF_DIR).part/tce_top.gds
