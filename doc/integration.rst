@@ -234,8 +234,8 @@ Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
 The block's own constraints count each port budget from the mean clock
-arrival at its registers, through a reference pin that a helper of the
-sign-off installation chooses. The hand-off files need no such helper. Each
+arrival at its registers, through a reference pin that a Tcl procedure of the
+sign-off installation chooses. The hand-off files need no such procedure. Each
 is written for one mode and one corner, and each delay is a number relative
 to the clock edge at the block's clock pin. An input delay is the budget plus
 the arrival at the reference register, and an output delay is the budget less
