@@ -19,7 +19,7 @@ $(FLOW_DIR)/.timing.inputs: FORCE $(FLOW_DIR)/.finish.inputs
 	  $(FLOW_DIR)/.finish.inputs
 
 # Time the routed block in one mode at one corner, and resolve its port budgets
-$(TIMING_DIR)/%.done: $(FLOW_DIR)/.timing.inputs $(FLOW_DIR)/finish.done
+$(TIMING_DIR)/%.done: $(FLOW_DIR)/.timing.inputs $(FLOW_DIR)/extract.done
 	@mkdir -p $(TIMING_DIR) $(VIEW_DIR)
 	set -o pipefail; KIT_TCL=$(KIT_TCL) TIMING_MODE=$(word 1,$(subst _, ,$*)) TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
 	  TIMING_RUN=$(FLOW_RUN) TIMING_NETLIST=$(FLOW_DIR)/11_final.v TIMING_SPEF=$(FLOW_DIR)/11_final.spef \
@@ -42,7 +42,7 @@ $(REPORT_DIR)/timing_model.txt: $(HANDOFF_TIMING) $(VIEWS_DONE) scripts/check_ti
 	mv $@.part $@
 
 # Hold the abstract to the routed DEF
-$(REPORT_DIR)/abstract.txt: $(VIEW_DIR)/tce_top.lef $(FLOW_DIR)/finish.done scripts/check_abstract.py
+$(REPORT_DIR)/abstract.txt: $(VIEW_DIR)/tce_top.lef $(FLOW_DIR)/extract.done scripts/check_abstract.py
 	set -o pipefail; python3 scripts/check_abstract.py --tech $(KIT_TECH_LEF) --def $(FLOW_DIR)/11_final.def \
 	  $(VIEW_DIR)/tce_top.lef | tee $@.part
 	mv $@.part $@
@@ -59,7 +59,7 @@ $(REPORT_DIR)/handoff_sdc.txt: $(HANDOFF_TIMING) scripts/check_handoff_sdc.tcl s
 	mv $@.part $@
 
 # Hold the routed pins to the floorplan's order
-$(REPORT_DIR)/floorplan_routed.txt: $(FLOW_DIR)/finish.done $(FLOW_DIR)/place_detail.done scripts/check_floorplan.py
+$(REPORT_DIR)/floorplan_routed.txt: $(FLOW_DIR)/extract.done $(FLOW_DIR)/place_detail.done scripts/check_floorplan.py
 	set -o pipefail; $(MAKE) --no-print-directory check-floorplan-routed | tee $@.part
 	mv $@.part $@
 
