@@ -448,7 +448,19 @@ module tce_drain #(
     end
   end
 
+  // Keep the checks off until the reset has been seen at an edge, because from
+  // a random start the registers hold random values for the three edges that
+  // the synchronizer takes. Synthesis drops this flag, which only the
+  // assertions read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that read data arrives with its token
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (token_valid[6] && !token_header[6]) |-> decoded_valid);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (token_valid[6] && !token_header[6]) |-> decoded_valid);
 
 endmodule

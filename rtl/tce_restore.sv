@@ -91,7 +91,19 @@ module tce_restore (
 
   assign decoded_valid = column_valid[0];
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) column_valid == {16{column_valid[0]}});
+  // Keep the checks off until the reset has been seen at an edge, because from
+  // a random start the registers hold random values for the three edges that
+  // the synchronizer takes. Synthesis drops this flag, which only the
+  // assertions read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) column_valid == {16{column_valid[0]}});
 
   // Issue staged rows one cycle ahead of the snapshot's writes of the same rows
   logic [3:1] start_delay;
@@ -407,12 +419,12 @@ module tce_restore (
   end
 
   // Check that sources never meet at the port
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(staged_next && fetch_valid));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(staged_next && zero_running));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(zero_running && fetch_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(staged_next && fetch_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(staged_next && zero_running));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(zero_running && fetch_valid));
 
   // Check that a staged slice reaches rest_data exactly five cycles after its staging read
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (token_valid[2] && token_read[2]) |-> macro_read);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $past(token_valid[2] && token_read[2], 5) |-> port_staged);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (token_valid[2] && token_read[2]) |-> macro_read);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) $past(token_valid[2] && token_read[2], 5) |-> port_staged);
 
 endmodule

@@ -259,7 +259,19 @@ module tce_snapshot (
     end
   end
 
+  // Keep the checks off until the reset has been seen at an edge, because from
+  // a random start the registers hold random values for the three edges that
+  // the synchronizer takes. Synthesis drops this flag, which only the
+  // assertions read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that the tile file returns each requested row two cycles later
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) token_request[3] |-> (snap_valid && (snap_row == token_row[3])));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) token_request[3] |-> (snap_valid && (snap_row == token_row[3])));
 
 endmodule

@@ -193,11 +193,23 @@ module tce_staging #(
     assign read_check[8*(2*pair+1) +: 8] = transport[17][8*pair +: 8];
   end
 
+  // Keep the checks off until the reset has been seen at an edge, because from
+  // a random start the registers hold random values for the three edges that
+  // the synchronizer takes. Synthesis drops this flag, which only the
+  // assertions read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that a snapshot write and a read never meet in one bank
   if (BANKS == 2) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_request && read_request && (write_row[0] == read_row[0])));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(write_request && read_request && (write_row[0] == read_row[0])));
   end else begin : g_single_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(write_request && read_request));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(write_request && read_request));
   end
 
 endmodule
