@@ -2,6 +2,7 @@
 
 TB_DIR := $(BUILD)/tb
 TB_SLOTS2_DIR := $(BUILD)/tb-slots2
+TB_RANDOM_DIR := $(BUILD)/tb-random
 TB_SOURCES := tb/tce_tb_pkg.sv tb/tce_tb.sv
 TB_INCLUDES := $(wildcard tb/*.svh)
 TB_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/macros/*.v)) $(sort $(wildcard sim/cells/*.v))
@@ -46,8 +47,64 @@ endef
 
 bench: $(TB_DIR)/tce_tb
 	$(call tb_run_all,$(TB_DIR),$(TB_RUNS))
+	@$(MAKE) --no-print-directory bench-random
 
 bench-slots2: $(TB_SLOTS2_DIR)/tce_tb
 	$(call tb_run_all,$(TB_SLOTS2_DIR),$(TB_RUNS_SLOTS2))
 
-.PHONY: bench bench-slots2
+# Random start
+#
+# The power-up state is all that a seed changes, so the runs that repeat it are
+# few and the seeds many. Each register, memory and testbench variable starts
+# from a value that the seed picks.
+TB_RANDOM_RUNS := workload reset_ctl reset_eng trap
+TB_RANDOM_SEEDS := 1 2 3 4 5 6 7 8
+
+$(TB_RANDOM_DIR)/tce_tb: $(TB_SOURCES) $(TB_INCLUDES) $(TB_RTL)
+	@mkdir -p $(TB_RANDOM_DIR)
+	verilator $(TB_FLAGS) --x-initial unique --Mdir $(TB_RANDOM_DIR)/obj -o ../tce_tb $(TB_RTL) $(TB_SOURCES) \
+	  > $(TB_RANDOM_DIR)/build.log 2>&1 || { tail -40 $(TB_RANDOM_DIR)/build.log; exit 1; }
+
+define tb_run_random
+	@passed=0; failed=0; start=$$(date +%s%N); \
+	for run in $(TB_RANDOM_RUNS); do \
+	  for seed in $(TB_RANDOM_SEEDS); do \
+	    log=$(1)/$$run.$$seed.log; \
+	    $(1)/tce_tb +test=$$run +verilator+rand+reset+2 +verilator+seed+$$seed $(TB_PERIOD) > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	      passed=$$((passed + 1)); echo "PASS $$run seed $$seed"; \
+	    else \
+	      failed=$$((failed + 1)); echo "FAIL $$run seed $$seed"; grep -m 5 -E 'ERROR|Error' $$log; \
+	    fi; \
+	  done; \
+	done; \
+	echo "wall time $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+bench-random: $(TB_RANDOM_DIR)/tce_tb
+	$(call tb_run_random,$(TB_RANDOM_DIR))
+
+# The RTL with the checks armed from time 0 must fail from a random start
+TB_RANDOM_CASE := tests/cases/bench_random/checks_armed_at_start.sed
+TB_RANDOM_BAD := $(BUILD)/tb-random-selftest
+
+bench-random-selftest:
+	@mkdir -p $(TB_RANDOM_BAD)
+	python3 scripts/checks/mutate.py $(TB_RANDOM_CASE) $(TB_RANDOM_BAD)/rtl
+	verilator $(filter-out -Irtl,$(TB_FLAGS)) -I$(TB_RANDOM_BAD)/rtl --x-initial unique --Mdir $(TB_RANDOM_BAD)/obj \
+	  -o ../tce_tb $$(ls $(TB_RANDOM_BAD)/rtl/*.sv | sort) $(filter-out rtl/%,$(TB_RTL)) $(TB_SOURCES) \
+	  > $(TB_RANDOM_BAD)/build.log 2>&1 || { tail -40 $(TB_RANDOM_BAD)/build.log; exit 1; }
+	@if $(MAKE) --no-print-directory bench-random-runs TB_RANDOM_DIR=$(TB_RANDOM_BAD) > $(TB_RANDOM_BAD)/runs.log 2>&1; then \
+	  cat $(TB_RANDOM_BAD)/runs.log; echo "bench-random-selftest: the bad RTL passed, FAIL"; exit 1; fi; \
+	cat $(TB_RANDOM_BAD)/runs.log; \
+	grep -q 'Assertion failed' $(TB_RANDOM_BAD)/runs.log \
+	  || { echo "bench-random-selftest: the runs failed, but no assertion fired, FAIL"; exit 1; }; \
+	echo "bench-random-selftest: an assertion fired from a random start, PASS"
+
+bench-random-runs:
+	$(call tb_run_random,$(TB_RANDOM_DIR))
+
+.PHONY: bench bench-slots2 bench-random bench-random-selftest bench-random-runs
