@@ -27,11 +27,33 @@ class tce_bench;
   // resets
   int eng_reset_cycles;
   int ctl_reset_cycles;
+  longint eng_reset_at;
+  int eng_reset_length;
+  longint ctl_reset_at;
+  int ctl_reset_length;
+  int eng_low;
+  int l2_reset_lag;
+  bit reset_noise;
+
+  // ports in the first cycles after a reset input falls
+  dut_out_t eng_fall_out[10];
+  dut_in_t eng_fall_in[10];
+  longint eng_fall;
+  dut_out_t ctl_fall_eng_out[10];
+  dut_in_t ctl_fall_eng_in[10];
+  longint ctl_fall_eng;
+  dut_out_t ctl_fall_out[6];
+  dut_in_t ctl_fall_in[6];
+  longint ctl_fall;
+  bit eng_pin_before;
+  bit ctl_pin_before;
+  bit ctl_cycle_pin_before;
 
   // commands
   command_t commands[$];
   command_t cmd_now;
   int cmd_phase;
+  longint command_at;
   int quiet_count;
   bit core_on;
   longint resume_at;
@@ -62,6 +84,8 @@ class tce_bench;
   longint trace_from;
   longint trace_to;
   int poll_percent;
+  longint axi_write_at;
+  longint axi_read_at;
 
   function new(longint unsigned seed, int slot_setting);
     rng = new(seed);
@@ -75,6 +99,20 @@ class tce_bench;
     now_in = '0;
     eng_reset_cycles = 16;
     ctl_reset_cycles = 8;
+    eng_reset_at = -1;
+    eng_reset_length = 0;
+    ctl_reset_at = -1;
+    ctl_reset_length = 0;
+    eng_low = 0;
+    l2_reset_lag = 0;
+    reset_noise = 0;
+    eng_fall = -100;
+    ctl_fall_eng = -100;
+    ctl_fall = -100;
+    eng_pin_before = 0;
+    ctl_pin_before = 0;
+    ctl_cycle_pin_before = 0;
+    command_at = 0;
     cmd_phase = 0;
     quiet_count = 0;
     core_on = 0;
@@ -97,6 +135,8 @@ class tce_bench;
     trace_from = -1;
     trace_to = -1;
     poll_percent = 6;
+    axi_write_at = 0;
+    axi_read_at = 0;
   endfunction
 
   // Print the ports of one cycle, for debugging a run
@@ -134,6 +174,20 @@ class tce_bench;
 
     now_in = drive;
     if (trace_from >= 0 && c >= trace_from && c <= trace_to) trace(o);
+
+    // keep the ports of the first cycles after each reset input falls
+    if (!now_in.rst_eng_n && eng_pin_before) eng_fall = c;
+    if (!now_in.rst_ctl_n && ctl_pin_before) ctl_fall_eng = c;
+    eng_pin_before = now_in.rst_eng_n;
+    ctl_pin_before = now_in.rst_ctl_n;
+    if (c - eng_fall < 10) begin
+      eng_fall_out[c - eng_fall] = o;
+      eng_fall_in[c - eng_fall] = now_in;
+    end
+    if (c - ctl_fall_eng < 10) begin
+      ctl_fall_eng_out[c - ctl_fall_eng] = o;
+      ctl_fall_eng_in[c - ctl_fall_eng] = now_in;
+    end
     model.begin_cycle(c, now_in, o);
     model.check_reset_outputs();
     model.snapshot_cycle(tiles);
@@ -167,7 +221,9 @@ class tce_bench;
   function void plan(bit ctl_edge, dut_out_t o);
     bit accepted = now_in.sw_valid && o.sw_ready === 1'b1 && model.judge && !model.eng_sync;
 
-    // resets
+    // resets, also those planned for a given cycle
+    if (c + 1 == eng_reset_at) eng_reset_cycles = eng_reset_length;
+    if (ctl_edge && ctl_count + 1 == ctl_reset_at) ctl_reset_cycles = ctl_reset_length;
     if (eng_reset_cycles > 0) begin
       drive.rst_eng_n = 0;
       eng_reset_cycles--;
@@ -210,7 +266,7 @@ class tce_bench;
       end
       default: ;
     endcase
-    if (cmd_phase == 2) begin
+    if (cmd_phase == 2 && c + 1 >= command_at) begin
       drive.sw_valid = 1;
       drive.sw_op = 3'(cmd_now.op);
       drive.sw_out_ctx = 4'(cmd_now.out_ctx);
@@ -221,7 +277,14 @@ class tce_bench;
     l2.hold_credits = (c < hold_until) ||
                       (cmd_phase != 0 && !model.cmd_active &&
                        model.slot_available(cmd_now.op, cmd_now.out_ctx, cmd_now.in_ctx));
-    l2.plan(c, !drive.rst_eng_n || !now_in.rst_eng_n);
+    // The L2 may keep its side running for the first l2_reset_lag cycles of
+    // an engine reset. With reset_noise it then sends credits and responses
+    // that no read or beat asked for, which the engine must ignore.
+    begin
+      int low_now = eng_low;
+      eng_low = drive.rst_eng_n ? 0 : eng_low + 1;
+      l2.plan(c, eng_low > l2_reset_lag || low_now > l2_reset_lag);
+    end
     drive.l2w_ready = l2.ready;
     drive.l2w_credit = l2.credit;
     drive.l2w_credit_id = l2.credit_id;
@@ -230,6 +293,14 @@ class tce_bench;
     drive.l2r_rsp_tag = l2.rsp_tag;
     drive.l2r_rsp_data = l2.rsp_data;
     drive.l2r_rsp_err = l2.rsp_err;
+    if (reset_noise && eng_low > 3) begin
+      drive.l2w_credit = 1;
+      drive.l2w_credit_id = 2'(rng.below(slots));
+      drive.l2r_rsp_valid = 1;
+      drive.l2r_rsp_tag = 7'(rng.below(ROB_ENTRIES));
+      drive.l2r_rsp_data = rng.beat();
+      drive.l2r_rsp_err = rng.chance(50);
+    end
 
     // core
     core.quiet = !core_on || cmd_phase != 0 || c + 1 < resume_at;
@@ -259,11 +330,17 @@ class tce_bench;
     bit was_reset = ctl_sync_before;
     ctl_count++;
     ctl_sync_before = in_reset;
+    if (!now_in.rst_ctl_n && ctl_cycle_pin_before) ctl_fall = ctl_count;
+    ctl_cycle_pin_before = now_in.rst_ctl_n;
+    if (ctl_count - ctl_fall < 6) begin
+      ctl_fall_out[ctl_count - ctl_fall] = o;
+      ctl_fall_in[ctl_count - ctl_fall] = now_in;
+    end
 
     if (model.judge) begin
       if (in_reset && (o.axi_awready !== 1'b0 || o.axi_wready !== 1'b0 || o.axi_arready !== 1'b0))
         fail("AXI ready high during control reset");
-      if (was_reset && (o.axi_bvalid !== 1'b0 || o.axi_rvalid !== 1'b0))
+      if ((in_reset || was_reset) && (o.axi_bvalid !== 1'b0 || o.axi_rvalid !== 1'b0))
         fail("AXI response valid during control reset");
     end
     if (in_reset || was_reset || !model.judge) begin
@@ -339,7 +416,7 @@ class tce_bench;
     end
 
     // next control cycle
-    if (w_state == 0 && axi_writes.size() > 0) begin
+    if (w_state == 0 && axi_writes.size() > 0 && ctl_count + 1 >= axi_write_at) begin
       w_op = axi_writes.pop_front();
       w_state = 1;
     end
@@ -351,8 +428,9 @@ class tce_bench;
     drive.axi_bready = rng.chance(bready_percent);
 
     // read a register now and then, so the status logic is seen during traffic
-    if (r_state == 0 && axi_reads.size() == 0 && rng.chance(poll_percent)) axi_read(poll_address());
-    if (r_state == 0 && axi_reads.size() > 0) begin
+    if (r_state == 0 && axi_reads.size() == 0 && ctl_count + 1 >= axi_read_at && rng.chance(poll_percent))
+      axi_read(poll_address());
+    if (r_state == 0 && axi_reads.size() > 0 && ctl_count + 1 >= axi_read_at) begin
       r_op = axi_reads.pop_front();
       r_state = 1;
     end

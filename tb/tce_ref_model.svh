@@ -61,6 +61,7 @@ class tce_ref_model;
   bit eng_sync_before;
   bit ctl_sync;
   longint ctl_reset_enter;
+  longint ctl_clear_at;
   bit fill_expected;
   longint fill_deadline;
 
@@ -202,6 +203,8 @@ class tce_ref_model;
   bit [3:0] inject_col;
   bit [15:0] lost;
   bit [15:0] lost_maybe;
+  bit [15:0] frozen_not_current;
+  bit [15:0] frozen_unsure;
   bit [15:0] enable_maybe;
   bit [5:0] status;
   bit [5:0] status_maybe;
@@ -292,6 +295,7 @@ class tce_ref_model;
     fill_expected = 0;
     // The control domain's first reset acts at its third edge, near cycle 6
     ctl_reset_enter = 6;
+    ctl_clear_at = -1;
     table_valid_at = 0;
     flush_at = 0;
     both_reset();
@@ -380,6 +384,8 @@ class tce_ref_model;
       full_eng[i] = 0;
       full_ctl[i] = 0;
     end
+    frozen_not_current = '0;
+    frozen_unsure = '0;
     clear_engine();
     clear_control();
   endfunction
@@ -416,10 +422,17 @@ class tce_ref_model;
     end
     eng_sync = eng_now;
 
+    // The control registers clear at the next control edge, two engine cycles
+    // after the domain enters reset, so a command accepted in the engine cycle
+    // of the entry still captures the table as it was.
     if (ctl_now && !ctl_sync) begin
       ctl_reset_enter = c;
-      if (!eng_now) clear_control();
+      if (!eng_now) ctl_clear_at = c + 2;
       note("control domain enters reset");
+    end
+    if (c == ctl_clear_at) begin
+      if (!eng_now) clear_control();
+      ctl_clear_at = -1;
     end
     if (!ctl_now && ctl_sync) begin
       note("control domain leaves reset");
@@ -430,11 +443,13 @@ class tce_ref_model;
   function void engine_reset_enter();
     bit [15:0] always_set = '1;
     bit [15:0] ever_set = '0;
-    for (int i = 0; i < 6; i++) begin
+    // The control domain's last sample of NOT_CURRENT is from cycle 1 or 2
+    // after the reset input fell, so the value of this cycle (3) is left out.
+    for (int i = 1; i < 7; i++) begin
       always_set &= not_current_hist[i][15:0];
       ever_set |= not_current_hist[i][15:0];
     end
-    note($sformatf("engine enters reset, NOT_CURRENT %04h", not_current_hist[0][15:0]));
+    note($sformatf("engine enters reset, NOT_CURRENT %04h", not_current_hist[1][15:0]));
     for (int i = 0; i < CONTEXTS; i++) begin
       if (ever_set[i]) begin
         lost[i] = 1'b1;
@@ -444,6 +459,8 @@ class tce_ref_model;
     end
     lost_maybe = ever_set & ~always_set;
     enable_maybe = ever_set & ~always_set;
+    frozen_not_current = always_set;
+    frozen_unsure = ever_set & ~always_set;
     for (int i = 0; i < CONTEXTS; i++) full_eng[i] = full_ctl[i];
     clear_engine();
   endfunction
@@ -480,7 +497,7 @@ class tce_ref_model;
       if (out.sw_ready !== 1'b0) fail("sw_ready not low while the engine is in reset");
       if (out.haz_stall !== 1'b1) fail("haz_stall not high while the engine is in reset");
     end
-    if (eng_sync_before) begin
+    if (eng_sync) begin
       if (out.snap_rd_valid !== 1'b0) fail("snap_rd_valid during engine reset");
       if (out.rest_valid !== 1'b0) fail("rest_valid during engine reset");
       if (out.l2w_valid !== 1'b0) fail("l2w_valid during engine reset");
@@ -1074,15 +1091,15 @@ class tce_ref_model;
     begin
       dut_out_t prior = out_ring[(c + 7) % 8];
       dut_in_t prior_in = in_ring[(c + 7) % 8];
-      if (c > 3 && !eng_sync_before && prior.l2w_valid === 1'b1 && !prior_in.l2w_ready) begin
+      if (c > 3 && !eng_sync && prior.l2w_valid === 1'b1 && !prior_in.l2w_ready) begin
         if (out.l2w_valid !== 1'b1 || out.l2w_addr !== prior.l2w_addr || out.l2w_id !== prior.l2w_id ||
             out.l2w_data !== prior.l2w_data || out.l2w_poison !== prior.l2w_poison)
           fail("L2 write beat changed before it transferred");
       end
     end
 
-    // credit of this cycle
-    if (in.l2w_credit) begin
+    // credit of this cycle, ignored once the engine is in reset
+    if (in.l2w_credit && !eng_sync) begin
       id = int'(in.l2w_credit_id);
       slot_count[id]--;
       uncommitted--;
@@ -1206,8 +1223,8 @@ class tce_ref_model;
       return;
     end
 
-    // responses of this cycle
-    if (in.l2r_rsp_valid) begin
+    // responses of this cycle, ignored once the engine is in reset
+    if (in.l2r_rsp_valid && !eng_sync) begin
       tag = int'(in.l2r_rsp_tag);
       if (!tag_out[tag]) begin
         fail("response for a tag with no read");
@@ -1587,7 +1604,7 @@ class tce_ref_model;
       if (cmd_active && c > cmd_accept) fail("sw_ready high while a command is in progress");
       if (fill_expected) fail("sw_ready high before the zero fill after reset ended");
       if (!table_valid && c > table_valid_at + 4) fail("sw_ready high while table_valid is clear");
-      if (ctl_sync && c > ctl_reset_enter + 4) fail("sw_ready high while the control domain is in reset");
+      if (ctl_sync && c > ctl_reset_enter) fail("sw_ready high while the control domain is in reset");
     end
 
     if (out.sw_done === 1'b1 && !eng_sync_before) begin
@@ -1697,7 +1714,10 @@ class tce_ref_model;
       if (sn_active && sn_start < 0 && sn_slot >= 0) known[8*sn_slot +: 3] = 3'b000;
       t_slots.set(c, slots_value(), known);
     end
-    t_not_current.set(c, {16'b0, not_current_now()});
+    // NOT_CURRENT reads the control domain's copy, which stays frozen while
+    // the engine is in reset
+    if (eng_sync) t_not_current.set(c, {16'b0, frozen_not_current}, ~{16'b0, frozen_unsure});
+    else t_not_current.set(c, {16'b0, not_current_now()});
     t_commands.set(c, 32'(commands_ended));
     t_corrected.put(c, 32'(corrected_lo), 32'(corrected_hi + ahead_corr));
     t_uncorrectable.put(c, 32'(uncorrectable_lo), 32'(uncorrectable_hi + ahead_unc));
@@ -1712,7 +1732,7 @@ class tce_ref_model;
     bit unsure = |(status_maybe & irq_enable);
     if (!judge) return;
     if (ctl_sync) begin
-      if (c > ctl_reset_enter + 2 && irq !== 1'b0) fail("irq_status high during control reset");
+      if (irq !== 1'b0) fail("irq_status high during control reset");
       irq_expect_since = -1;
       return;
     end
