@@ -87,24 +87,42 @@ endef
 bench-random: $(TB_RANDOM_DIR)/tce_tb
 	$(call tb_run_random,$(TB_RANDOM_DIR))
 
-# The RTL with the checks armed from time 0 must fail from a random start
-TB_RANDOM_CASE := tests/cases/bench_random/checks_armed_at_start.sed
-TB_RANDOM_BAD := $(BUILD)/tb-random-selftest
-
-bench-random-selftest:
-	@mkdir -p $(TB_RANDOM_BAD)
-	python3 scripts/checks/mutate.py $(TB_RANDOM_CASE) $(TB_RANDOM_BAD)/rtl
-	verilator $(filter-out -Irtl,$(TB_FLAGS)) -I$(TB_RANDOM_BAD)/rtl --x-initial unique --Mdir $(TB_RANDOM_BAD)/obj \
-	  -o ../tce_tb $$(ls $(TB_RANDOM_BAD)/rtl/*.sv | sort) $(filter-out rtl/%,$(TB_RTL)) $(TB_SOURCES) \
-	  > $(TB_RANDOM_BAD)/build.log 2>&1 || { tail -40 $(TB_RANDOM_BAD)/build.log; exit 1; }
-	@if $(MAKE) --no-print-directory bench-random-runs TB_RANDOM_DIR=$(TB_RANDOM_BAD) > $(TB_RANDOM_BAD)/runs.log 2>&1; then \
-	  cat $(TB_RANDOM_BAD)/runs.log; echo "bench-random-selftest: the bad RTL passed, FAIL"; exit 1; fi; \
-	cat $(TB_RANDOM_BAD)/runs.log; \
-	grep -q 'Assertion failed' $(TB_RANDOM_BAD)/runs.log \
-	  || { echo "bench-random-selftest: the runs failed, but no assertion fired, FAIL"; exit 1; }; \
-	echo "bench-random-selftest: an assertion fired from a random start, PASS"
-
 bench-random-runs:
-	$(call tb_run_random,$(TB_RANDOM_DIR))
+	$(call tb_run_random,$(TB_RUN_DIR))
 
-.PHONY: bench bench-slots2 bench-random bench-random-selftest bench-random-runs
+# Bad RTL
+#
+# Each selftest builds the testbench on a copy of the RTL that a case in
+# tests/cases changes, and passes only when the runs fail with the message
+# that the case is meant to raise.
+TB_SELFTEST_DIR := $(BUILD)/tb-selftest
+
+define tb_build_bad
+	@mkdir -p $(1)
+	python3 scripts/checks/mutate.py $(2) $(1)/rtl
+	verilator $(filter-out -Irtl,$(TB_FLAGS)) -I$(1)/rtl $(3) --Mdir $(1)/obj -o ../tce_tb $$(ls $(1)/rtl/*.sv | sort) \
+	  $(filter-out rtl/%,$(TB_RTL)) $(TB_SOURCES) > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+endef
+
+define tb_expect_failure
+	@if $(MAKE) --no-print-directory $(2) TB_RUN_DIR=$(1) > $(1)/runs.log 2>&1; then \
+	  cat $(1)/runs.log; echo "$(3): the bad RTL passed, FAIL"; exit 1; fi; \
+	cat $(1)/runs.log; \
+	grep -q '$(4)' $(1)/*.log || { echo "$(3): the runs failed, but without '$(4)', FAIL"; exit 1; }; \
+	echo "$(3): the bad RTL failed with '$(4)', PASS"
+endef
+
+bench-runs:
+	$(call tb_run_all,$(TB_RUN_DIR),$(TB_RUN_LIST))
+
+# assertions armed from time 0 must fire from a random start
+bench-random-selftest:
+	$(call tb_build_bad,$(TB_SELFTEST_DIR)/random,tests/cases/bench_random/checks_armed_at_start.sed,--x-initial unique)
+	$(call tb_expect_failure,$(TB_SELFTEST_DIR)/random,bench-random-runs,bench-random-selftest,Assertion failed)
+
+# port overrides that act one edge late must fail the reset timing checks
+bench-reset-selftest:
+	$(call tb_build_bad,$(TB_SELFTEST_DIR)/reset,tests/cases/bench_reset/port_override_late.sed)
+	$(call tb_expect_failure,$(TB_SELFTEST_DIR)/reset,bench-runs TB_RUN_LIST="reset_eng reset_ctl",bench-reset-selftest,reset timing:)
+
+.PHONY: bench bench-slots2 bench-random bench-random-runs bench-runs bench-random-selftest bench-reset-selftest

@@ -560,6 +560,43 @@
   endtask
 
   //----------------------------------------------------------------------
+  // Reset timing at the ports
+  //----------------------------------------------------------------------
+
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  function automatic void expect_port(bit ok, string what);
+    if (!ok) model.fail($sformatf("reset timing: %s", what));
+  endfunction
+
+  // Read a register with polling held off, so that no other read ends after it
+  task automatic read_value(bit [11:0] addr, output bit [31:0] value);
+    int poll = bench.poll_percent;
+    bench.poll_percent = 0;
+    reg_read(addr);
+    value = bench.last_read;
+    bench.poll_percent = poll;
+  endtask
+
+  // Start an engine reset whose input falls in cycle at, and wait until the
+  // zero fill after it has ended
+  task automatic engine_reset_from(longint at, int length);
+    bench.eng_reset_at = at;
+    bench.eng_reset_length = length;
+    while (bench.c <= at + 3) @(stepped);
+    while (model.eng_sync || model.fill_expected) @(stepped);
+    bench.eng_reset_at = -1;
+  endtask
+
+  // Start a control reset whose input falls in control cycle at
+  task automatic control_reset_from(longint at);
+    bench.ctl_reset_at = at;
+    bench.ctl_reset_length = 5;
+    while (bench.ctl_count <= at + 8) @(stepped);
+    bench.ctl_reset_at = -1;
+  endtask
+
+  //----------------------------------------------------------------------
   // Control reset alone
   //----------------------------------------------------------------------
 
@@ -664,8 +701,104 @@
     while (model.eng_sync || model.fill_expected) @(stepped);
     overlap_trial(1);
     overlap_trial(2);
+    control_reset_ports();
     read_status_registers();
     figures(0);
+  endtask
+
+  // One AXI4-Lite access first offered in control cycle 1 after rst_ctl_n
+  // falls is taken in cycle 2, and one first offered in cycle 2 is refused in
+  // cycle 3. Responses valid in cycle 2 are taken or withdrawn.
+  task automatic control_write_read(bit write_first, longint at);
+    bench.axi_write_at = at + (write_first ? 1 : 2);
+    bench.axi_read_at = at + (write_first ? 2 : 1);
+    if (write_first) bench.axi_write(REG_STATUS, 32'h1);
+    else bench.axi_write(REG_IRQ_ENABLE, 32'h3F);
+    bench.axi_read(REG_ID);
+    control_reset_from(at);
+    bench.axi_write_at = 0;
+    bench.axi_read_at = 0;
+    wait_axi();
+    expect_port(bench.ctl_fall_in[2].axi_awvalid && bench.ctl_fall_in[2].axi_arvalid,
+                "AW, W and AR not offered in control cycle 2");
+    for (int j = 3; j < 6; j++)
+      expect_port(bench.ctl_fall_out[j].axi_bvalid === 1'b0 && bench.ctl_fall_out[j].axi_rvalid === 1'b0,
+                  $sformatf("a response in control cycle %0d", j));
+    if (write_first) begin
+      expect_port(bench.ctl_fall_out[2].axi_awready === 1'b1 && bench.ctl_fall_out[2].axi_wready === 1'b1,
+                  "the write offered from control cycle 1 was not taken in cycle 2");
+      expect_port(bench.ctl_fall_out[2].axi_arready === 1'b0 && bench.ctl_fall_out[3].axi_arready === 1'b0 &&
+                  bench.ctl_fall_in[3].axi_arvalid, "the read offered from control cycle 2 was not refused in cycle 3");
+    end else begin
+      expect_port(bench.ctl_fall_out[2].axi_arready === 1'b1, "the read offered from control cycle 1 was not taken in cycle 2");
+      expect_port(bench.ctl_fall_out[2].axi_awready === 1'b0 && bench.ctl_fall_out[3].axi_awready === 1'b0 &&
+                  bench.ctl_fall_out[3].axi_wready === 1'b0 && bench.ctl_fall_in[3].axi_awvalid,
+                  "the write offered from control cycle 2 was not refused in cycle 3");
+    end
+  endtask
+
+  task automatic control_responses(bit take_write, longint at);
+    bench.bready_percent = take_write ? 100 : 0;
+    bench.rready_percent = take_write ? 0 : 100;
+    bench.axi_write_at = at;
+    bench.axi_read_at = at;
+    bench.axi_write(REG_IRQ_ENABLE, 32'h3F);
+    bench.axi_read(REG_ID);
+    control_reset_from(at);
+    bench.axi_write_at = 0;
+    bench.axi_read_at = 0;
+    bench.bready_percent = 85;
+    bench.rready_percent = 85;
+    wait_axi();
+    expect_port(bench.ctl_fall_out[2].axi_bvalid === 1'b1 && bench.ctl_fall_out[2].axi_rvalid === 1'b1,
+                "no write and read response in control cycle 2");
+    expect_port(bench.ctl_fall_in[2].axi_bready == take_write && bench.ctl_fall_in[2].axi_rready == !take_write,
+                "bready and rready in control cycle 2 not as planned");
+    expect_port(bench.ctl_fall_out[3].axi_bvalid === 1'b0 && bench.ctl_fall_out[3].axi_rvalid === 1'b0,
+                "a response in control cycle 3");
+  endtask
+
+  task automatic control_reset_ports();
+    longint at;
+    longint fall_before = bench.ctl_fall_eng;
+    bit [31:0] value;
+
+    progress("control reset with AXI accesses and a SWITCH at its edges");
+    add_context(5, 100, 0);
+    table_ready();
+    read_value(REG_STATUS, value);
+    expect_port(value[0], "context_lost not set before the trial");
+    bench.command_at = NEVER;
+    bench.commands.push_back('{OP_SWITCH, model.running, 5});
+    at = bench.ctl_count + 8;
+    fork
+      control_write_read(1, at);
+      begin
+        while (bench.ctl_fall_eng == fall_before || bench.c <= bench.ctl_fall_eng) @(stepped);
+        bench.command_at = bench.ctl_fall_eng + 6;
+      end
+    join
+    wait_done();
+    bench.command_at = 0;
+    for (int k = 0; k < 7; k++)
+      expect_port(bench.ctl_fall_eng_out[k].sw_ready === 1'b1, $sformatf("sw_ready low in engine cycle %0d", k));
+    expect_port(!bench.ctl_fall_eng_in[5].sw_valid && bench.ctl_fall_eng_in[6].sw_valid,
+                "the SWITCH was not offered in engine cycle 6");
+    expect_port(bench.ctl_fall_eng_out[7].sw_ready === 1'b0, "sw_ready high in engine cycle 7");
+    read_value(REG_STATUS, value);
+    expect_port(!value[0], "the STATUS write taken in control cycle 2 did not clear context_lost");
+
+    progress("control reset with the read taken and the write refused");
+    control_write_read(0, bench.ctl_count + 8);
+    progress("control reset with a write response taken and a read response withdrawn");
+    control_responses(1, bench.ctl_count + 8);
+    progress("control reset with a read response taken and a write response withdrawn");
+    control_responses(0, bench.ctl_count + 8);
+    reg_write(REG_IRQ_ENABLE, 32'h3E);
+    add_context(6, 60, 10);
+    table_ready();
+    switch_to(6);
+    wait_drained();
   endtask
 
   //----------------------------------------------------------------------
@@ -761,8 +894,89 @@
     switch_to(5);
     switch_to(2);
     wait_drained();
+    engine_reset_ports();
     read_status_registers();
     figures(0);
+  endtask
+
+  // Every engine port carries a transfer in cycle 2 after rst_eng_n falls and
+  // refuses from cycle 3. The L2 keeps its side running for three cycles, and
+  // then sends credits and responses that nothing asked for.
+  task automatic engine_reset_ports();
+    longint at;
+    bit [31:0] value;
+
+    progress("engine reset with lookups and a drain at the ports");
+    add_context(6, 100, 0);
+    add_context(7, 100, 0);
+    bench.l2.ready_low = 1;
+    switch_to(6);
+    switch_to(7);
+    bench.l2.ready_low = 0;
+    bench.core_on = 1;
+    bench.core.random_ops = 1;
+    core_profile(8'hFF, 40, 3);
+    cycles(8);
+    bench.l2_reset_lag = 3;
+    bench.reset_noise = 1;
+    at = bench.c + 3;
+    bench.eng_reset_at = at;
+    bench.eng_reset_length = 20;
+    while (!model.eng_sync) @(stepped);
+    reg_read(REG_ID);
+    expect_port(model.eng_sync, "an AXI read took until the engine left reset");
+    engine_reset_from(at, 20);
+    core_stop();
+    bench.reset_noise = 0;
+    for (int k = 0; k < 3; k++)
+      expect_port(bench.eng_fall_in[k].haz_valid, $sformatf("no lookup presented in cycle %0d", k));
+    expect_port(bench.eng_fall_out[2].haz_stall === 1'b0, "the lookup of cycle 0 was stalled");
+    expect_port(bench.eng_fall_out[3].haz_stall === 1'b1, "the lookup of cycle 1 was not stalled");
+    expect_port(bench.eng_fall_out[2].l2w_valid === 1'b1 && bench.eng_fall_in[2].l2w_ready,
+                "no L2 write beat transferred in cycle 2");
+    expect_port(bench.eng_fall_out[3].l2w_valid === 1'b0, "l2w_valid high in cycle 3");
+
+    progress("engine reset with a SWITCH offered in cycle 2");
+    add_context(8, 100, 0);
+    bench.command_at = NEVER;
+    bench.commands.push_back('{OP_SWITCH, model.running, 8});
+    while (bench.cmd_phase != 2) @(stepped);
+    at = bench.c + 3;
+    bench.command_at = at + 2;
+    engine_reset_from(at, 6);
+    bench.command_at = 0;
+    for (int k = 0; k < 3; k++)
+      expect_port(bench.eng_fall_out[k].sw_ready === 1'b1, $sformatf("sw_ready low in cycle %0d", k));
+    expect_port(!bench.eng_fall_in[1].sw_valid && bench.eng_fall_in[2].sw_valid, "the SWITCH was not offered in cycle 2");
+    expect_port(bench.eng_fall_out[3].sw_ready === 1'b0, "sw_ready high in cycle 3");
+    read_value(ctx_reg(8, 2), value);
+    expect_port(value[0], "the dropped SWITCH disabled its incoming context");
+    switch_to(8);
+
+    progress("engine reset in mid-snapshot and mid-fetch");
+    add_context(9, 100, 0);
+    bench.l2.read_min = 4;
+    bench.l2.read_max = 4;
+    issue(OP_SWITCH, 8, 9);
+    engine_reset_from(model.cmd_accept + 30, 6);
+    bench.l2.read_min = 4;
+    bench.l2.read_max = 20;
+    bench.l2_reset_lag = 0;
+    expect_port(bench.eng_fall_out[2].snap_rd_valid === 1'b1, "no snapshot request in cycle 2");
+    expect_port(bench.eng_fall_in[2].snap_valid, "no snapshot data in cycle 2");
+    expect_port(bench.eng_fall_out[3].snap_rd_valid === 1'b0, "snap_rd_valid high in cycle 3");
+    expect_port(bench.eng_fall_out[2].l2r_req_valid === 1'b1 && bench.eng_fall_in[2].l2r_req_ready,
+                "no L2 read request transferred in cycle 2");
+    expect_port(bench.eng_fall_in[2].l2r_rsp_valid, "no L2 read response in cycle 2");
+    expect_port(bench.eng_fall_out[3].l2r_req_valid === 1'b0, "l2r_req_valid high in cycle 3");
+
+    // drains and fetches after the noise show that no stray credit or response counted
+    add_context(10, 100, 0);
+    switch_to(10);
+    add_context(11, 60, 10);
+    switch_to(11);
+    switch_to(10);
+    wait_drained();
   endtask
 
   //----------------------------------------------------------------------
