@@ -578,6 +578,120 @@ engine                      continues; commands in progress use the table
                             entries that they captured
 =========================== ====================================================
 
+Port timing at reset entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cycles below are counted in the clock of the domain that is reset. Edge 1
+is the first rising edge after the reset input falls, and cycle n is the cycle
+that follows edge n, so the input falls in cycle 0. The logic of the domain
+enters reset at edge 3 and first acts on its reset at edge 4. A transfer in
+cycle 2 is sampled at edge 3, while the logic behind the port is still out of
+reset, and from cycle 3 on every port of the domain refuses transfers. No port
+therefore accepts a transfer while the logic behind it is in reset. If the
+input falls too close to a rising edge, the first flop can take it at that
+edge or at the next one, and the whole schedule then moves by one cycle.
+
+An engine reset alone (``rst_eng_n``, cycles of ``clk_eng``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 24 40
+
+   * - Port
+     - Handshake
+     - Refuses from
+     - Transfer offered in cycle 2
+   * - switch commands
+     - ``sw_valid``, ``sw_ready``
+     - cycle 3, ``sw_ready`` low
+     - Taken, then dropped by the reset. It gets no ``sw_done`` and changes no
+       state, and its incoming context is not marked in LOST.
+   * - hazard lookup
+     - ``haz_valid``, ``haz_stall``
+     - cycle 3, ``haz_stall`` high, which stalls every lookup presented from
+       cycle 1 on
+     - The lookup presented in cycle 0 is answered by the lookup rules in
+       cycle 2. If it is not stalled it executes, and its flag updates are then
+       cleared with the tracker.
+   * - L2 write beats
+     - ``l2w_valid``, ``l2w_ready``
+     - cycle 3, ``l2w_valid`` low until the engine leaves reset
+     - A beat taken in cycle 2 is the last one. A beat still waiting in cycle 2
+       is withdrawn in cycle 3, the one case in which a beat leaves the port
+       without a transfer.
+   * - L2 write credits
+     - ``l2w_credit``
+     - cycle 3, credits ignored
+     - Counted, then cleared with every count of uncommitted beats, so no
+       credit from before the reset counts after it.
+   * - L2 read requests
+     - ``l2r_req_valid``, ``l2r_req_ready``
+     - cycle 3, ``l2r_req_valid`` low until the engine leaves reset
+     - A request taken in cycle 2 is the last one.
+   * - L2 read responses
+     - ``l2r_rsp_valid``
+     - cycle 3, responses ignored
+     - Taken and dropped. Nothing of it reaches the restore port.
+   * - snapshot data
+     - ``snap_rd_valid``, ``snap_valid``
+     - cycle 3, ``snap_rd_valid`` low and ``snap_valid`` ignored
+     - The row requested in cycle 0 arrives in cycle 2 and is taken and
+       dropped. Rows requested in cycles 1 and 2 arrive in cycles 3 and 4 and
+       are ignored.
+
+The outputs ``rest_we``, ``rest_poison``, ``trap_valid`` and ``sw_done`` are
+low from cycle 3 as well. The L2 may keep its side of both channels running
+until cycle 2, but it must drop every beat, request and credit from before the
+reset, and must not answer any of them after the engine has left reset. An
+engine reset does not touch the AXI4-Lite channels, whose readies and
+responses keep their timing. Reads of engine registers then return reset
+values, and NOT_CURRENT returns the copy that the control domain froze.
+
+A control reset alone (``rst_ctl_n``, cycles of ``clk_ctl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 24 40
+
+   * - Port
+     - Handshake
+     - Refuses from
+     - Transfer offered in cycle 2
+   * - AW and W
+     - ``axi_awvalid``, ``axi_wvalid``, ``axi_awready``, ``axi_wready``
+     - cycle 3, both readies low
+     - Taken, with no B response. The control registers that it wrote are
+       cleared at edge 4. A write of STATUS, and the enable and ``full`` bits
+       of a CTX_CTRL write, have already reached the engine and stand. A
+       write of ECC_INJECT is cancelled.
+   * - B
+     - ``axi_bvalid``, ``axi_bready``
+     - cycle 3, ``axi_bvalid`` low
+     - A response valid in cycle 2 transfers if ``axi_bready`` is high, and is
+       withdrawn otherwise.
+   * - AR
+     - ``axi_arvalid``, ``axi_arready``
+     - cycle 3, ``axi_arready`` low
+     - Taken, with no R response.
+   * - R
+     - ``axi_rvalid``, ``axi_rready``
+     - cycle 3, ``axi_rvalid`` low
+     - As for B.
+   * - switch commands
+     - ``sw_valid``, ``sw_ready``
+     - the second engine cycle of control cycle 3, ``sw_ready`` low until
+       ``table_valid`` is set again
+     - A command taken in the first engine cycle of control cycle 3 runs with
+       the table entries as they stood before the reset, because the table
+       clears at control edge 4.
+
+The slave raises a ready in the cycle after it sees the valid, so the last
+access that it takes is one first offered in control cycle 1, and one first
+offered in cycle 2 is refused. ``irq_status`` is low from cycle 3. A control
+reset does not touch the other engine ports: lookups, snapshots, restores,
+both L2 channels and the trap keep working, and a command in progress ends
+normally.
+
 Scan
 ----
 
