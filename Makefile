@@ -6,7 +6,7 @@ BUILD ?= build
 THREADS ?= 8
 
 help:
-	@echo "make bench      testbench on the RTL, every run"
+	@echo "make bench      testbench on the RTL, every run, and runs from a random start"
 	@echo "make model      protocol models (outside CI)"
 	@echo "make kit        seven-layer ASAP7 platform under $(BUILD)/kit"
 	@echo "make synth      synthesis at full size"

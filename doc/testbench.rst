@@ -18,6 +18,22 @@ testbench once with Verilator (into ``build/tb`` or ``build/tb-slots2``), runs
 each run from the project's root with ``+period_ns=0.714`` added last, and
 ends with a line ``N passed, N failed``. It fails when any run fails.
 
+``make bench`` then runs ``bench-random``, which repeats ``workload``,
+``reset_ctl``, ``reset_eng`` and ``trap`` from a random start. It builds the
+testbench a second time with ``--x-initial unique`` (into ``build/tb-random``)
+and starts each of those runs with ``+verilator+rand+reset+2`` and
+``+verilator+seed+N`` for N = 1 to 8, so every register, memory and
+uninitialized testbench variable starts from a value that the seed picks. A
+seed changes mostly the state before the first reset, so the target repeats
+few runs with many seeds.
+
+Two targets show the random start and the reset timing checks failing on bad
+RTL from ``tests/cases``. ``bench-random-selftest`` arms the restore assertions from time 0, and must
+see an assertion fire from a random start. ``bench-reset-selftest`` moves the
+ready and stall overrides one edge late, and must see the reset timing checks
+of ``reset_eng`` and ``reset_ctl`` fail. Each builds its own testbench under
+``build/tb-selftest``.
+
 To repeat one run, start the binary from the project's root::
 
    build/tb/tce_tb +test=hazards +seed=1 +period_ns=0.714
@@ -75,7 +91,8 @@ File                        Contents
 ``tb/tce_image.svh``        context image, header and save-area layout
 ``tb/tce_track.svh``        history of register values for reads
 ``tb/tce_rng.svh``          random generator seeded from ``+seed``
-``tb/bench.mk``             the ``bench`` and ``bench-slots2`` targets
+``tb/bench.mk``             the ``bench``, ``bench-slots2`` and ``bench-random``
+                            targets, and the selftests on bad RTL
 =========================== ===================================================
 
 The reference model keeps the true image of every context, the tracker flags
@@ -150,11 +167,14 @@ registers          Control-domain registers are compared exactly, with the
 ``irq_status``     High exactly when a STATUS bit enabled in IRQ_ENABLE is set,
                    once that has been stable for 12 cycles, and low in a
                    control reset.
-reset              The ready and stall overrides hold from the edge that
-                   enters reset, registered valids are low from the next
-                   cycle, and every control output is known afterwards. The
+reset              The ready and stall overrides and the valids are forced
+                   from the edge that enters reset (cycle 3 after the input
+                   falls), credits and read responses are ignored from then
+                   on, and every control output is known afterwards. The
                    zero fill writes 64 rows, one a cycle, with ``rest_we`` =
-                   11.
+                   11. ``sw_ready`` and ``irq_status`` are low from the
+                   engine cycle after the control domain enters reset. The
+                   timing trials below check each port in cycles 2 and 3.
 ================== ============================================================
 
 Runs
@@ -213,14 +233,25 @@ Runs
      - A control reset during a fetch, with a SWITCH, an AXI read and an AXI
        write waiting for the first cycle after it. The table is rewritten
        without bit 31 and must keep every ``full`` bit. Then a control reset
-       with no traffic.
-     - R9, S4
+       with no traffic. Four timing trials follow. In the first, a STATUS
+       write is first offered in control cycle 1, a read in cycle 2, and a
+       SWITCH in the engine cycle in which the domain enters reset. The
+       second offers the read from cycle 1 and the write from cycle 2. The
+       third has a write and a read taken in cycle 1, with the write response
+       taken in cycle 2 and the read response left, and the fourth the
+       reverse.
+     - R9, S4, reset timing
    * - ``reset_eng``
      - An engine reset in mid-fetch with a lookup of tile 7 every cycle, then
        LOST, the table, RUNNING and STATUS, a SWITCH out of the disabled
        context, an engine reset with no traffic and a SWITCH waiting for the
-       first cycle after it, and a switch-in of a lost context.
-     - R10, R11, S3, S6
+       first cycle after it, and a switch-in of a lost context. Three timing
+       trials follow, with the L2 running on for three cycles of each reset.
+       The first has lookups and a drain, and stray credits and responses
+       from cycle 3. The second offers a SWITCH in cycle 2, and the third
+       resets a snapshot and a fetch at a read latency of 4 cycles. Drains
+       and fetches follow.
+     - R10, R11, S3, S6, reset timing
    * - ``ecc``
      - A one-shot single-bit injection (one corrected word), injection on 64
        back-to-back rows, a double-bit injection before a staged restore, the
@@ -235,6 +266,53 @@ Runs
 
 At two staging slots ``bench-slots2`` leaves out ``round_robin``, which needs
 four slots to keep five contexts staged.
+
+Reset timing
+------------
+
+The timing trials place each reset so that its input falls in cycle 0 of a
+known cycle count, and hold a command or an AXI access until a chosen cycle.
+The bench keeps the ports of the first cycles after each reset input falls,
+and the run then checks them against the tables of port timing at reset
+entry in the Interface page. A failed check prints a line with
+``reset timing:``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Checked
+   * - ``sw_``, engine reset
+     - ``sw_ready`` high in cycles 0 to 2 and low in cycle 3. The SWITCH
+       offered first in cycle 2 is taken, gets no ``sw_done``, leaves its
+       incoming context enabled, and a later switch to it fetches its image.
+   * - ``haz_``
+     - Lookups in cycles 0 to 2, the lookup of cycle 0 answered unstalled in
+       cycle 2, and the stall high in cycle 3.
+   * - ``l2w_``
+     - A beat transferred in cycle 2 and ``l2w_valid`` low in cycle 3.
+       Credits from cycle 3 to the end of the reset are stray, and the drains
+       after the reset must still keep their counts.
+   * - ``l2r_``
+     - A request transferred in cycle 2 and ``l2r_req_valid`` low in cycle 3,
+       a response in cycle 2, and stray responses from cycle 3. Only the zero
+       fill may reach the restore port afterwards.
+   * - ``snap_``
+     - A request in cycle 2, data in cycle 2, and no request in cycle 3.
+   * - AXI4-Lite
+     - AW and W, or AR, first offered in control cycle 1 are taken in cycle
+       2, and first offered in cycle 2 they are refused in cycle 3. No response
+       comes in cycles 3 to 5. B and R valid in cycle 2 are taken with the
+       ready high and withdrawn with it low. A STATUS write taken in cycle 2
+       clears ``context_lost``.
+   * - ``sw_``, control reset
+     - ``sw_ready`` high in engine cycles 0 to 6 after ``rst_ctl_n`` falls and
+       low in engine cycle 7. The SWITCH offered in cycle 6 is taken and runs
+       on the table as it was.
+   * - other domain
+     - An AXI read is answered during an engine reset. During a control reset
+       the SWITCH restores from L2 and ends normally.
 
 Figures
 -------
@@ -263,12 +341,26 @@ at half rate, which gives 127.
 Results on the RTL
 ------------------
 
-The runs were last made on the RTL of commit 74edebd. Every run passes at
-four slots and at two slots in Verilator, with seeds 1 to 4 at four slots and
-1 to 6 at two. The eleven runs at four slots take about 1.9 s of wall time
-together (the workload 0.55 s), and the ten at two slots about 1.6 s. In the
-four-state simulator every run ends with ``BENCH PASS`` and the simulator
-exits 0.
+The runs were last made on the RTL and testbench of commit b2e16e3. In
+Verilator every run passes at four slots with seeds 1 to 6, and at two slots
+with seeds 1 to 6 except ``workload`` with seed 5, which fails at cycle 5202
+with ``read issued for slice 5, which a grant had cleared``. The RTL and
+testbench of commit b16b629 fail the same way, so that miss is older than
+the reset timing trials and is still open. The eleven runs at four slots take about
+2 s of wall time together (the workload 0.5 s), and the ten at two slots about
+1.5 s. ``bench-random`` passes its 32 runs in about 5 to 7 s, after a build of
+about 100 s on three jobs. In the four-state simulator every run ends with
+``BENCH PASS`` with seed 1, and ``reset_ctl`` and ``reset_eng`` also with
+seeds 2 to 4.
+
+Before the assertions waited for their domain's reset, four of eleven runs
+from a random start failed in the first cycle on an assertion in
+``tce_restore``, ``tce_snapshot``, ``tce_staging`` or ``tce_drain``, for
+three of five seeds. The reset timing trials first failed in ``reset_eng``
+on the SWITCH offered in cycle 2: the model marked its incoming context lost
+from NOT_CURRENT of cycle 3, which the control domain never samples, and the
+four-state simulator showed a poll read of NOT_CURRENT that returned the
+copy frozen during a 20-cycle reset. The model was corrected in both places.
 
 On the earlier RTL of commit 8b0a363, ``reset_eng`` failed at cycle 1977:
 after an engine reset that began four cycles after the SWITCH 5 to 1 of cycle
@@ -358,3 +450,13 @@ Known weaknesses
 * Contexts lost in an engine reset are not restored again with their old
   images, so their L2 contents after the reset are not checked.
 * Only overlapping resets at power-up are run.
+* The trials take the reset input low well away from a clock edge, so the
+  case in which the first flop takes the fall one edge later is not run.
+* A CTX_CTRL or ECC_INJECT write taken in control cycle 2 of a control reset
+  is not run, so the engine-side effects that the Interface page gives for
+  them rest on the RTL alone. Only the STATUS write is checked.
+* The end of a reset is checked as before, with the zero fill and the first
+  cycle after it, but not port by port like its entry.
+* The random start repeats four runs with eight seeds. It runs on the RTL
+  only, and assertions before the first reset are not judged by design.
+* ``workload`` with seed 5 at two slots fails (see Results on the RTL).
