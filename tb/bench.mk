@@ -2,6 +2,7 @@
 
 TB_DIR := $(BUILD)/tb
 TB_SLOTS2_DIR := $(BUILD)/tb-slots2
+TB_RANDOM_DIR := $(BUILD)/tb-random
 TB_SOURCES := tb/tce_tb_pkg.sv tb/tce_tb.sv
 TB_INCLUDES := $(wildcard tb/*.svh)
 TB_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard sim/macros/*.v)) $(sort $(wildcard sim/cells/*.v))
@@ -47,8 +48,82 @@ endef
 
 bench: $(TB_DIR)/tce_tb
 	$(call tb_run_all,$(TB_DIR),$(TB_RUNS))
+	@$(MAKE) --no-print-directory bench-random
 
 bench-slots2: $(TB_SLOTS2_DIR)/tce_tb
 	$(call tb_run_all,$(TB_SLOTS2_DIR),$(TB_RUNS_SLOTS2))
 
-.PHONY: bench bench-slots2
+# Random start
+#
+# The power-up state is all that a seed changes, so the runs that repeat it are
+# few and the seeds many. Each register, memory and testbench variable starts
+# from a value that the seed picks.
+TB_RANDOM_RUNS := workload reset_ctl reset_eng trap
+TB_RANDOM_SEEDS := 1 2 3 4 5 6 7 8
+
+$(TB_RANDOM_DIR)/tce_tb: $(TB_SOURCES) $(TB_INCLUDES) $(TB_RTL)
+	@mkdir -p $(TB_RANDOM_DIR)
+	verilator $(TB_FLAGS) --x-initial unique --Mdir $(TB_RANDOM_DIR)/obj -o ../tce_tb $(TB_RTL) $(TB_SOURCES) \
+	  > $(TB_RANDOM_DIR)/build.log 2>&1 || { tail -40 $(TB_RANDOM_DIR)/build.log; exit 1; }
+
+define tb_run_random
+	@passed=0; failed=0; start=$$(date +%s%N); \
+	for run in $(TB_RANDOM_RUNS); do \
+	  for seed in $(TB_RANDOM_SEEDS); do \
+	    log=$(1)/$$run.$$seed.log; \
+	    $(1)/tce_tb +test=$$run +verilator+rand+reset+2 +verilator+seed+$$seed $(TB_PERIOD) > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	      passed=$$((passed + 1)); echo "PASS $$run seed $$seed"; \
+	    else \
+	      failed=$$((failed + 1)); echo "FAIL $$run seed $$seed"; grep -m 5 -E 'ERROR|Error' $$log; \
+	    fi; \
+	  done; \
+	done; \
+	echo "wall time $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+bench-random: $(TB_RANDOM_DIR)/tce_tb
+	$(call tb_run_random,$(TB_RANDOM_DIR))
+
+bench-random-runs:
+	$(call tb_run_random,$(TB_RUN_DIR))
+
+# Bad RTL
+#
+# Each selftest builds the testbench on a copy of the RTL that a case in
+# tests/cases changes, and passes only when the runs fail with the message
+# that the case is meant to raise.
+TB_SELFTEST_DIR := $(BUILD)/tb-selftest
+
+define tb_build_bad
+	@mkdir -p $(1)
+	python3 scripts/checks/mutate.py $(2) $(1)/rtl
+	verilator $(filter-out -Irtl,$(TB_FLAGS)) -I$(1)/rtl $(3) --Mdir $(1)/obj -o ../tce_tb $$(ls $(1)/rtl/*.sv | sort) \
+	  $(filter-out rtl/%,$(TB_RTL)) $(TB_SOURCES) > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+endef
+
+define tb_expect_failure
+	@if $(MAKE) --no-print-directory $(2) TB_RUN_DIR=$(1) > $(1)/runs.log 2>&1; then \
+	  cat $(1)/runs.log; echo "$(3): the bad RTL passed, FAIL"; exit 1; fi; \
+	cat $(1)/runs.log; \
+	grep -q '$(4)' $(1)/*.log || { echo "$(3): the runs failed, but without '$(4)', FAIL"; exit 1; }; \
+	echo "$(3): the bad RTL failed with '$(4)', PASS"
+endef
+
+bench-runs:
+	$(call tb_run_all,$(TB_RUN_DIR),$(TB_RUN_LIST))
+
+# assertions armed from time 0 must fire from a random start
+bench-random-selftest:
+	$(call tb_build_bad,$(TB_SELFTEST_DIR)/random,tests/cases/bench_random/checks_armed_at_start.sed,--x-initial unique)
+	$(call tb_expect_failure,$(TB_SELFTEST_DIR)/random,bench-random-runs,bench-random-selftest,Assertion failed)
+
+# port overrides that act one edge late must fail the reset timing checks
+bench-reset-selftest:
+	$(call tb_build_bad,$(TB_SELFTEST_DIR)/reset,tests/cases/bench_reset/port_override_late.sed)
+	$(call tb_expect_failure,$(TB_SELFTEST_DIR)/reset,bench-runs TB_RUN_LIST="reset_eng reset_ctl",bench-reset-selftest,reset timing:)
+
+.PHONY: bench bench-slots2 bench-random bench-random-runs bench-runs bench-random-selftest bench-reset-selftest
