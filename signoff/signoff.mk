@@ -20,6 +20,7 @@ ci-steps:
 	@echo "setup kit-check check-kit"
 	@echo "function function signoff-function $(ci_function)"
 	@echo "bench bench-slots2 bench-slots2 $(ci_bench)"
+	@echo "bench bench-random bench-random $(ci_bench)"
 	@echo "flow synth synth $(ci_flow)"
 	@echo "flow place place $(ci_flow)"
 	@echo "flow floorplan-check check-floorplan $(ci_flow)"
@@ -51,5 +52,6 @@ signoff:
 	$(MAKE) --no-print-directory kit
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; exit $$status
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-routed check-slack || status=1; exit $$status
