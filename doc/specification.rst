@@ -357,7 +357,7 @@ Scan
 ~~~~
 
 A scan chain holds at most 400 flops, all of one clock. The top level provides
-``SCAN_CHAINS`` = 64. In the layout of run main (route-7, RTL 0e65e34) the
+``SCAN_CHAINS`` = 64. In the layout of route-8 (RTL 0e65e34) the
 chains are stitched by location after global placement:
 
 ========= ======== ============ ==================
@@ -386,11 +386,14 @@ core at 56%                        45,980 um2
 ================================== ==================================
 
 A core of 2h by h with 2h x h = 45,980 um2 gives h = 151.6 um, so the plan's
-core was 304 by 152 um. The floorplan stage sizes the core from the netlist
-that it reads. With the 12,584 um2 of cells of the RTL of 0e65e34 and
-15,249 um2 of macros, run main has a utilization of 55.97% at the floorplan
-in a core of 316.44 by 157.14 um (582 rows of 5,860 sites). The die is 318.6
-by 159.3 um (50,753 um2) with a margin of 1.08 um on each side.
+core was 304 by 152 um. At the RTL freeze (0e65e34) the floorplan sized the
+core once more from the netlist that it read: 12,584 um2 of cells and
+15,249 um2 of macros at 56% gave a core of 316.44 by 157.14 um (582 rows of
+5,860 sites), and with a margin of 1.08 um on each side a die of 318.6 by
+159.3 um (50,753 um2). That outline is now fixed. The floorplan stage takes
+the die as given, fits the rows and sites into it, and reports the
+utilization that results (55.97%). The floorplan check fails if it leaves
+56% by more than half a point.
 
 South edge pins
 ~~~~~~~~~~~~~~~
@@ -479,36 +482,41 @@ Clock trees and routed timing
 Both clock trees are built on M4 to M7 from pins near the middle of the north
 edge. The port budgets count from the mean arrival of each clock, so the
 registers of each port are held within 30 ps of that mean. The figures below
-are from the routed layout of run main (route-7, RTL 0e65e34) on the flow's own
-extraction, with the macros' typical-only Liberty, so the macro paths in them
-are estimates.
+are from the routed layout of route-8 (RTL 0e65e34, flow 13390fa), on the
+wires as sign-off extracts them, with the macros' typical-only Liberty, so the
+macro paths in them are estimates.
 
 ========= ====== ======= =============== ======= ======================
 Clock     Corner Sinks   Mean insertion  Skew    Port registers from
                          (flops)         (flops) the mean
 ========= ====== ======= =============== ======= ======================
-clk_eng   SS     22,137  314.4 ps        27.5 ps -9.5 to +8.8 ps
-clk_eng   TT     22,137  236.4 ps        20.3 ps -7.9 to +6.8 ps
-clk_eng   FF     22,137  192.3 ps        19.9 ps -9.2 to +6.0 ps
-clk_ctl   SS     802     317.3 ps        6.4 ps  -4.2 to +1.0 ps
-clk_ctl   TT     802     237.0 ps        5.2 ps  -3.1 to +1.3 ps
-clk_ctl   FF     802     190.1 ps        4.9 ps  -2.6 to +1.6 ps
+clk_eng   SS     22,137  315.3 ps        26.4 ps -8.6 to +8.1 ps
+clk_eng   TT     22,137  238.1 ps        20.4 ps -7.4 to +8.2 ps
+clk_eng   FF     22,137  194.6 ps        23.6 ps -9.0 to +8.7 ps
+clk_ctl   SS     802     318.3 ps        5.6 ps  -3.4 to +1.2 ps
+clk_ctl   TT     802     238.1 ps        4.8 ps  -2.6 to +1.4 ps
+clk_ctl   FF     802     191.2 ps        4.7 ps  -2.3 to +1.6 ps
 ========= ====== ======= =============== ======= ======================
 
 The 282 clock gates and the 44 macros hang on ``clk_eng`` as well. The largest
-clock pin slew is 45.3 ps at SS and 37.9 ps at TT, against 60 ps at TT.
+clock pin slew is 43.3 ps at SS and 37.5 ps at TT, against 60 ps at TT.
 
 ========= ============ =========== ============ ===========
 Corner    func setup   func hold   shift setup  shift hold
 ========= ============ =========== ============ ===========
-SS        31.6 ps      22.3 ps     684.8 ps     22.3 ps
-TT        131.1 ps     15.0 ps     695.4 ps     15.0 ps
-FF        170.5 ps     10.1 ps     701.6 ps     10.1 ps
+SS        29.0 ps      18.0 ps     685.1 ps     18.0 ps
+TT        136.2 ps     15.7 ps     695.6 ps     15.7 ps
+FF        172.3 ps     7.5 ps      701.7 ps     7.5 ps
 ========= ============ =========== ============ ===========
 
-The worst setup path at SS runs from the snapshot's zero-row register to its
-saved zero flags, and the worst hold path at FF from one entry of a drain
-FIFO group to the next.
+The worst setup path at SS runs from a drain group's read select to its output
+register, and the worst hold path at FF from a restore port register into an
+entry of a drain FIFO group. Every macro input keeps at least 14.2 ps of hold at FF.
+The repairs aim the macro inputs 7 ps above the flow's 10 ps margin, because
+the layout tool's own extraction, which they use, reads about 12% more wire
+capacitance than sign-off's (route-8). The final figures above are taken on
+sign-off's extraction and came within 0.9 ps of sign-off's own at every macro
+input.
 Sign-off times the same layout with its own extraction and 5% OCV, and its
 figures are in the Runs table of the README.
 
@@ -538,7 +546,7 @@ column of global-routing cells, where their M4 landing pads took enough
 tracks to overflow the horizontal capacity of the south band (route-4).
 
 The last column is the project's strap share check on the final layout of
-run main (route-7). It counts a track as blocked when a wire of minimum width
+route-8. It counts a track as blocked when a wire of minimum width
 on it would break the spacing that the width of the strap requires. The
 flow's own count uses the minimum spacing of the layer and counts stripes
 only, and gives 0%, 6.8%, 14.3% and 12.7%. Every layer is within 20% by

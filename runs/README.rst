@@ -3,7 +3,10 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is the worst
 at the slow corner (SS, ``func``) and hold the worst at the fast corner (FF),
-both from the flow's own extraction unless the row says sign-off. Overflow is
+both from the flow's own extraction unless the row says sign-off. From
+route-8 on, the flow's final figures are taken on the wires as sign-off
+extracts them, and route-8's hold of +7.5 ps is a flop path where sign-off
+reads +7.6 ps. Overflow is
 global routing's count against its adjusted capacity, after its last pass
 (from route-3 on, the incremental route just before detailed routing).
 The record of each run is the ``.rst`` file of its name.
@@ -22,6 +25,7 @@ route-4 (cand1)    0e65e34   GDS              +10.5     0         +11.9    78   
 route-5 (main)     0e65e34   GDS              +10.5     0         +11.9    78         0     31,749
 route-6 (main)     0e65e34   GDS              +33.6     0         +10.1    2          0     31,558
 route-7 (main)     0e65e34   GDS              +31.6     0         +10.1    0          0     31,515
+route-8 (r8)       0e65e34   GDS              +29.0     0         +7.5     1          0     31,661
 signoff-1          edec58b   sign-off, part   pass      pass      pass     --         open  31,812
 signoff-2          0e65e34   sign-off, whole  +41.0     0         +8.1     --         0     31,609
 signoff-3          0e65e34   sign-off, pass   +19.7     0         +11.6    --         0     31,749
@@ -36,11 +40,14 @@ on route-7).
 Synthesis slack is the synthesis estimate with ideal clocks. Placement rows have ideal clocks. Area is cells and macros in
 the core, without fill.
 
-The routed figures of route-7, from ``runs/flow/``: clock insertion at SS is
-314 ps mean on ``clk_eng`` (27.5 ps of skew over 22,137 flops) and 317 ps on
-``clk_ctl``. The port registers arrive within -9.5 to +8.8 ps of the mean on
-``clk_eng`` and -4.2 to +1.0 ps on ``clk_ctl``, against a limit of 30 ps.
+The routed figures of route-8, from ``runs/flow/``: clock insertion at SS is
+315 ps mean on ``clk_eng`` (26.4 ps of skew over 22,137 flops) and 318 ps on
+``clk_ctl``. The port registers arrive within -8.6 to +8.1 ps of the mean on
+``clk_eng`` and -3.4 to +1.2 ps on ``clk_ctl``, against a limit of 30 ps.
 Shift mode has over 680 ps of setup slack and the same hold as ``func``.
+Every macro input keeps at least 14.2 ps of hold at FF. The DRC coverage runs
+are recorded in ``drc-1.rst`` and the testbench work after the freeze in
+``verification-1.rst``.
 
 The pictures in ``runs/flow`` are made from the routed DEF by ``make
 picture``. ``layout.png`` comes from ``scripts/picture.py``. It shows the
@@ -50,4 +57,4 @@ fields of both edges, with the M5, M6 and M7 straps of one window magnified
 below the block. ``congestion.png`` comes from ``scripts/congestion.tcl`` and
 shows the placement density of the cells, with its scale, under the macros
 and the clock nets. Both files carry the name of their script in a PNG
-comment. The pictures now in ``runs/flow`` are of route-7.
+comment. The pictures now in ``runs/flow`` are of route-8.
