@@ -198,13 +198,12 @@ and run on the same RTL. V2 changes no output, as its row shows.
      - Control logic is placed east of the tiers with the scoreboard beside the
        ``haz_`` pins, and the reorder buffer is four facing pairs.
      - the floorplan check in CI, global-route overflow
-     - The floorplan check passes 21 of its 21 items on route-7 (RTL
-       0e65e34). Global routing left overflow against its adjusted
-       capacity before detailed routing (5,919 tracks in run f3e, 131 in
-       route-3, 78 in route-5, 2 in route-6, none in route-7), with no
-       gcell edge short of real tracks. Detailed routing ended with 0
-       violations in each run. Route-7 leaves no edge over capacity before
-       detailed routing (RTL 0e65e34).
+     - The floorplan check passes 21 of its 21 items on route-8 (RTL
+       0e65e34), and 26 of 26 on its routed DEF. Global routing left
+       overflow against its adjusted capacity before detailed routing
+       (5,919 tracks in run f3e, 131 in route-3, 78 in route-5, 2 in
+       route-6, none in route-7, 1 in route-8), with no gcell edge short of
+       real tracks. Detailed routing ended with 0 violations in each run.
    * - R17
      - SWITCH 3 to 3 restored context 3 from a slot not yet written or from an
        older save in L2.
@@ -218,9 +217,11 @@ and run on the same RTL. V2 changes no output, as its row shows.
      - minor
      - The macro channels leave room for hold buffers.
      - hold at the fast corner after the clock tree
-     - passed: signoff-5 slack, hold in both modes at SS, TT and FF, worst
-       +7.0 ps at a staging macro input (0e65e34, route-7, signoff-5); macro paths are
-       estimates on typical-only views
+     - passed: signoff-6 slack, hold in both modes at SS, TT and FF, worst
+       +7.6 ps at a flop, and at least +14.3 ps at every macro input (0e65e34,
+       route-8, signoff-6). The flow guards the macro inputs for the 12% of
+       extra capacitance that its repairs' extraction reads (route-8). Macro
+       paths are estimates on typical-only views.
    * - S1
      - A context moved to another core, or a number reused, was restored from
        an old CLEAN staging slot.

@@ -111,8 +111,8 @@ Power
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from sign-off run signoff-5 on layout run route-7, at
-TT with the activity of the testbench's workload run (9,391 ns, 1,610 nJ).
+The figures below come from sign-off run signoff-6 on layout route-8, at TT
+with the activity of the testbench's workload run (9,391 ns, 1,612 nJ).
 Sign-off adds a fixed 1.8 mW for each of the 36 staging macros and 2.4 mW for
 each of the 8 reorder-buffer macros, 84.0 mW in all, to what the macros'
 Liberty gives, as the requirements ask for the IR drop. That allowance is
@@ -121,20 +121,20 @@ part of the total and of the macro row.
 ============================= =========
 Figure                        mW
 ============================= =========
-total (``power_mw``)          171.5
+total (``power_mw``)          171.7
 of it, the macro allowance    84.0
-internal                      65.8
-switching                     15.9
+internal                      65.9
+switching                     16.0
 leakage                       5.8
 clock network                 12.1
-sequential cells              21.3
-combinational cells           10.1
+sequential cells              21.4
+combinational cells           10.3
 macros, allowance included    127.9
 ============================= =========
 
-Leakage is measured at two corners. At TT it is 5.76 mW (signoff-5). At SS
-the flow's final power report of route-7 gives 6.29 mW, of which 5.67 mW is
-the macros' and 0.62 mW the standard cells'. The macros have a typical view
+Leakage is measured at two corners. At TT it is 5.75 mW (signoff-6). At SS
+the flow's final power report of route-8 gives 6.28 mW, of which 5.67 mW is
+the macros' and 0.61 mW the standard cells'. The macros have a typical view
 only, so their leakage is the same at every corner.
 
 Grid
@@ -161,7 +161,7 @@ extent                        y = 1.071 um to 158.229 um (VDD) and
 ============================= ==============================================
 
 The block is signed off alone, so its own limit is the whole 3% of the supply
-per rail, measured from the M7 straps. signoff-5 measured 0.74% on VDD and
+per rail, measured from the M7 straps. signoff-6 measured 0.74% on VDD and
 0.81% on VSS. Because the drops of the levels add, the block claims 1% of the
 3% budget, which covers its measured drop. The chip's grid down to the
 block's M7 straps must then stay within 2%.
@@ -176,18 +176,18 @@ Clock pins
 
 The timing models give the clock pin capacitance and the insertion delay to
 the registers, as the shortest and longest clock tree path at 0 ps input
-slew. The mean arrival is that of the clock report of route-7, midway between
+slew. The mean arrival is that of the clock report of route-8, midway between
 early and late, with the constraints' driving cell on the clock pin.
 
 ======== ======== ============ ============== ============== ===============
 Corner   Clock    Pin cap fF   Shortest ps    Longest ps     Mean arrival ps
 ======== ======== ============ ============== ============== ===============
-SS       clk_eng  2.81         255.6          295.2          291.5
-SS       clk_ctl  0.64         282.7          298.0          296.8
-TT       clk_eng  2.99         192.6          222.1          219.6
-TT       clk_ctl  0.67         212.1          223.4          222.0
-FF       clk_eng  3.27         157.7          183.3          179.1
-FF       clk_ctl  0.71         170.7          180.2          178.3
+SS       clk_eng  2.80         259.1          296.4          292.4
+SS       clk_ctl  0.62         284.6          299.2          297.8
+TT       clk_eng  2.98         196.6          226.1          221.3
+TT       clk_ctl  0.65         213.6          224.6          223.1
+FF       clk_eng  3.26         159.7          188.7          181.2
+FF       clk_ctl  0.70         172.1          181.4          179.3
 ======== ======== ============ ============== ============== ===============
 
 Hand-off set
@@ -199,7 +199,8 @@ the checks below first, and it fails unless the sign-off report
 ``build/signoff/tce/report.json`` gives SIGNOFF PASS on the same DEF and GDS
 and ``rtl/``, ``flow/`` and ``constraints/`` have no uncommitted change.
 ``make handoff HANDOFF_DRAFT=1`` writes a draft, which its manifest names as
-one. The set of route-7 is checked against signoff-5 (RTL 0e65e34).
+one. The set of route-8, rebuilt from a clean checkout of 72a171e, was built
+and checked there against signoff-6 (RTL 0e65e34 with 8a9820a).
 
 =========================== ============================================== ===============
 File                        Content                                        Written by
@@ -274,13 +275,15 @@ the interface report on their bad inputs under ``tests/cases/`` and passes
 only when each fails for the expected reason. The bad timing model is written
 by the views script without parasitics.
 
-On route-7 the model check passes at all three corners for setup and hold.
-The largest difference at the worst port of an interface is 7.0 ps (the trap
-output at SS, where the model is optimistic), and the next is 4.7 ps (the
-L2 write inputs, hold at SS). The model written without parasitics fails 30
-of the 32 comparisons at SS, by up to 228 ps. The two that it passes (switch
-inputs for setup, 9.5 ps off, and AXI4-Lite inputs for hold, 7.8 ps off) show
-that a tolerance much wider than 10 ps would let such a model through.
+On route-8, rebuilt in the clean checkout of signoff-6, the model check
+passes all 96 comparisons at the three corners for setup and hold. The
+largest difference at the worst port of an interface is 7.7 ps (the trap
+output at SS, where the model is optimistic), and the next is 2.7 ps (the
+tile inputs, setup at SS). On route-7 the model written without parasitics
+failed 30 of the 32 comparisons at SS, by up to 228 ps. The two that it
+passed (switch inputs for setup, 9.5 ps off, and AXI4-Lite inputs for hold,
+7.8 ps off) show that a tolerance much wider than 10 ps would let such a
+model through.
 
 Tolerance of the model check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,13 +294,13 @@ format leaves out two things:
 * Each port's net inside the block becomes one capacitance on the model's
   pin. Your driver then sees all of it, where the block's own timing sees part
   of it behind the wire's resistance. This makes the model pessimistic at
-  inputs with long nets, by up to 16.6 ps at one tile input (``snap_data[763]``)
-  at SS, but by under 1 ps at the worst port of every interface.
+  inputs with long nets, by up to 19.1 ps at one tile input (``snap_data[763]``)
+  at SS on route-8, but by under 3 ps at the worst port of every interface.
 * One arc stands for all paths behind an output pin and edge. At
-  ``trap_valid`` it comes out 7.0 ps optimistic at SS.
+  ``trap_valid`` it comes out 7.7 ps optimistic at SS on route-8.
 
 Table interpolation adds under 1 ps. The tolerance must lie above these
-errors at the worst port of an interface, 7.0 ps on route-7. It must also
+errors at the worst port of an interface, 7.7 ps on route-8. It must also
 stay below the margin that an unseen error could use up: the flow repairs
 hold to 10 ps on every endpoint (``hold_margin``), and an error of the model
 larger than that could hide a hold miss on a boundary path that the block
@@ -309,25 +312,26 @@ Per-interface timing
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` also writes ``reports/interfaces.txt`` in the layout run's
-folder, from the routed netlist and the flow's SPEF in OpenSTA. On route-7:
+folder, from the routed netlist and the flow's SPEF in OpenSTA, which is
+extracted as sign-off extracts it. On route-8:
 
 ============================ ========= ========== ========= ===============
 Interface                    Budget ps Setup SS   Hold FF   Hold FF, shift
 ============================ ========= ========== ========= ===============
-tile snapshot and restore    280       +31.1      +11.6     +47.0
-switch commands              280       +60.2      +13.2     +15.1
-hazard lookup                300       +69.0      +15.7     +17.6
-L2 write                     350       +56.7      +20.4     +22.3
-L2 read                      350       +57.4      +12.5     +20.7
-AXI4-Lite                    600       +162.2     +10.4     +10.4
-trap                         280       +142.9     +55.9     +54.1
-interrupt                    280       +858.5     +61.6     +61.6
-scan chains                  280       +173.1     +11.3     +11.3
+tile snapshot and restore    280       +91.9      +10.2     +40.0
+switch commands              280       +59.3      +14.3     +15.7
+hazard lookup                300       +66.1      +16.2     +17.6
+L2 write                     350       +62.1      +19.0     +20.5
+L2 read                      350       +64.7      +14.7     +18.7
+AXI4-Lite                    600       +174.6     +10.6     +10.6
+trap                         280       +185.2     +56.4     +55.0
+interrupt                    280       +856.7     +61.7     +61.7
+scan chains                  280       +175.6     +11.4     +12.3
 ============================ ========= ========== ========= ===============
 
-Register paths on ``clk_ctl`` have +348.8 ps of setup at SS and +16.9 ps of
-hold at FF. From ``clk_eng`` to ``clk_ctl`` they have +154.4 and +20.4 ps,
-and from ``clk_ctl`` to ``clk_eng`` +126.0 and +28.7 ps. 15,008 of the
+Register paths on ``clk_ctl`` have +376.3 ps of setup at SS and +16.5 ps of
+hold at FF. From ``clk_eng`` to ``clk_ctl`` they have +169.8 and +22.5 ps,
+and from ``clk_ctl`` to ``clk_eng`` +150.7 and +23.6 ps. 15,008 of the
 22,895 flops (65.6%) take their clock through one of the 282 clock gates.
 In shift mode the timer passes no clock edge through a clock gate whose test
 enable is held at 1, so the shift column leaves out the flops behind gates.
