@@ -15,7 +15,8 @@ MACRO_CELLS = $(shell sed -n 's/^set \(staging\|rob\)_master //p' flow/settings.
 
 # Key the block's own timing on the layout and the constraints
 $(FLOW_DIR)/.timing.inputs: FORCE $(FLOW_DIR)/.finish.inputs
-	@scripts/content_stamp.sh $@ scripts/block_timing.tcl scripts/port_slack.tcl $(FLOW_SDC) $(FLOW_SDC_SHIFT) \
+	@scripts/content_stamp.sh $@ scripts/block_timing.tcl scripts/port_slack.tcl scripts/read_constraints.tcl \
+	  $(FLOW_SDC) $(FLOW_SDC_SHIFT) \
 	  $(FLOW_DIR)/.finish.inputs
 
 # Time the routed block in one mode at one corner, and resolve its port budgets

@@ -1,5 +1,5 @@
 signoff-6: whole sign-off from a clean checkout on the fixed outline
-===================================================================
+====================================================================
 
 ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=6`` ran in a fresh clone
 of commit 72a171e with an empty ``build/`` and an empty home. It built the

@@ -2,6 +2,7 @@
 
 source $::env(KIT_TCL)
 source scripts/port_slack.tcl
+source scripts/read_constraints.tcl
 set corner $::env(TIMING_CORNER)
 set mode $::env(TIMING_MODE)
 set run $::env(TIMING_RUN)
@@ -11,15 +12,7 @@ proc step {text} {
 }
 
 # Read one corner, the routed netlist and its parasitics
-switch $corner {
-  ss { set libraries $kit_libs_ss }
-  tt { set libraries $kit_libs_tt }
-  ff { set libraries $kit_libs_ff }
-  default { error "block timing: unknown corner '$corner'" }
-}
-foreach file [concat $libraries $kit_macro_libs] {
-  read_liberty $file
-}
+read_corner_cells $corner
 read_verilog $::env(TIMING_NETLIST)
 link_design tce_top
 read_spef $::env(TIMING_SPEF)

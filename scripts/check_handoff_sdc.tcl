@@ -5,15 +5,7 @@ source scripts/read_constraints.tcl
 set corner $::env(SDC_CORNER)
 
 # Read the kit's cells of the corner and the routed netlist, nothing else
-switch $corner {
-  ss { set libraries $kit_libs_ss }
-  tt { set libraries $kit_libs_tt }
-  ff { set libraries $kit_libs_ff }
-  default { error "sdc check: unknown corner '$corner'" }
-}
-foreach file [concat $libraries $kit_macro_libs] {
-  read_liberty $file
-}
+read_corner_cells $corner
 read_verilog $::env(SDC_NETLIST)
 link_design tce_top
 

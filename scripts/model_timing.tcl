@@ -6,15 +6,7 @@ source scripts/read_constraints.tcl
 set corner $::env(TIMING_CORNER)
 
 # Read the kit's cells of the corner, then the block's model
-switch $corner {
-  ss { set libraries $kit_libs_ss }
-  tt { set libraries $kit_libs_tt }
-  ff { set libraries $kit_libs_ff }
-  default { error "model timing: unknown corner '$corner'" }
-}
-foreach file [concat $libraries $kit_macro_libs] {
-  read_liberty $file
-}
+read_corner_cells $corner
 read_liberty $::env(TIMING_MODEL)
 read_verilog $::env(TIMING_TOP)
 link_design $::env(TIMING_TOP_NAME)
