@@ -32,12 +32,16 @@ signoff-3          0e65e34   sign-off, pass   +19.7     0         +11.6    --   
 signoff-4          0e65e34   sign-off, pass   +54.9     0         +7.8     --         0     31,558
 signoff-5          0e65e34   sign-off, pass   +50.6     0         +7.0     --         0     31,515
 signoff-6          0e65e34   sign-off, pass   +33.8     0         +7.6     --         0     31,661
+signoff-7          0e65e34   sign-off, pass   +33.8     0         +7.6     --         0     31,661
+release-1          0e65e34   release, pass    +33.8     0         +7.6     --         0     31,661
 ================== ========= ================ ========= ========= ======== ========== ===== ==========
 
 The signoff rows give sign-off's own slack, on its extraction with 5% OCV
 (signoff-1 on route-2, whose DRC had not finished when the figures were taken,
 signoff-2 on route-3, signoff-3 on route-5, signoff-4 on route-6, signoff-5
-on route-7 and signoff-6 on the rebuild of route-8 from a clean checkout).
+on route-7, signoff-6 on the rebuild of route-8 from a clean checkout, and
+signoff-7 and release-1 on its rebuild from a clean checkout of the release
+commit cea4375, ``release-1.rst``).
 Synthesis slack is the synthesis estimate with ideal clocks. Placement rows have ideal clocks. Area is cells and macros in
 the core, without fill.
 
