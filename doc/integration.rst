@@ -199,8 +199,10 @@ the checks below first, and it fails unless the sign-off report
 ``build/signoff/tce/report.json`` gives SIGNOFF PASS on the same DEF and GDS
 and ``rtl/``, ``flow/`` and ``constraints/`` have no uncommitted change.
 ``make handoff HANDOFF_DRAFT=1`` writes a draft, which its manifest names as
-one. The set of route-8, rebuilt from a clean checkout of 72a171e, was built
-and checked there against signoff-6 (RTL 0e65e34 with 8a9820a).
+one. The set of release 1.0 was built in a clean checkout of the release
+commit cea4375, from its rebuild of route-8 and against the report of the
+release sign-off run release-1 (RTL 0e65e34 with 8a9820a). Its manifest gives
+the state signed off.
 
 =========================== ============================================== ===============
 File                        Content                                        Written by
@@ -275,8 +277,8 @@ the interface report on their bad inputs under ``tests/cases/`` and passes
 only when each fails for the expected reason. The bad timing model is written
 by the views script without parasitics.
 
-On route-8, rebuilt in the clean checkout of signoff-6, the model check
-passes all 96 comparisons at the three corners for setup and hold. The
+On route-8, rebuilt in the clean checkouts of signoff-6 and of release 1.0,
+the model check passes all 96 comparisons at the three corners for setup and hold. The
 largest difference at the worst port of an interface is 7.7 ps (the trap
 output at SS, where the model is optimistic), and the next is 2.7 ps (the
 tile inputs, setup at SS). On route-7 the model written without parasitics
