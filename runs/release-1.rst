@@ -50,6 +50,9 @@ the figures of route-8 again:
 * interfaces: the table of the README (tile ports +91.9 ps setup at SS and
   +10.2 ps hold at FF, all paths +33.8 and +7.6 ps).
 
+``make handoff-selftest`` in the same checkout then passed 4 of 4: each of
+these checks failed on its bad input for the expected reason.
+
 The GDS (181.6 MB), DEF, netlist, SPEF and Liberty models stay in
 ``build/handoff`` and are not committed. The committed abstract and pin order
 under ``views/`` equal the ones built, as the ``rebuilt`` check of both runs
