@@ -31,10 +31,11 @@ To look at one counterexample, run the script by hand, for example::
 Message model
 -------------
 
-``model/tce_messages.m`` has 2 staging slots, 3 contexts and images of 2 rows.
-Every context is enabled. Each copy of a row (tile file, slot, drain beat, L2,
-fetched beat) records whether it equals the newest image of its context. A
-core write of a restored row marks every other copy of that row stale.
+``model/tce_messages.m`` has 2 staging slots, 3 contexts, images of 2 rows and
+a fetch request queue of 2 entries. Every context is enabled. Each copy of a
+row (tile file, slot, drain beat, L2, fetched beat) records whether it equals
+the newest image of its context. A core write of a restored row marks every
+other copy of that row stale.
 
 The model contains these events:
 
@@ -44,8 +45,16 @@ The model contains these events:
   completion (FILL to HELD);
 * a staged restore, taken in one step together with the snapshot into the same
   slot, because the restore reads row k before the snapshot writes it;
-* a fetched restore, with one tagged L2 read a row, responses in any order and
-  release in row order;
+* a fetched restore, in which each row passes four steps: the decide, which
+  queues a tagged read if the row is still pending and skips the row
+  otherwise, the L2's acceptance of the read at the head of the queue, the
+  response, in any order, and the release, in row order;
+* an overwrite that grants a pending row at any point of the fetch. The core
+  result makes every other copy of the row stale, and the restore port drops
+  the row when it is released;
+* the withdrawal of the read at the head of the queue once its row is no
+  longer pending. The withdrawn read keeps its tag until its release, as if an
+  error-free response had arrived;
 * drains, one reading slot at a time, with a beat per row, a per-slot count of
   uncommitted beats and the context that those beats belong to;
 * commits in any order, each returning a credit with the slot of its beat;
@@ -56,14 +65,18 @@ The following are errors:
 
 * a message that the state does not expect (a credit for a slot with no
   uncommitted beats, a fetched beat for a context that no longer runs, a beat
-  entry that is still in use);
+  entry that is still in use, an L2 read accepted for a row that is no longer
+  pending);
+* a row released without a write while it is still pending, a fetch that ends
+  with tags in use, and a tag count that differs from the reads that hold a
+  tag;
 * a snapshot of a row that was never restored or belongs to another context;
 * a staged or fetched restore of an old image;
 * two slots naming one context;
 * a context outside NOT_CURRENT whose L2 image is incomplete or has beats in
   flight, which is what the LOST register relies on after an engine reset;
-* a state from which no command can end, or from which the slots can never
-  drain (Rumur liveness), and a state with no way forward.
+* a state from which no command or fetch can end, or from which the slots can
+  never drain (Rumur liveness), and a state with no way forward.
 
 Scoreboard model
 ----------------
@@ -109,35 +122,51 @@ The figures are from ``make model`` on this machine with two threads.
 Run                             States    Rules fired Time  Result
 =============================== ========= =========== ===== ===========================
 scoreboard                      157,043   823,233     5 s   no error
-scoreboard, FIX_R1=0            25,991    56,544      0 s   read of an unrestored slice
-scoreboard, FIX_R2=0            15,172    29,114      0 s   restore over a core result
-scoreboard, FIX_GRANT_FIRST=0   4,602     5,728       0 s   restore over a core result
-scoreboard, FIX_SNAPSHOT_RULE=0 2,728     2,942       0 s   snapshot of a written row
-scoreboard, RULE5_AS_WRITTEN=1  51,015    167,909     1 s   discarded lookup passed
-messages                        4,058,268 22,527,096  116 s no error
-messages, FIX_R4=0              222       366         0 s   snapshot of unrestored rows
-messages, FIX_R7=0              26,633    82,317      0 s   context not complete in L2
-messages, FIX_FLUSH_FREE=0      50,520    160,341     0 s   staged restore of old image
-messages, FIX_CONTEXT_ORDER=0   63,091    203,020     1 s   context not complete in L2
+scoreboard, FIX_R1=0            26,071    56,668      0 s   read of an unrestored slice
+scoreboard, FIX_R2=0            14,434    27,034      0 s   restore over a core result
+scoreboard, FIX_GRANT_FIRST=0   4,415     5,422       0 s   restore over a core result
+scoreboard, FIX_SNAPSHOT_RULE=0 3,025     3,297       0 s   snapshot of a written row
+scoreboard, RULE5_AS_WRITTEN=1  50,929    167,773     0 s   discarded lookup passed
+messages                        6,208,764 25,423,224  163 s no error
+messages, FIX_R4=0              110       166         0 s   snapshot of unrestored rows
+messages, FIX_R7=0              12,591    31,603      1 s   context not complete in L2
+messages, FIX_FLUSH_FREE=0      11,579    28,920      0 s   staged restore of old image
+messages, FIX_CONTEXT_ORDER=0   183,792   543,506     2 s   context not complete in L2
+messages, FIX_WITHDRAW=0        63        91          0 s   L2 read of a granted row
 =============================== ========= =========== ===== ===========================
 
 The counts of the correct models repeat exactly. Those of a variant change
 from run to run, because the two threads stop at the first counterexample
 that either of them finds.
 
-A state takes 111 bits in the message model and 119 bits in the scoreboard
-model. With 2 contexts instead of 3 the message model has 227,380 states and
-runs in 5 s. The third context is kept because only then can a SAVE wait for
+A state takes 117 bits in the message model and 119 bits in the scoreboard
+model. With 2 contexts instead of 3 the message model has 241,892 states and
+runs in 6 s. The third context is kept because only then can a SAVE wait for
 a drain.
+
+The split fetch made the message model much larger. Its first version, with
+overwrites of both rows and with drains and core writes free to interleave
+with a fetch, ended with no error after 492 s (12,820,308 states), past the
+limit. Holding drains and core writes during a fetch, which removes only
+interleavings (see Decisions taken in the models), brings that to 264 s
+(10,361,724 states). That is too close to the limit on a loaded machine, so
+overwrites grant row 0 only (``GRANTED_ROWS = 1``). To check both rows, set
+``GRANTED_ROWS`` to 2 in a copy of the model and run ``model/run_model.sh`` on
+the copy without a switch.
 
 The runner was also seen to fail on bad input. A switch name that the model
 does not contain and a variant that keeps its fix (``FIX_R1=1`` expecting a
-counterexample) both end with FAIL.
+counterexample) both end with FAIL. The checks of the split fetch were seen
+to fail on copies of the message model with a fault put in by hand. A
+withdrawn read that keeps its tag breaks the tag count, a withdrawal of a
+read whose row is still pending releases that row without a write, and a
+model without the withdrawal ends in a deadlock.
 
 What the counterexamples show
 -----------------------------
 
-Each fix switch restores the fault of a finding of the design review.
+Each fix switch restores the fault of a finding of the design review, except
+FIX_WITHDRAW, which restores the request queue of release 1.0.
 
 FIX_R4
     RESTORE of a context from L2 ends early, and a SAVE is accepted while rows
@@ -157,6 +186,25 @@ FIX_CONTEXT_ORDER
     context 0 is snapshotted into the other slot, drains and becomes CLEAN
     while the abandoned beat of its old image is still uncommitted. That beat
     can commit last and overwrite the newer image.
+
+FIX_WITHDRAW
+    A SWITCH from context 0 to context 2 starts a fetch from L2. The fetch
+    decides row 0 while it is still pending and queues its read. An
+    overwrite then grants row 0, and the L2 accepts the queued read of a row
+    that is no longer pending. Release 1.0 issues a queued read whatever
+    happens to its row, which is the fault that the ``workload`` run with
+    seed 5 at two slots shows. With the fix the read at the head of the queue
+    is withdrawn instead, and the model ends with no error. From the trace of
+    ``make model``::
+
+        Rule "accept SWITCH", b: 2 fired.
+        Rule "start SWITCH" fired.
+        Rule "fetch decides a row" fired.
+        fetch.read[0].stage:QUEUED
+        Rule "overwrite granted", r: 0 fired.
+        tile[0].pending:false
+        Rule "L2 accepts a read" fired.
+        Assertion failed: ... L2 read accepted for a row that is no longer pending
 
 FIX_R1
     A read of pending tile 1 stalls, and the overwrite of tile 1 behind it is
@@ -215,6 +263,20 @@ is now part of the Interface page.
 * In the message model a staged restore and a snapshot into the same slot are
   one step. The row order that makes this safe is checked by the scoreboard
   model and by the staged restore assertion in the RTL.
+* A row that is no longer pending when the fetch decides it gets no read and
+  no tag. A withdrawn read keeps its tag until its release, which frees it
+  as for an error-free response. The restore port then drops the row.
+* The model withdraws the read at the head as soon as its row is no longer
+  pending. A recheck in the RTL may take the pending bits one cycle late, so a
+  read can still transfer in the cycle after the grant. That cycle is not
+  modeled, and the testbench allows it (assumption 13 of the Testbench page).
+  Its beat is dropped at the port like any beat in flight at the grant.
+* Within one fetch a row is made pending only once, so a release that drops
+  every row that is no longer pending is the same as the version check of
+  the restore port.
+* Core writes of restored rows and drain steps wait while a fetch runs. Core
+  writes change nothing that the fetch reads, and drains never touch the
+  fetched context, so only interleavings are removed.
 
 What the models leave out
 -------------------------
@@ -223,15 +285,21 @@ The message model has no disabled contexts and zero fills, no RELEASE, no
 SWITCH with equal contexts, no header or ``full`` bit, no poison, no
 compaction, no L2W_CREDITS limit, no engine or control reset and no AXI
 writes of the table. Drain order among HELD slots is free, which covers the
-oldest-first rule and the FLUSH priority. The fetch issue and the L2 accept
-are one step.
+oldest-first rule and the FLUSH priority.
+
+Overwrites grant row 0 only, at any point of its fetch. A withdrawn read is
+therefore always the first of the fetch, and two grants never meet in one
+fetch. With 2 rows the request queue never fills, and the model has no tag
+limit, so neither stalls the decide. The fetch has no header read, which is
+never withdrawn.
 
 The scoreboard model has no tracker flags (in use, zero, poison), no trap
 pulse, no read-modify-write lookups (rule 3), no lookups with more than one
 operand tile and programs of 2 lookups only. The core writes its result in the
 cycle of the lookup, which is earlier than in the matrix unit, so any restore
 write after a grant counts as a fault. The fetch has no header read and no
-in-use or zero bitmap, so every slice is fetched.
+in-use or zero bitmap, so every slice is fetched. Its fetch issues a read in
+the cycle of the pending check, without the request queue.
 
 The scoreboard model covers one switch-in and the message model images of
 2 rows. The 64-row cadence and the latency figures are therefore checked only

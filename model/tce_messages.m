@@ -4,12 +4,18 @@ const
   SLOTS : 2;
   CONTEXTS : 3;
   ROWS : 2;
+  REQUEST_QUEUE : 2;
+
+  -- Let overwrites grant row 0 only, to keep the check well inside its time
+  -- limit.
+  GRANTED_ROWS : 1;
 
   -- Set a switch to 0 to remove its fix and expect a counterexample.
   FIX_R4 : 1;
   FIX_R7 : 1;
   FIX_FLUSH_FREE : 1;
   FIX_CONTEXT_ORDER : 1;
+  FIX_WITHDRAW : 1;
 
 type
   SlotId : 0..SLOTS-1;
@@ -18,12 +24,13 @@ type
   Row : 0..ROWS-1;
   RowCount : 0..ROWS;
   BeatCount : 0..ROWS;
+  RowOrNone : 0..ROWS;
 
   SlotState : enum { FREE, FILL, HELD, DRAIN, CLEAN };
   Op : enum { OP_SWITCH, OP_SAVE, OP_RESTORE, OP_FLUSH };
   Phase : enum { WAIT_START, RUN };
   BeatStage : enum { NONE, SENT };
-  ReadStage : enum { IDLE, RETURNED };
+  ReadStage : enum { UNDECIDED, SKIPPED, QUEUED, ISSUED, RETURNED, WITHDRAWN };
 
   -- Image rows hold true while they equal the newest image of their context.
   Image : array [Row] of boolean;
@@ -63,6 +70,8 @@ type
     active : boolean;
     ctx : Ctx;
     read : array [Row] of Read;
+    decided : RowCount;
+    tags : RowCount;
     next : RowCount;
   end;
 
@@ -165,6 +174,64 @@ begin
   return !beats_of(c) & forall r : Row do l2[c][r] endforall;
 end;
 
+-- Fetch queries, over the rows not yet released
+
+function queued() : RowCount;
+var n : RowCount;
+begin
+  n := 0;
+  for r : Row do
+    if r >= fetch.next then
+      if fetch.read[r].stage = QUEUED then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function queue_head() : RowOrNone;
+begin
+  for r : Row do
+    if r >= fetch.next then
+      if fetch.read[r].stage = QUEUED then
+        return r;
+      end;
+    end;
+  end;
+  return ROWS;
+end;
+
+function head_pending() : boolean;
+begin
+  for r : Row do
+    if r = queue_head() then
+      return tile[r].pending;
+    end;
+  end;
+  return false;
+end;
+
+function tagged(r : Row) : boolean;
+begin
+  return fetch.read[r].stage = QUEUED | fetch.read[r].stage = ISSUED |
+         fetch.read[r].stage = RETURNED | fetch.read[r].stage = WITHDRAWN;
+end;
+
+function tagged_count() : RowCount;
+var n : RowCount;
+begin
+  n := 0;
+  for r : Row do
+    if r >= fetch.next then
+      if tagged(r) then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
 -- Slot and tile updates
 
 procedure free_slot(s : SlotId);
@@ -212,12 +279,31 @@ procedure start_fetch(c : Ctx);
 begin
   for r : Row do
     tile[r].pending := true;
-    fetch.read[r].stage := IDLE;
+    fetch.read[r].stage := UNDECIDED;
     undefine fetch.read[r].current;
   end;
   fetch.active := true;
   fetch.ctx := c;
+  fetch.decided := 0;
+  fetch.tags := 0;
   fetch.next := 0;
+end;
+
+-- Make every other copy of the row stale
+procedure core_result(r : Row);
+begin
+  tile[r].ctx := running;
+  tile[r].current := true;
+  tile[r].pending := false;
+  l2[running][r] := false;
+  for s : SlotId do
+    if holds(s, running) then
+      slot[s].image[r] := false;
+    end;
+    if beat[s][r].stage != NONE & beat[s][r].ctx = running then
+      beat[s][r].current := false;
+    end;
+  end;
 end;
 
 procedure end_command();
@@ -300,6 +386,8 @@ begin
   fetch.active := false;
   undefine fetch.ctx;
   undefine fetch.read;
+  undefine fetch.decided;
+  undefine fetch.tags;
   undefine fetch.next;
 end;
 
@@ -357,21 +445,26 @@ ruleset c : Ctx do
   end;
 end;
 
--- Core writes of restored rows
+-- Core writes of restored rows, and overwrites that grant a pending row
 ruleset r : Row do
+  -- Hold core writes until a fetch ends. They change nothing that the fetch
+  -- reads, so this only removes interleavings.
   rule "core write"
-    !tile[r].pending & tile[r].ctx = running &
+    !tile[r].pending & tile[r].ctx = running & !fetch.active &
     !(busy & cmd.phase = WAIT_START & (cmd.op = OP_SWITCH | cmd.op = OP_RESTORE))
   ==>
   begin
-    l2[running][r] := false;
-    for s : SlotId do
-      if holds(s, running) then
-        slot[s].image[r] := false;
-      end;
-      if beat[s][r].stage != NONE & beat[s][r].ctx = running then
-        beat[s][r].current := false;
-      end;
+    core_result(r);
+  end;
+
+  rule "overwrite granted"
+    fetch.active & r < GRANTED_ROWS & tile[r].pending &
+    !(busy & cmd.phase = WAIT_START & (cmd.op = OP_SWITCH | cmd.op = OP_RESTORE))
+  ==>
+  begin
+    core_result(r);
+    if fetch.read[r].stage = RETURNED then
+      undefine fetch.read[r].current;
     end;
   end;
 end;
@@ -470,33 +563,84 @@ end;
 
 -- Fetched restore with tagged reads
 
+-- Decide the next row, queueing a read only for a pending row
+rule "fetch decides a row"
+  fetch.active & fetch.decided < ROWS &
+  (!tile[fetch.decided].pending | queued() < REQUEST_QUEUE)
+==>
+var k : Row;
+begin
+  k := fetch.decided;
+  if tile[k].pending then
+    fetch.read[k].stage := QUEUED;
+    fetch.tags := fetch.tags + 1;
+  else
+    fetch.read[k].stage := SKIPPED;
+  end;
+  fetch.decided := k + 1;
+end;
+
+-- Let the L2 take the head of the queue
+rule "L2 accepts a read"
+  fetch.active & queue_head() < ROWS & (FIX_WITHDRAW = 0 | head_pending())
+==>
+var k : Row;
+begin
+  k := queue_head();
+  assert tile[k].pending "L2 read accepted for a row that is no longer pending";
+  fetch.read[k].stage := ISSUED;
+end;
+
+-- Withdraw a head whose row was granted while it waited
+rule "queued read withdrawn"
+  FIX_WITHDRAW = 1 & fetch.active & queue_head() < ROWS & !head_pending()
+==>
+begin
+  fetch.read[queue_head()].stage := WITHDRAWN;
+end;
+
 ruleset r : Row do
   rule "L2 read returns"
-    fetch.active & r >= fetch.next & fetch.read[r].stage = IDLE
+    fetch.active & r >= fetch.next & fetch.read[r].stage = ISSUED
   ==>
   begin
     fetch.read[r].stage := RETURNED;
-    fetch.read[r].current := l2[fetch.ctx][r];
+    if tile[r].pending then
+      fetch.read[r].current := l2[fetch.ctx][r];
+    end;
   end;
 end;
 
-rule "fetched row written"
-  fetch.active & fetch.next < ROWS & fetch.read[fetch.next].stage = RETURNED
+-- Release in row order. The port drops a row that is no longer pending,
+-- because its grant changed the version.
+rule "fetched row released"
+  fetch.active & fetch.next < ROWS &
+  (fetch.read[fetch.next].stage = SKIPPED | fetch.read[fetch.next].stage = RETURNED |
+   fetch.read[fetch.next].stage = WITHDRAWN)
 ==>
 var k : Row;
 begin
   k := fetch.next;
   assert fetch.ctx = running "restore beat of a context that no longer runs";
-  assert tile[k].pending "restore beat for a row already written";
-  assert fetch.read[k].current "fetched restore of an old image";
-  tile[k].ctx := fetch.ctx;
-  tile[k].current := true;
-  tile[k].pending := false;
+  if fetch.read[k].stage = RETURNED & tile[k].pending then
+    assert fetch.read[k].current "fetched restore of an old image";
+    tile[k].ctx := fetch.ctx;
+    tile[k].current := true;
+    tile[k].pending := false;
+  else
+    assert !tile[k].pending "row released without a write while still pending";
+  end;
+  if tagged(k) then
+    fetch.tags := fetch.tags - 1;
+  end;
   undefine fetch.read[k];
   if k = ROWS - 1 then
+    assert fetch.tags = 0 "fetch ends with tags in use";
     fetch.active := false;
     undefine fetch.ctx;
     undefine fetch.read;
+    undefine fetch.decided;
+    undefine fetch.tags;
     undefine fetch.next;
   else
     fetch.next := k + 1;
@@ -505,9 +649,11 @@ end;
 
 -- Drains with tagged commits
 
+-- Hold drain steps while a fetch runs. They never touch the fetched context,
+-- so this only removes interleavings.
 ruleset s : SlotId do
   rule "drain starts"
-    slot[s].state = HELD & count[s] = 0 &
+    !fetch.active & slot[s].state = HELD & count[s] = 0 &
     (forall t : SlotId do !reading(t) endforall) &
     (FIX_CONTEXT_ORDER = 0 |
      forall t : SlotId do count[t] = 0 | beat_ctx[t] != slot[s].ctx endforall)
@@ -518,7 +664,7 @@ ruleset s : SlotId do
   end;
 
   rule "drain reads a row"
-    reading(s)
+    !fetch.active & reading(s)
   ==>
   var k : Row;
   begin
@@ -535,7 +681,7 @@ ruleset s : SlotId do
 
   ruleset r : Row do
     rule "beat committed"
-      beat[s][r].stage = SENT
+      !fetch.active & beat[s][r].stage = SENT
     ==>
     begin
       l2[beat[s][r].ctx][r] := beat[s][r].current;
@@ -571,10 +717,16 @@ invariant "tagged counts match the beats"
 invariant "the running context owns every restored row"
   forall r : Row do !tile[r].pending -> (tile[r].ctx = running & tile[r].current) endforall;
 
+invariant "tags in use match the reads that hold them"
+  fetch.active -> fetch.tags = tagged_count();
+
 -- Progress
 
 liveness "every command ends"
   !busy;
+
+liveness "every fetch ends"
+  !fetch.active;
 
 liveness "every drain ends"
   forall s : SlotId do
