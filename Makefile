@@ -13,7 +13,8 @@ help:
 	@echo "make place      floorplan, power grid, scan and placement"
 	@echo "make layout     clock trees, routing, GDS and the hand-off views"
 	@echo "make handoff    the hand-off set in \$$(BUILD)/handoff from the signed-off layout, with its checks"
-	@echo "make signoff    rebuild everything, then the whole sign-off and the checks"
+	@echo "make eco-layout ECO 1 on the routed layout of release 1.0"
+	@echo "make signoff    rebuild release 1.0 and ECO 1, then both whole sign-offs and the checks"
 	@echo "make checks     the project's own checks on what has been built"
 	@echo "make ci         what CI runs"
 
@@ -24,5 +25,6 @@ help:
 -include model/model.mk
 -include signoff/signoff.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 .PHONY: help

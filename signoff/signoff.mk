@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/tce.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-steps signoff-function signoff-early signoff check-slack check-slack-selftest
+.PHONY: ci ci-steps signoff-function signoff-early signoff signoff-release signoff-eco check-slack check-slack-selftest
 
 # CI lanes run side by side after the setup lane, each with its own pinned
 # threads: the flow 8, the function check 5 and the benches 2, 15 cores in all.
@@ -21,6 +21,8 @@ ci-steps:
 	@echo "function function signoff-function $(ci_function)"
 	@echo "bench bench-slots2 bench-slots2 $(ci_bench)"
 	@echo "bench bench-random bench-random $(ci_bench)"
+	@echo "bench eco-bench eco-bench $(ci_bench)"
+	@echo "bench eco-bench-slots2 eco-bench-slots2 $(ci_bench)"
 	@echo "flow synth synth $(ci_flow)"
 	@echo "flow place place $(ci_flow)"
 	@echo "flow floorplan-check check-floorplan $(ci_flow)"
@@ -30,6 +32,10 @@ ci-steps:
 	@echo "flow slack check-slack $(ci_flow)"
 	@echo "flow slack-selftest check-slack-selftest $(ci_flow)"
 	@echo "flow equivalence equiv $(ci_flow)"
+	@echo "flow eco-synth eco-synth eco-patch $(ci_flow)"
+	@echo "flow eco-route eco-route $(ci_flow)"
+	@echo "flow eco-slack eco-slack $(ci_flow)"
+	@echo "flow eco-equivalence eco-equiv $(ci_flow)"
 
 ci:
 	scripts/ci.sh
@@ -47,11 +53,30 @@ check-slack: $(FLOW_DIR)/report.done
 check-slack-selftest:
 	! python3 scripts/check_slack.py tests/cases/flow_slack/negative_setup.txt signoff/pending
 
-# rebuild every result from the checkout, then judge it
-signoff:
+# Rebuild release 1.0 and ECO 1 from the checkout, then judge both layouts
+SIGNOFF_ECO_ARGS ?=
+signoff: signoff-release signoff-eco
+
+# Release 1.0: its layout, its whole sign-off and the project's checks
+signoff-release:
 	$(MAKE) --no-print-directory kit
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	status=0; \
+	echo "signoff: release 1.0, $(SIGNOFF_CONFIG)"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-routed check-slack || status=1; exit $$status
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-routed check-slack || status=1; \
+	exit $$status
+
+# ECO 1 on the rebuilt release layout: its stage, its whole sign-off and the checks
+signoff-eco:
+	$(MAKE) --no-print-directory kit
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory eco-source eco-synth eco-patch
+	$(MAKE) --no-print-directory eco-layout
+	status=0; \
+	echo "signoff: ECO 1, $(ECO_CONFIG)"; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ECO_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv eco-checks || status=1; \
+	exit $$status
