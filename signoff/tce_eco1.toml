@@ -84,5 +84,23 @@ built = "build/flow/$flow_run/views/tce_top.pins"
 [frozen]
 start = "build/flow/main/11_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "ECO 1 adds the fetch's recheck of queued reads; the cells that it adds and the fillers that they displace are listed, and every other cell keeps its place"
+except = ["u_fetch.eco1_*", "u_fetch.push_seen*", "u_fetch.pushed_*", "u_fetch.newest_*", "u_fetch.older_*",
+  "u_fetch.withdrawn_*"]
+reason = "these are the cells that ECO 1 adds: the logic and flops of the fetch's recheck of queued reads (eco1_ and the register names of the patched RTL), the buffers that read released nets, and the repair's buffers; the new flops are also new sinks of the clock tree. The ECO removes and resizes no cell, and the fillers that the new cells displace are not counted"
+
+# bounds that the ECO 1 page derives
+[[goal]]
+figure = "cells_added"
+max = 774
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2060
+
+[[goal]]
+figure = "cells_moved"
+max = 0

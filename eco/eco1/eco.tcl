@@ -374,12 +374,16 @@ foreach inst [$block getInsts] {
 }
 log_step "eco: took out [llength $fillers] fillers"
 
-# Lock every released cell and legalize the new ones around them
+# Lock every released cell until the ECO's placement ends, and legalize the new ones around them
+# The repair legalizes its own buffers too, and moved twelve unlocked
+# released cells by a site each (run eco-1).
 set locked {}
+set released_places [dict create]
 foreach inst [$block getInsts] {
   if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+    dict set released_places [$inst getName] [$inst getLocation]
   }
 }
 foreach inst $new_insts {
@@ -390,9 +394,6 @@ foreach inst $new_insts {
 }
 detailed_placement
 check_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 set moved 0.0
 foreach inst $new_insts {
   lassign [dict get $position $inst] x y
@@ -597,14 +598,21 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
-}
 detailed_placement
 check_placement
+
+# Check that no released cell moved, and free them again
+set moved_cells 0
 foreach inst $locked {
+  if {[$inst getLocation] ne [dict get $released_places [$inst getName]]} {
+    incr moved_cells
+  }
   $inst setPlacementStatus PLACED
 }
+if {$moved_cells > 0} {
+  error "eco: $moved_cells released cells moved during the ECO's placement"
+}
+log_step "eco: no released cell moved"
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
