@@ -21,6 +21,8 @@ The documentation has these pages:
   fixes and covering tests.
 * `Testbench <testbench.html>`_ describes the testbench runs and their figures.
 * `Models <models.html>`_ describes the protocol models and their results.
+* `ECO 1 <eco.html>`_ describes the change of release 1.1 to the fetch and
+  how it is made on the released layout.
 
 The pages are plain reStructuredText. You can build each of them with docutils,
 for example ``python3 -m docutils doc/specification.rst specification.html``.

@@ -65,7 +65,13 @@ cycle while each beat is committed within 127 cycles.
 
 On the read channel, the L2 returns one response for each accepted request,
 at least one cycle later and in any order, with the request's tag. The
-response channel has no ready and cannot be held back. The engine keeps at
+response channel has no ready and cannot be held back. A request counts as
+accepted only in a cycle in which ``l2r_req_valid`` and ``l2r_req_ready`` are
+both high. From release 1.1 on, the engine can withdraw a request before it
+transfers, so ``l2r_req_valid`` can fall while ``l2r_req_ready`` is low. The
+L2 must not require valid to stay high until the transfer, must keep no state
+for a request that did not transfer, and must expect its tag to be used
+again. The engine keeps at
 most 128 reads outstanding and fetches one beat a cycle while the round trip
 stays within 127 cycles.
 

@@ -11,8 +11,9 @@ Conventions
 
 A cycle is one period of ``clk_eng``. A signal "in cycle n" is driven after the
 rising edge n and sampled at edge n+1. A handshake transfers in a cycle in
-which valid and ready are both high. Every output is driven by a register or
-by a register and the reset override, never from an input in the same cycle.
+which valid and ready are both high. Every output is driven by registers,
+through at most a few gates and the reset override, never from an input in
+the same cycle.
 
 A context has 128 slices of 64 bytes, numbered 0 to 127. Tile t holds slices
 16t to 16t+15. Row k of the tile port holds slices 2k (bits 511:0) and 2k+1
@@ -281,7 +282,18 @@ Port                Dir Width   Description
 The L2 returns one response for each accepted request, at least one cycle
 later and in any order. A tag is never reused before its response has
 returned and its entry has been released, so the response channel is never
-stalled. The L2 keeps the poison of a written beat and returns
+stalled.
+
+While ``l2r_req_valid`` is high, the address and tag stay unchanged. A
+request that has not transferred is withdrawn (``l2r_req_valid`` falls with
+no transfer) when its slice stops being pending, because an overwrite of the
+slice was granted. A read of a slice whose overwrite is presented in cycle n
+can transfer at the latest in cycle n+2, in which ``haz_stall`` answers that
+lookup, and is withdrawn from cycle n+3 on. A read that would first appear
+on the port after cycle n+2 is never shown. The header read is never
+withdrawn. A withdrawn request gets no response, and its tag is used again
+later. Release 1.0 had no withdrawal: it issued a queued read whatever
+happened to its slice. The L2 keeps the poison of a written beat and returns
 ``l2r_rsp_err`` when such a beat is read. The L2 side of this channel must be
 reset with ``rst_eng_n``.
 
@@ -485,8 +497,10 @@ an overwrite granted in the same cycle as   the grant wins; the restore write of
 a restore write of the same slice           that slice is dropped
 an overwrite and a fetched or staged beat   the beat is dropped at the port,
 of the same slice in flight                 since its version no longer matches;
-                                            no L2 read is issued for a slice
-                                            that is no longer pending
+                                            a read that has not transferred is
+                                            withdrawn, and none is issued after
+                                            cycle n+2 for an overwrite
+                                            presented in cycle n
 two lookups that overwrite one slice        each grant increments the version
 while it is pending                         once
 a SWITCH and a drain of the same slot       the switch takes the slot, the drain

@@ -391,12 +391,14 @@ ones. There ``ecc_sweep`` takes about 0.2 s on the synthesized netlist and
 
 At two slots ``workload`` with seed 5 fails at cycle 5202 with ``read issued
 for slice 5, which a grant had cleared``. An overwrite of tile 0 presented in
-cycle 5189 was granted, and the read of slice 5 of the fetch appeared on
-``l2r_req_addr`` in cycle 5199, nine cycles later, where the Interface page
-allows no read for a slice that is no longer pending (assumption 13 allows two
-cycles). The beat is dropped at the port by its version, so the tile file
-holds the right data. The testbench of 63cab5a fails in the same cycle, so the
-fault is in the RTL and not in this change. It stays in as a listed miss.
+cycle 5189 was stalled, and its replay, presented in cycle 5198, was granted
+in cycle 5199. The read of slice 5 had been decided before the grant and
+waited as the second entry of the request queue, and it first appeared on
+``l2r_req_addr`` in cycle 5202, three cycles after the grant, where
+assumption 13 allows two. The beat is dropped at the port by its version, so
+the tile file holds the right data. The testbench of 63cab5a fails in the
+same cycle, so the fault is in the RTL and not in this change. It stays in
+as a listed miss of release 1.0, and ECO 1 (release 1.1) fixes it.
 
 The ECC-decoder mutant that sign-off's mutant check left (syndrome bit 1
 stuck at 1 in a compare of the decoder of column 9) was tried on a copy of
@@ -526,4 +528,49 @@ Known weaknesses
   cycle after it, but not port by port like its entry.
 * The random start repeats four runs with eight seeds. It runs on the RTL
   only, and assertions before the first reset are not judged by design.
-* ``workload`` with seed 5 at two slots fails (see Results on the RTL).
+* ``workload`` with seed 5 at two slots fails on the RTL of release 1.0
+  (see Results on the RTL). It passes on the RTL of release 1.1.
+
+The testbench of ECO 1
+----------------------
+
+Release 1.1 is tested with the testbench of ``eco/eco1/tb.patch``, which
+``make eco-source`` applies to a copy under ``build/eco1/src`` together with
+the RTL patch. It keeps every run and check above and adds the following.
+
+``hazards`` ends with directed cases of the request queue. Three full
+contexts are switched in from L2 with ``l2r_req_ready`` held low, so the
+reads of slices 0 and 1 wait in the queue, and an overwrite of tile 0 grants
+slice 1 while it waits behind slice 0, slice 0 while it waits at the head,
+or slice 0 in the cycle in which the L2 takes it. The run then overwrites the
+last slice of a fetch while its read waits, alone at the head and behind
+another read, and overwrites two queued slices while the L2 responds in
+every cycle, so that the withdrawn tags must wait. ``reset_eng`` resets the
+engine two cycles after such a withdrawal, while the L2 still responds.
+
+The ``l2r_`` checks are extended. A request may fall without a transfer only
+for a slice that is no longer pending, never for the header, and it keeps its
+address and tag while ``l2r_req_valid`` stays high. A read must transfer at
+the latest in the cycle in which ``haz_stall`` answers the lookup that
+granted its slice. A withdrawn slice is never written on the restore port,
+and its fetch must end within 600 cycles after ``l2r_req_ready`` rises. A
+request that falls in cycle 3 of an engine reset is taken as the reset's
+override and not as a withdrawal. Assumption 13 is no longer needed, because
+the Interface page now gives the transfer rule.
+
+On the RTL of release 1.0 this testbench fails ``hazards`` at four slots,
+first with ``read issued for slice 1, which a grant had cleared`` in cycle
+5307 for seed 1, and ``workload`` with seed 5 at two slots, first with ``read
+of slice 4 transferred in cycle 5201, after haz_stall answered its grant in
+cycle 5200``. ``make eco-bench-release`` shows both. Each new check was seen
+to fail on a copy of the patched RTL made for it: one whose newest live flag
+never clears (the late-transfer check, in ``hazards``), one that never passes
+a withdrawn tag on (the bound on the fetch's end), and one whose withdrawn tag
+overrides a real response (the end of the E8 case). These copies were made
+outside the repository.
+
+Weaknesses of these cases: a read withdrawn before it ever shows on the port
+is seen only through the fetch's end and the absence of a restore write. In
+the reset case the state of the withdrawn-tag register is inferred from the
+timing of the stimulus, and no bad copy was shown to fail ``reset_eng``. The
+cases use fixed slices, and random traffic rarely withdraws a read.

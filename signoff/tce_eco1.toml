@@ -84,9 +84,8 @@ built = "build/flow/$flow_run/views/tce_top.pins"
 [frozen]
 start = "build/flow/main/11_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_fetch.eco1_*", "u_fetch.push_seen*", "u_fetch.pushed_*", "u_fetch.newest_*", "u_fetch.older_*",
-  "u_fetch.withdrawn_*"]
-reason = "these are the cells that ECO 1 adds: the logic and flops of the fetch's recheck of queued reads (eco1_ and the register names of the patched RTL), the buffers that read released nets, and the repair's buffers; the new flops are also new sinks of the clock tree. The ECO removes and resizes no cell, and the fillers that the new cells displace are not counted"
+except = ["u_fetch.push_seen*", "u_fetch.pushed_*", "u_fetch.newest_*", "u_fetch.older_*", "u_fetch.withdrawn_*"]
+reason = "these are the 83 flops that ECO 1 adds for the fetch's recheck of queued reads, under the register names of the patched RTL, and each is a new sink of the clock tree. The ECO's other added cells (eco1_) are counted as cells_added and bounded below; it removes, resizes and moves no released cell"
 
 # bounds that the ECO 1 page derives
 [[goal]]
