@@ -257,6 +257,23 @@ foreach iterm [$ready getITerms] {
 }
 log_step "eco: [llength [$taken getITerms]] pins moved from [$ready getName] to request_taken"
 touch $ready
+
+# Give the ready port a buffer of its own, since it now meets the patch's logic
+if {[llength [$ready getBTerms]] > 0} {
+  set port_buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] "u_fetch.eco1_ready_buffer"]
+  set buffered [odb::dbNet_create $block "u_fetch.eco1_ready_net"]
+  set patch_loads [lmap iterm [$ready getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  connect_pin [$port_buffer findITerm A] $ready
+  [$port_buffer findITerm Y] connect $buffered
+  foreach iterm $patch_loads {
+    connect_pin $iterm $buffered
+  }
+  dict set new_nets ready_buffered $buffered
+  lappend new_insts $port_buffer
+  set port_box [[lindex [$ready getBTerms] 0] getBBox]
+  set port_place [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+  log_step "eco: [$ready getName] now drives $port_buffer_cell before the patch"
+}
 connect_pin [$valid_buffer findITerm A] [dict get $new_nets valid_new]
 touch [dict get $inputs valid_old]
 foreach {register pin bits output} {
@@ -323,7 +340,10 @@ foreach inst $new_insts {
       }
     }
   }
-  if {[dict exists $taps $inst]} {
+  if {[info exists port_buffer] && $inst eq $port_buffer} {
+    dict set fixed $inst 1
+    dict set position $inst $port_place
+  } elseif {[dict exists $taps $inst]} {
     set driver [[dict get $taps $inst] getFirstOutput]
     set driver_points [expr {$driver eq "NULL" ? $sources : [list [center [$driver getInst]]]}]
     dict set fixed $inst 1
@@ -434,6 +454,37 @@ foreach name $new_flops {
 }
 touch [dict get $inputs clk]
 log_step "eco: [llength $new_flops] flops on [dict size $added] clock leaves"
+
+# Take the scan enable of the nearest released scan flop, at most two new flops on a net
+# All 83 on the queue's own scan enable net gave it a slew of 1.5 ns (signoff-9).
+set enable_flops {}
+foreach inst [$block getInsts] {
+  if {$inst in $new_insts || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set enable [[$inst findITerm SE] getNet]
+  if {$enable ne "NULL"} {
+    lappend enable_flops [list {*}[center $inst] $enable]
+  }
+}
+set enables [dict create]
+foreach name $new_flops {
+  set inst [$block findInst $name]
+  lassign [center $inst] x y
+  set best ""
+  foreach candidate $enable_flops {
+    lassign $candidate cx cy enable
+    if {[dict exists $enables [$enable getName]] && [dict get $enables [$enable getName]] >= 2} continue
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $enable
+      set best_distance $distance
+    }
+  }
+  connect_pin [$inst findITerm SE] $best
+  dict incr enables [$best getName]
+  touch $best
+}
+touch $scan_enable
+log_step "eco: [llength $new_flops] flops on [dict size $enables] scan enable nets"
 
 # Walk every chain from its port through the buffers and inverters that repair put on it
 proc next_in_chain {net} {
