@@ -324,3 +324,165 @@ and run on the same RTL. V2 changes no output, as its row shows.
        1 to 3, and ``reset_eng``, ``workload`` and ``ecc_sweep`` with
        ``scan_en`` raised in random cycles, while the macro output differed
        in 809 cycles of ``reset_eng`` (0e65e34)
+
+ECO 1 review
+------------
+
+The ECO 1 page was reviewed before the patch, against the requirements and
+the Interface page, by a reviewer who had no part in the fix. The cases
+below were worked through the plan and the patched RTL cycle by cycle. In
+them, a lookup presented in cycle n is granted in cycle n+1, the pending bit
+clears at the end of n+1, and ``haz_stall`` answers the lookup in cycle n+2.
+E8 was a fault of the plan, and the plan and the RTL were changed before the
+layout. E9 and E10 asked for changes to the testbench and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 18 18
+
+   * - Finding
+     - Case worked
+     - Severity
+     - Outcome or fix
+     - Covered by
+     - Run
+   * - E1
+     - An overwrite is granted while the read of the same slice waits on the
+       port with ``l2r_req_ready`` low, or waits behind another read.
+     - none
+     - The waiting read can still transfer in cycle n+2 and is withdrawn
+       from n+3. A read that reaches the head after n+2 is never shown on
+       the port.
+     - ``hazards`` (slice 1 granted as the second entry, slice 0 at the
+       head, with ``l2r_req_ready`` held low)
+     - passed on the patched RTL: ``hazards`` at four and two slots, seeds 1
+       to 6 (eco-1); fails on release 1.0 (slice 1, cycle 5307)
+   * - E2
+     - The L2 takes the read of a slice in cycle n+1, in which an overwrite of
+       that slice is granted, or in n+2.
+     - none
+     - The read transfers and its beat returns. The restore port drops the
+       beat, because the grant cleared the pending bit and incremented the
+       version, and the response frees its tag as any other.
+     - ``hazards`` (slice 0 granted in the cycle in which the L2 takes it)
+     - passed: ``hazards`` (eco-1)
+   * - E3
+     - The decide stage checks the pending bit of a slice in cycle n+1, in
+       which an overwrite of that slice is granted.
+     - none
+     - The check still sees the bit set, so the read is pushed live with the
+       old version. It can appear and transfer in n+2 only, and is withdrawn
+       from n+3. A decide in n+2 or later skips the slice. This stays within
+       assumption 13 of the Testbench page.
+     - ``hazards``, ``workload`` seed 5 at two slots
+     - passed: ``hazards``, ``workload`` seed 5 at two slots (eco-1)
+   * - E4
+     - Two overwrites of one slice while its read waits, and one overwrite
+       before and one after the decide.
+     - none
+     - Only the first overwrite grants, because a grant needs the pending
+       bit, so the version rises once and the live flag stays clear. An
+       overwrite granted before the decide makes the decide skip the slice.
+     - ``hazards``, the message model
+     - passed: ``hazards`` (eco-1), ``make model``
+   * - E5
+     - An engine reset while a withdrawn read waits, and a SWITCH offered
+       while a withdrawn read waits.
+     - none
+     - A withdrawn read is already low on the port, and every read is low
+       from cycle 3 of the reset. The withdrawn-tag register and the response
+       register are cleared with the fetch, so nothing of the read reaches
+       the restore port. A SWITCH cannot be accepted, because ``sw_ready``
+       stays low until ``sw_done``, which waits for the withdrawn tag to be
+       released.
+     - ``reset_eng`` (an engine reset two cycles after a withdrawal, with the
+       L2 still responding), ``switch_order``
+     - passed: ``reset_eng`` at both slot counts, seeds 1 to 6, and from a
+       random start (eco-1); the state of the withdrawn-tag register is
+       inferred from the stimulus, not observed
+   * - E6
+     - The read of a granted slice is withdrawn and never issued.
+     - none
+     - The withdrawn tag reaches the response register with no error, so the
+       in-order release does not wait for a beat. The reorder-buffer entry
+       still holds the last beat that the L2 returned into it, which can
+       belong to an earlier fetch. The release sends it with the version
+       recorded at the decide and no poison, and the scoreboard refuses it,
+       because the pending bit stays clear until the next switch-in, which
+       cannot come before ``sw_done``. The ECO 1 page was corrected to say
+       what the entry holds.
+     - ``hazards`` (a withdrawn slice must never be written on the restore
+       port)
+     - passed: ``hazards`` (eco-1)
+   * - E7
+     - A fetch ends with withdrawn reads among its tags.
+     - none
+     - A withdrawn read is counted in ``issue_count`` at its push and in
+       ``free_count`` at its release, so ``tags_used`` returns to 0.
+       ``finished`` tests the queue itself in place of ``l2r_req_valid``,
+       which is low for a withdrawn head.
+     - ``hazards`` (the last slice of a fetch withdrawn, alone at the head
+       and as the second entry)
+     - passed: ``hazards`` (eco-1)
+   * - E8
+     - On the routed layout of release 1.0 at SS, ``l2r_req_ready`` reaches
+       ``u_fetch.l2r_req_tag[4]`` with 67.5 ps of slack. The plan fed
+       ``l2r_rsp_valid``, inverted and through the choice of
+       ``request_taken``, into the same pop logic, a path that its Timing
+       section did not list, with about 17.7 ps left before the two added
+       gates.
+     - serious
+     - A withdrawn head is popped into a register of one withdrawn tag
+       whenever that register is empty, and the tag enters the response
+       register in the next cycle without an L2 response. ``l2r_rsp_valid``
+       then reaches new logic only through the old D net of
+       ``response_valid``. The Timing section lists every new port path.
+     - timing of the ECO layout at SS, ``hazards``
+     - met on the ECO layout at SS: +45.6 ps from ``l2r_req_ready``, +28.5 ps
+       into ``response_tag`` (eco-1); ``hazards`` passes the case of
+       responses in the withdrawal cycle and the next
+   * - E9
+     - The testbench failed a read only when it first appeared three or more
+       cycles after the grant, so a read shown from before the grant that
+       transferred late passed. A copy of the patched RTL whose newest live
+       flag never cleared passed ``workload`` at two slots on seeds 1 to 13
+       (run outside the repository).
+     - minor
+     - The testbench fails any read that transfers after the cycle in which
+       ``haz_stall`` answers the lookup that granted its slice, whenever the
+       read first appeared, and the directed cases of E5, E7 and E8 were
+       added.
+     - the new check, on a copy of the patched RTL whose newest live flag
+       never clears
+     - fails on that copy (``hazards``, slice 93, run outside the repository)
+       and passes on the patched RTL (eco-1)
+   * - E10
+     - The Interface page still said that no L2 read is issued for a slice
+       that is no longer pending and did not allow a request to fall without
+       a transfer, and the integration notes said nothing of it.
+     - minor
+     - The L2 read channel section gives the withdrawal and its cycles,
+       Requests that meet says that a read can transfer at the latest in
+       cycle n+2, and the integration notes say what the L2 must accept.
+     - the Interface page and the integration notes of release 1.1
+     - done in the documents of release 1.1
+   * - E11
+     - The added netlist module must compute what the patched RTL computes,
+       from register outputs and the old nets.
+     - none
+     - It does, given the connections of the ECO 1 page. A proof by
+       induction held for every cycle and failed on a copy with the push of
+       the wrong polarity (run outside the repository on the first version
+       of the module).
+     - equivalence of the ECO netlist with the patched RTL
+     - passed: ``make eco-equiv`` on the ECO netlist (eco-1)
+   * - E12
+     - A withdrawn head in the cycle of an L2 response, the header read, a
+       full context, and cycles without a response.
+     - none
+     - The withdrawn tag waits in its register while a real response is
+       registered. ``header_waiting`` keeps every entry live while the header
+       is out, and only the header can be queued then, so the header is
+       never withdrawn. A full context has no header and follows E1.
+     - ``formats``, ``compacted``, ``hazards``
+     - passed: ``formats``, ``compacted``, ``hazards`` (eco-1)

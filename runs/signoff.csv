@@ -16,3 +16,20 @@ tce,setup_slack_ns,0.033799
 tce,synth_cells,80135
 tce,timed_endpoints,102472
 tce,wire_length_um,1.23222e+06
+tce_eco1,bench_drain_cycles,128
+tce_eco1,bench_hazard_latency_cycles,2
+tce_eco1,bench_snapshot_cycles,64
+tce_eco1,bench_staged_restore_cycles,64
+tce_eco1,cell_area_um2,16297.2
+tce_eco1,core_area_um2,49725.4
+tce_eco1,die_area_um2,50753
+tce_eco1,excepted_endpoints,8
+tce_eco1,exceptions,12
+tce_eco1,hold_slack_ns,0.007579
+tce_eco1,max_delays_ns,0.714
+tce_eco1,period_ns,0.714
+tce_eco1,power_mw,171.93
+tce_eco1,setup_slack_ns,0.022801
+tce_eco1,synth_cells,79872
+tce_eco1,timed_endpoints,102804
+tce_eco1,wire_length_um,1.24458e+06
