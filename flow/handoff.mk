@@ -94,7 +94,8 @@ $(HANDOFF_DIR)/MANIFEST: $(BUILD)/.handoff.inputs $(FLOW_DIR)/gds.done $(VIEWS_D
 	$(KIT_PYTHON) kit/check_layers.py $(HANDOFF_DIR).part/tce_top.gds $(HANDOFF_DIR).part/tce_top.lef
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR).part --run $(FLOW_RUN) --report $(HANDOFF_REPORT) \
 	  --judged def $(FLOW_DIR)/11_final.def --judged gds $(FLOW_DIR)/11_final.gds \
-	  --key finish $(FLOW_DIR)/.finish.inputs --key views $(FLOW_DIR)/.views.inputs $(if $(HANDOFF_DRAFT),--draft)
+	  --key finish $(FLOW_DIR)/.finish.inputs --key views $(FLOW_DIR)/.views.inputs $(if $(HANDOFF_DRAFT),--draft) \
+	  $(if $(wildcard eco/$(FLOW_RUN)/eco.tcl),--eco eco/$(FLOW_RUN))
 	rm -rf $(HANDOFF_DIR) && mv $(HANDOFF_DIR).part $(HANDOFF_DIR)
 	@ls -l $(HANDOFF_DIR)
 

@@ -66,12 +66,16 @@ def main():
     parser.add_argument("--key", nargs=2, action="append", default=[], metavar=("STAGE", "STAMP"),
                         help="content key of a stage of the layout run")
     parser.add_argument("--draft", action="store_true", help="write a draft where the hand-off is not signed off")
+    parser.add_argument("--eco", help="folder of the ECO whose patches and stage made the layout")
     args = parser.parse_args()
 
     reasons = []
     lines = [HEADER]
     try:
-        for label, folder in (("RTL", "rtl"), ("flow", "flow"), ("constraints", "constraints")):
+        folders = [("RTL", "rtl"), ("flow", "flow"), ("constraints", "constraints")]
+        if args.eco:
+            folders.append((f"ECO ({args.eco}, patches and stage)", args.eco))
+        for label, folder in folders:
             line, changed = last_commit(folder)
             lines.append(f"{label} commit: {line}")
             if changed:
