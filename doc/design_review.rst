@@ -438,7 +438,7 @@ layout. E9 and E10 asked for changes to the testbench and the documents.
        then reaches new logic only through the old D net of
        ``response_valid``. The Timing section lists every new port path.
      - timing of the ECO layout at SS, ``hazards``
-     - met on the ECO layout at SS: +45.6 ps from ``l2r_req_ready``, +28.5 ps
+     - met on the ECO layout at SS: +29.7 ps from ``l2r_req_ready``, +28.0 ps
        into ``response_tag`` (eco-1); ``hazards`` passes the case of
        responses in the withdrawal cycle and the next
    * - E9

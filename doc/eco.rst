@@ -97,7 +97,8 @@ recovers the push from the next-state net and the output of
 synchronizer's third stage and ``scan_mode``, as ``tce_reset_sync`` does.
 Then:
 
-* the loads of ``l2r_req_ready`` are moved to ``request_taken``;
+* the loads of ``l2r_req_ready`` are moved to ``request_taken``, and the
+  port gets a buffer of its own in front of the new logic;
 * the output buffer of ``l2r_req_valid`` is driven by its old net ANDed with
   ``head_live``;
 * the D inputs of ``response_valid``, ``response_tag`` (7 flops) and
@@ -122,7 +123,8 @@ sign-off configuration bounds the ECO's own figures as follows.
 Figure             Bound    Derivation
 ================== ======== =================================================
 ``cells_added``    774      570 cells of the module, 147 buffers that read
-                            released nets, and at most 57 (10% of the
+                            released nets, the port buffer of
+                            ``l2r_req_ready``, and at most 56 (10% of the
                             module) from the repair
 ``cells_resized``  0        every released cell is held during the repair
 ``cells_moved``    0        every released cell is locked during placement
@@ -163,7 +165,8 @@ The ECO is a scripted stage on the routed database of release 1.0
 (``eco/eco1/eco.tcl`` and ``eco/eco1/finish.tcl``). Each new cell is placed
 beside the released loads that it drives, or beside the released pins that it
 reads, with every released cell locked. Each new flop hangs on the nearest
-leaf of the engine clock tree, at most two on a leaf. The new logic is then
+leaf of the engine clock tree and takes the scan enable net of the nearest
+released scan flop, at most two new flops on a net. The new logic is then
 sized and buffered where timing asks for it, on estimated wires, with every
 released cell and net held. Each touched net is routed again after an
 incremental global route, the fillers that no new cell displaced are put

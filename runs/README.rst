@@ -34,6 +34,10 @@ signoff-5          0e65e34   sign-off, pass   +50.6     0         +7.0     --   
 signoff-6          0e65e34   sign-off, pass   +33.8     0         +7.6     --         0     31,661
 signoff-7          0e65e34   sign-off, pass   +33.8     0         +7.6     --         0     31,661
 release-1          0e65e34   release, pass    +33.8     0         +7.6     --         0     31,661
+signoff-8          0e65e34   sign-off, pass   +33.8     0         +7.6     --         0     31,661
+eco-1 (eco1)       ECO 1     GDS              +17.4     0         +7.2     29         0     31,753
+signoff-9          ECO 1     sign-off, fail   +22.8     0         +7.6     --         0     31,753
+release-2          ECO 1     @R2STAGE@  @R2WNS@     0         @R2HOLD@     --         0     31,753
 ================== ========= ================ ========= ========= ======== ========== ===== ==========
 
 The signoff rows give sign-off's own slack, on its extraction with 5% OCV
@@ -42,6 +46,13 @@ signoff-2 on route-3, signoff-3 on route-5, signoff-4 on route-6, signoff-5
 on route-7, signoff-6 on the rebuild of route-8 from a clean checkout, and
 signoff-7 and release-1 on its rebuild from a clean checkout of the release
 commit cea4375, ``release-1.rst``).
+signoff-8 judged release 1.0 again on its layout rebuilt from the release
+scripts in this session (DEF equal to release-1's). The ECO 1 rows are on
+the layout of release 1.0 with the ECO stage (``eco-1.rst``). Their overflow
+is that of the incremental global route of the touched nets, before their
+detailed routing, which ended with no violation. signoff-9 judged the ECO
+layout before 7c2508c and recorded its figures, and release-2 judged the
+layout of 7c2508c, rebuilt from a clean checkout (``release-2.rst``).
 Synthesis slack is the synthesis estimate with ideal clocks. Placement rows have ideal clocks. Area is cells and macros in
 the core, without fill.
 

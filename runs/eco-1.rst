@@ -5,11 +5,11 @@ ECO 1 withdraws a queued L2 read whose slice an overwrite grant has cleared
 (ECO 1 page). It was made on the layout of release 1.0, rebuilt by ``make
 layout`` from the release scripts, whose DEF equals release-1's
 (SHA-256 f7634d1c...43f95aa903). The figures below come from layout run
-``eco1`` of commit 899824b and its flow report, on the wires as sign-off
-extracts them. A clean checkout of that commit rebuilt the release layout and
+``eco1`` of commit 7c2508c (run (m) below) and its flow report, on the wires
+as sign-off extracts them. A clean checkout rebuilt the release layout and
 the ECO in 17 minutes (``make kit synth eco-source eco-synth eco-patch
-eco-layout``), and its ECO DEF equals the one judged here byte for byte
-(SHA-256 e9d127c49a491f0f...).
+eco-layout``, at 899824b, and the ECO stage again at 1485bfb), and its ECO
+DEF equals the one judged here byte for byte (SHA-256 c86c736659cb0cb5...).
 
 The failing run before
 ----------------------
@@ -105,6 +105,12 @@ every row from (d) on.
      - +147
      - +12.6
      - ``l2r_req_valid``
+   * - (m)
+     - new flops spread over the nearest scan enable nets, a buffer on
+       ``l2r_req_ready`` (signoff-9)
+     - +148
+     - +17.4
+     - ``l2r_req_valid``
 
 A run between (k) and (l) left the drivers of the read nets free for the
 repair to size. The repair was taken back (RSZ-9930), but it had moved cells,
@@ -112,36 +118,43 @@ and detailed routing left 2,465 violations, so that run was discarded. In (h)
 the extra load on issue_count[0] came from the new scan link after it, not
 from the new buffers, which (k) found. In (k) the 12 cells that the frozen
 check reported moved by one site each were moved by the repair's own
-legalization, and (l) keeps them locked. The repair of (l) resized 390 of
-the new cells (67 up, 20 down, 303 to another Vt) and no released one. From (f) on, the cell count gives what the stage adds beyond the module's
+legalization, and (l) keeps them locked. signoff-9 judged (l) and found
+one scan enable net at 1.5 ns of slew, since all 83 new flops hung on it,
+and the ready port meeting logic with no buffer; (m) mends both, and the
+electrical and frozen checks then passed on it. The repair of (l) resized 390 of
+the new cells (67 up, 20 down, 303 to another Vt) and no released one, and
+that of (m) added 33 cells. From (f) on, the cell count gives what the stage adds beyond the module's
 561 or 570 cells: the repair's cells in (f) to (h), and the read buffers
 from (i) on.
 
 The netlist change
 ------------------
 
-From the frozen check of sign-off (``--only frozen,goals`` on run (l)):
+From sign-off's frozen check on run (l) (``--only frozen,goals``) and on run
+(m) (release-2):
 
-======================== ======= =========== =============================
-Figure                   Value   Bound       Of it
-======================== ======= =========== =============================
-``cells_added``          736     774         570 of the module (83 flops),
-                                             147 read buffers and 30
-                                             of the repair, less 11
-                                             buffers of the module that
-                                             the repair removed
-``cells_removed``        0                   fillers are not counted
-``cells_resized``        0       0
-``cells_moved``          0       0
-``nets_rerouted``        1,533   2,060       925 touched by the stage
-======================== ======= =========== =============================
+======================== ======= ======= =========== ==========================
+Figure                   (l)     (m)     Bound       Of it, on (l)
+======================== ======= ======= =========== ==========================
+``cells_added``          736     @CA@    774         570 of the module (83
+                                                     flops), 147 read buffers
+                                                     and 30 of the repair,
+                                                     less 11 buffers of the
+                                                     module that it removed
+``cells_removed``        0       @CR@                fillers are not counted
+``cells_resized``        0       @CZ@    0
+``cells_moved``          0       @CM@    0
+``nets_rerouted``        1,533   @NR@    2,060       925 touched by the stage
+======================== ======= ======= =========== ==========================
 
 The flops join chains 41, 46 and 48 of ``clk_eng``, which hold 390, 389
 and 390 flops, within the limit of 400, and hang on 45 leaves of the
 engine clock tree. 1,303 fillers gave way to new cells and 145 fillers
 (``ECO1_FILLER_*``) fill the gaps. Detailed routing of the touched nets
 ended with no violation and no antenna violation, and the final check of
-the filled layout found none.
+the filled layout found none. Before it, the incremental global route of the
+touched nets left 29 gcell edges over their adjusted capacity, by 34 tracks
+in all, each with free tracks.
 
 Timing at the touched paths
 ---------------------------
@@ -152,19 +165,20 @@ extracted wires.
 
 =================================== ============= ============= ============ ============
 Path                                 Setup SS       Setup SS     Hold FF      Hold FF
-                                     release 1.0    ECO 1        release 1.0  ECO 1
+                                     release 1.0    ECO 1 (m)    release 1.0  ECO 1 (m)
 =================================== ============= ============= ============ ============
-``l2r_req_valid``, output            +67.0          +12.6         +71.2        +85.1
-``l2r_req_ready`` to l2r_req_tag[4]  +67.5          +45.6         +39.8        +46.7
-issue_count[0] to release_tag[5]     +65.4          +60.4         +64.8        +64.8
-into response_tag[5]                 +137.2         +28.5         +17.2        +35.2
-into response_valid                  +98.0          +44.6         +39.5        +64.1
-into queue_count[0]                  +97.2          +79.2         +43.8        +50.8
-into older_live (new)                --             +121.7        --           +44.8
-into withdrawn_full (new)            --             +37.4         --           +64.6
-whole block                          +29.0          +12.6         +7.5         +7.2
+``l2r_req_valid``, output            +67.0          +17.4         +71.2        +85.0
+``l2r_req_ready`` to l2r_req_tag[4]  +67.5          +29.7         +39.8        +54.6
+issue_count[0] to release_tag[5]     +65.4          +60.5         +64.8        +64.8
+into response_tag[5]                 +137.2         +28.0         +17.2        +35.4
+into response_valid                  +98.0          +44.6         +39.5        +65.4
+into queue_count[0]                  +97.2          +64.9         +43.8        +58.7
+into older_live (new)                --             +120.8        --           +44.4
+into withdrawn_full (new)            --             +37.7         --           +64.7
+whole block                          +29.0          +17.4         +7.5         +7.2
 =================================== ============= ============= ============ ============
 
+The ready port's new buffer costs the ready path 16 ps against (l).
 The block's worst hold at FF stays on a released scan path
 (``u_restore.fill_row``), 7.2 ps against 7.5 ps. The shift mode keeps
 +685.2 ps of setup.

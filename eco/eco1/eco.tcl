@@ -423,68 +423,51 @@ foreach inst $new_insts {
 log_step [format "eco: legalized %d cells, %.1f um from their targets on average" [llength $new_insts] \
   [expr {$moved / [llength $new_insts]}]]
 
-# Hang each new flop on the nearest leaf of the engine clock, at most two on a leaf
+# Connect a pin of each new flop to the net on that pin of the nearest released
+# scan flop whose net matches a pattern, at most two new flops on a net
+proc share_nearest {pin pattern} {
+  upvar #0 block block new_insts new_insts new_flops new_flops
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {$inst in $new_insts || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [string match $pattern [$net getName]]} {
+      lappend candidates [list {*}[center $inst] $net]
+    }
+  }
+  set added [dict create]
+  foreach name $new_flops {
+    set inst [$block findInst $name]
+    lassign [center $inst] x y
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate cx cy net
+      if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= 2} continue
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    connect_pin [$inst findITerm $pin] $best
+    dict incr added [$best getName]
+    touch $best
+  }
+  return [dict size $added]
+}
+
+# Hang each new flop on the nearest leaf of the engine clock
 # All sixteen on the queue's own leaf raised its slew to 105 ps and delayed
 # the clock of its released flops.
-set leaf_flops {}
-foreach inst [$block getInsts] {
-  if {$inst in $new_insts || ![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock [[$inst findITerm CLK] getNet]
-  if {$clock ne "NULL" && [string match clknet_leaf_*_clk_eng [$clock getName]]} {
-    lappend leaf_flops [list {*}[center $inst] $clock]
-  }
-}
-set added [dict create]
-foreach name $new_flops {
-  set inst [$block findInst $name]
-  lassign [center $inst] x y
-  set best ""
-  foreach candidate $leaf_flops {
-    lassign $candidate cx cy clock
-    if {[dict exists $added [$clock getName]] && [dict get $added [$clock getName]] >= 2} continue
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $clock
-      set best_distance $distance
-    }
-  }
-  connect_pin [$inst findITerm CLK] $best
-  dict incr added [$best getName]
-  touch $best
-}
+set leaves [share_nearest CLK clknet_leaf_*_clk_eng]
 touch [dict get $inputs clk]
-log_step "eco: [llength $new_flops] flops on [dict size $added] clock leaves"
+log_step "eco: [llength $new_flops] flops on $leaves clock leaves"
 
-# Take the scan enable of the nearest released scan flop, at most two new flops on a net
+# Take the scan enable of the nearest released scan flop
 # All 83 on the queue's own scan enable net gave it a slew of 1.5 ns (signoff-9).
-set enable_flops {}
-foreach inst [$block getInsts] {
-  if {$inst in $new_insts || ![string match SDFH* [[$inst getMaster] getName]]} continue
-  set enable [[$inst findITerm SE] getNet]
-  if {$enable ne "NULL"} {
-    lappend enable_flops [list {*}[center $inst] $enable]
-  }
-}
-set enables [dict create]
-foreach name $new_flops {
-  set inst [$block findInst $name]
-  lassign [center $inst] x y
-  set best ""
-  foreach candidate $enable_flops {
-    lassign $candidate cx cy enable
-    if {[dict exists $enables [$enable getName]] && [dict get $enables [$enable getName]] >= 2} continue
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $enable
-      set best_distance $distance
-    }
-  }
-  connect_pin [$inst findITerm SE] $best
-  dict incr enables [$best getName]
-  touch $best
-}
+set enables [share_nearest SE *]
 touch $scan_enable
-log_step "eco: [llength $new_flops] flops on [dict size $enables] scan enable nets"
+log_step "eco: [llength $new_flops] flops on $enables scan enable nets"
 
 # Walk every chain from its port through the buffers and inverters that repair put on it
 proc next_in_chain {net} {
