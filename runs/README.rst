@@ -37,7 +37,7 @@ release-1          0e65e34   release, pass    +33.8     0         +7.6     --   
 signoff-8          0e65e34   sign-off, pass   +33.8     0         +7.6     --         0     31,661
 eco-1 (eco1)       ECO 1     GDS              +17.4     0         +7.2     29         0     31,753
 signoff-9          ECO 1     sign-off, fail   +22.8     0         +7.6     --         0     31,753
-release-2          ECO 1     @R2STAGE@  @R2WNS@     0         @R2HOLD@     --         0     31,753
+release-2          ECO 1     release, fail    +22.9     0         +7.6     --         0     31,753
 ================== ========= ================ ========= ========= ======== ========== ===== ==========
 
 The signoff rows give sign-off's own slack, on its extraction with 5% OCV

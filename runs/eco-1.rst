@@ -136,15 +136,15 @@ From sign-off's frozen check on run (l) (``--only frozen,goals``) and on run
 ======================== ======= ======= =========== ==========================
 Figure                   (l)     (m)     Bound       Of it, on (l)
 ======================== ======= ======= =========== ==========================
-``cells_added``          736     @CA@    774         570 of the module (83
+``cells_added``          736     737     774         570 of the module (83
                                                      flops), 147 read buffers
                                                      and 30 of the repair,
                                                      less 11 buffers of the
                                                      module that it removed
-``cells_removed``        0       @CR@                fillers are not counted
-``cells_resized``        0       @CZ@    0
-``cells_moved``          0       @CM@    0
-``nets_rerouted``        1,533   @NR@    2,060       925 touched by the stage
+``cells_removed``        0       0                   fillers are not counted
+``cells_resized``        0       0       0
+``cells_moved``          0       0       0
+``nets_rerouted``        1,533   1,599   2,060       925 touched by the stage
 ======================== ======= ======= =========== ==========================
 
 The flops join chains 41, 46 and 48 of ``clk_eng``, which hold 390, 389
