@@ -187,7 +187,7 @@ Checks on the ECO layout
 ------------------------
 
 ``make eco-equiv`` proved the ECO netlist equal to the patched RTL in 22 s
-(eqcheck exit 0). ``make eco-checks`` passed: SLVT 4.09% of 103,258 cells,
+(the equivalence tool exited 0). ``make eco-checks`` passed: SLVT 4.09% of 103,258 cells,
 straps at most 10.9% of the tracks on M5 to M7 (blocked at most 15.8%), the
 scan shift simulation through all 64 chains, the four-state reset check on the
 patched RTL, the staged restore latency check on the patched RTL and bench
