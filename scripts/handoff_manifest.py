@@ -40,7 +40,8 @@ def sign_off(path, judged):
     with open(path) as handle:
         report = json.load(handle)
     verdict = report.get("verdict", "none")
-    text = f"{path}: configuration {report.get('name')}, signoff {report.get('version')}, verdict {verdict}"
+    bars = "the release bars" if report.get("release") else "the ordinary bars"
+    text = f"{path}: configuration {report.get('name')}, signoff {report.get('version')}, {bars}, verdict {verdict}"
     text += ", on the same " + " and ".join(name.upper() for name, _ in judged)
     if verdict != "PASS" or report.get("not_run"):
         reasons.append(f"the sign-off verdict is {verdict}, not SIGNOFF PASS"
