@@ -13,6 +13,13 @@ ECO_START_DIR := $(BUILD)/flow/main
 ECO_FLOW_DIR := $(BUILD)/flow/$(ECO_NAME)
 ECO_CONFIG := signoff/tce_$(ECO_NAME).toml
 ECO_FLOW = $(MAKE) --no-print-directory FLOW_RUN=$(ECO_NAME)
+
+# Hold the ECO run's floorplan and scan checks to its final DEF, since its
+# placed DEF is the release's and holds none of the new flops or chain links
+ifeq ($(FLOW_RUN),$(ECO_NAME))
+PLACED_DEF := $(ECO_FLOW_DIR)/11_final.def
+endif
+
 ECO_PATCH_TOP := tce_fetch_eco1
 ECO_ENV = BUILD=$(BUILD) FLOW_RUN_DIR=$(ECO_FLOW_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_SDC_SHIFT=$(FLOW_SDC_SHIFT) \
   FLOW_HOOKS=$(FLOW_HOOKS) ECO_START_DIR=$(ECO_START_DIR) ECO_PATCH_NETLIST=$(ECO_PATCH_DIR)/$(ECO_PATCH_TOP).v \
