@@ -86,12 +86,14 @@ and its LEF abstract and pin order file are those of release 1.0 (sign-off's
 ``rebuilt`` check holds both to the committed views). What changes for you:
 
 * ``l2r_req_valid`` can fall without a transfer, as above.
-* The timing models change on the L2 read channel. On the ECO layout at SS,
-  ``l2r_req_valid`` leaves the block later (its slack against the 350 ps
-  budget falls from +67.0 to +17.4 ps in the flow's timing), and
-  ``l2r_req_ready`` and ``l2r_rsp_valid`` are needed earlier (from +67.5 to
-  +29.7 ps and from +98.0 to +44.6 ps at their registers). Every port still
-  meets its budget. Take the Liberty views of the release 1.1 hand-off set.
+* The timing models change on the L2 read channel. At SS the slack of
+  ``l2r_req_valid`` against its 350 ps budget falls from +90.5 to +51.0 ps,
+  so it leaves the block later, and ``l2r_req_ready`` and ``l2r_rsp_valid``
+  are needed earlier (from +65.0 to +29.5 ps and from +64.7 to +23.4 ps).
+  Hold at FF on these ports is +29.7 ps or more in both releases. The
+  figures are the block's own port timing of the two hand-off sets
+  (release-1 and release-3). Every port still meets its budget. Take the
+  Liberty views of the release 1.1 hand-off set.
 * The block holds 83 more flops, in three existing scan chains of
   ``clk_eng``, which grow from 362 to 389 and 390 flops. The chain ports and
   their order are unchanged.

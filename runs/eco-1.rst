@@ -193,12 +193,15 @@ scan shift simulation through all 64 chains, the four-state reset check on the
 patched RTL, the staged restore latency check on the patched RTL and bench
 (225 staged reads, no failure), no layer above M7 in the GDS, the floorplan
 check 21 of 21 on the placed DEF and 26 of 26 on the routed one, and the slack
-check.
+check. The placed DEF of the ECO run is the release's, so that floorplan
+check counted the release's chains. From af5e9f5 it reads the ECO's final
+DEF, and passes 21 of 21 with 22,974 scan flops in 64 chains of 266 to 390
+flops, one clock a chain.
 
 What was not run
 ----------------
 
-The ECO layout's own timing views and hand-off checks are in the release-2
+The ECO layout's own timing views and hand-off checks are in the release-3
 record. The repair sees the new wires only as global-route estimates, and
 the figures above are those after extraction. The paths through the macros
 rest on their typical-only timing views and are estimates.
