@@ -40,6 +40,7 @@ signoff-9          ECO 1     sign-off, fail   +22.8     0         +7.6     --   
 release-2          ECO 1     release, fail    +22.9     0         +7.6     --         0     31,753
 mutants-1          ECO 1     mutants, pass    --        --        --       --         --    31,753
 release-3          ECO 1     release, pass    +22.9     0         +7.6     --         0     31,753
+drc-2              ECO 1     drc, 4 seeds     --        --        --       --         0     31,753
 ================== ========= ================ ========= ========= ======== ========== ===== ==========
 
 The signoff rows give sign-off's own slack, on its extraction with 5% OCV
@@ -57,6 +58,8 @@ layout before 7c2508c and recorded its figures, and release-2 judged the
 layout of 7c2508c, rebuilt from a clean checkout (``release-2.rst``).
 mutants-1 ran the mutant check alone on that layout's patched design, and
 release-3 signed release 1.1 off on the same layout (``release-3.rst``).
+drc-2 read that layout with four more draws of the DRC deck's windows
+(``drc-2.rst``).
 Synthesis slack is the synthesis estimate with ideal clocks. Placement rows have ideal clocks. Area is cells and macros in
 the core, without fill.
 

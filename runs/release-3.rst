@@ -104,6 +104,6 @@ What was not run
 ----------------
 
 ``make signoff`` was not run as one command from a clean checkout. The drc
-check with other seeds on this layout is recorded in ``drc-2.rst``. Paths
+check with four other seeds on this layout passed (``drc-2.rst``). Paths
 through the macros rest on their typical-only timing views and are
 estimates.
