@@ -128,10 +128,17 @@ foreach {name value} $figures {
 }
 close $channel
 
-# Hold the SLVT share to the specification's limit
+# Hold the SLVT share to the specification's limit in a netlist that is laid out
+# The synthesis of an ECO's patched RTL is only a reference for equivalence and
+# gate-level simulation. Its layout is the released one with the patch, whose
+# share the layout check holds, so its own share is only reported.
 set slvt [expr {100.0 * [dict get $counts SL] / max($cells, 1)}]
-if {$slvt > 25.0} {
+set reference [expr {[info exists ::env(SYNTH_REFERENCE)] && $::env(SYNTH_REFERENCE)}]
+if {$slvt > 25.0 && $reference} {
+    puts "synth: SLVT is [format %.1f $slvt]% of the cells, over 25%, in a reference netlist that is not laid out"
+} elseif {$slvt > 25.0} {
     puts "synth: FAIL SLVT is [format %.1f $slvt]% of the cells, over the limit of 25%"
     exit 1
+} else {
+    puts "synth: SLVT share [format %.1f $slvt]% is within 25%"
 }
-puts "synth: SLVT share [format %.1f $slvt]% is within 25%"
