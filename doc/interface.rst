@@ -106,11 +106,13 @@ command has considered row k.
 
 A staged restore writes row k in cycle R+k, for k = 0 to 63, so the whole
 context takes 64 cycles from the first row to the last. Its data is on
-``rest_data`` exactly five cycles after the staging read of the row. A
-restore from L2 writes slices in increasing order, at most one fetched slice a
-cycle (one bit of ``rest_we``, with the beat on both halves of ``rest_data``),
-so a row can take one or two writes. A context whose table entry is disabled
-is restored as 64 rows of zeros, one row a cycle.
+``rest_data`` exactly five cycles after the staging read of the row. When a
+SWITCH restores from staging and also snapshots, R = S+9, so row k is written
+nine cycles after the snapshot considered it. A restore from L2 writes slices
+in increasing order, at most one fetched slice a cycle (one bit of
+``rest_we``, with the beat on both halves of ``rest_data``), so a row can take
+one or two writes. A context whose table entry is disabled is restored as 64
+rows of zeros, one row a cycle.
 
 With STAGING_SLOTS = 2 the staging has one bank. A SWITCH restored from
 staging then runs its snapshot and its staged restore at one row every two
@@ -146,8 +148,9 @@ sw_op   Name        Action
 
 The engine runs one command at a time. ``sw_ready`` is high only when no
 command is in progress, both domains are out of reset, ``table_valid`` is set
-in CONTROL, and the zero fill that follows an engine reset has ended. It
-falls in the cycle after a transfer and rises again at the earliest in the
+in CONTROL, and the zero fill that follows an engine reset has ended.
+``sw_ready`` can rise in the cycle in which the last zero-fill row is written.
+It falls in the cycle after a transfer and rises again at the earliest in the
 cycle after ``sw_done``. Exactly one ``sw_done`` pulse follows every accepted
 command, in the cycle in which it ends:
 
@@ -173,8 +176,9 @@ The outgoing context is snapshotted only if the running context's matrix state
 is enabled (RUNNING.enabled). The incoming context is restored from staging
 when it holds a slot, from L2 when its table entry is enabled and it holds no
 slot, and as zeros when its entry is disabled (a slot that it holds is then
-freed). After SWITCH or RESTORE the incoming context is the running context,
-and its matrix state is its table entry's enable bit.
+freed). From the cycle after the transfer of a SWITCH or RESTORE, and not from
+its end, the incoming context is the running context, and its matrix state is
+its table entry's enable bit.
 
 The snapshot of SWITCH or SAVE goes to the first of these slots:
 
@@ -187,8 +191,11 @@ The snapshot of SWITCH or SAVE goes to the first of these slots:
 With none of these, the command waits, with ``sw_ready`` low, until a drain
 ends. A context holds at most one slot: any other slot that names the outgoing
 context is freed. A slot that RESTORE restores from is freed when the restore
-ends. Taking a slot that is draining abandons its drain: no further rows are
-read from it, and beats already read are still written to L2.
+ends. A SWITCH that restores from a slot and takes no snapshot, because the
+outgoing matrix state is disabled, leaves that slot to the incoming context in
+the state it had. Taking a slot that is draining abandons its drain: no
+further rows are read from it, and beats already read are still written to
+L2.
 
 A SWITCH whose two contexts are equal does nothing and ends at once. The
 engine does not compare ``sw_out_ctx`` with RUNNING: the tile file's contents
@@ -200,8 +207,9 @@ Slots and drains
 A slot is FREE, FILL (being snapshotted), HELD (waiting to drain), DRAIN or
 CLEAN (drained and committed, still valid for a staged restore). One drain
 reads staging at a time, the oldest HELD slot first, and a FLUSH moves its
-slot to the front. The next drain may start once the previous one has read its
-last row, while that slot stays in DRAIN until its last credit returns. A beat
+slot to the front. A drain starts only while no slot is in DRAIN, so the next
+drain waits until the previous slot's last credit has returned, or until a
+snapshot takes that slot. A beat
 is uncommitted from its staging read until its credit returns, so beats
 waiting in the drain FIFO count. A drain of a slot starts only when that slot
 has no uncommitted beats, and when no slot has uncommitted beats of the same
@@ -218,9 +226,14 @@ compacted      beat 0 is the header; beat j+1 is the j-th slice, in slice order,
 full           beat s is slice s, for s = 0 to 127; no header
 ============== =================================================================
 
-A context is saved full when all 128 slices are live and nonzero, and
-compacted otherwise, so a save never takes more than 128 beats. A slice is
-live and nonzero when it is in use and not zero, or when it is poisoned.
+A slice is live and nonzero when it is poisoned, or when it is in use, not
+known to be zero, and not read as all zero by the snapshot. A slice in use
+that is neither known to be zero nor poisoned, and whose data is all zero when
+the snapshot reads it, is therefore saved as zero. Its zero bit is set in
+the header, no beat is written for it, and a restore writes it as zeros and
+sets its zero flag. A context is saved full when all 128 slices are live and
+nonzero, and compacted otherwise, so a context with such a slice is saved
+compacted and a save never takes more than 128 beats.
 
 The header beat:
 
@@ -292,8 +305,7 @@ can transfer at the latest in cycle n+2, in which ``haz_stall`` answers that
 lookup, and is withdrawn from cycle n+3 on. A read that would first appear
 on the port after cycle n+2 is never shown. The header read is never
 withdrawn. A withdrawn request gets no response, and its tag is used again
-later. Release 1.0 had no withdrawal: it issued a queued read whatever
-happened to its slice. The L2 keeps the poison of a written beat and returns
+later. The L2 keeps the poison of a written beat and returns
 ``l2r_rsp_err`` when such a beat is read. The L2 side of this channel must be
 reset with ``rst_eng_n``.
 
@@ -339,7 +351,9 @@ presented in the two cycles after a leading stall. Cycles without a lookup
 count. Rule 5 exists because the core sees a stall two cycles late and replays
 from the leading stall. The two lookups that it presented meanwhile are
 dropped by the core, so they must change nothing, and their own stalls do not
-start another replay. The core never drops a lookup that was not stalled.
+start another replay. The core never drops a lookup that was not stalled. A
+lookup stalled by rule 5 can still raise the trap, when the matrix state has
+become disabled since the leading stall.
 
 A lookup changes state only when it is not stalled. Then:
 
@@ -358,8 +372,12 @@ When a switch-in is accepted, all 128 slices become pending, and their
 in-use, zero and poison flags are cleared. A restore write of a slice sets its
 flags from what was saved: in use, zero and poisoned as the save recorded, or
 not in use for a slice that was not saved. A pending slice stalls only
-lookups. A slice written on the restore port in cycle m is no longer pending
-for the lookup whose ``haz_stall`` appears in cycle m+1.
+lookups. A lookup presented in the cycle in which a command transfers is
+answered as after the command. After a switch-in it sees the new matrix state
+and every slice pending, so pending slices stall it and an overwrite of a
+pending slice is granted. After a command that snapshots, rule 4 applies to
+it. A slice written on the restore port in cycle m is no longer pending for
+the lookup whose ``haz_stall`` appears in cycle m+1.
 
 While the matrix state is disabled, the first stalled lookup also raises the
 trap. The trap is raised again only after the matrix state has been enabled,
@@ -373,14 +391,23 @@ Port                Dir Width   Clock   Description
 =================== === ======= ======= =======================================
 ``trap_valid``      out 1       eng     one-cycle pulse, in the cycle of the
                                         stall that raised it
-``trap_ctx``        out 4       eng     running context of the trap
+``trap_ctx``        out 4       eng     running context of the trap, as
+                                        RUNNING gives it
 ``irq_status``      out 1       ctl     high while any STATUS bit enabled in
                                         IRQ_ENABLE is set
 =================== === ======= ======= =======================================
 
 The operating system answers a trap by writing a base for ``trap_ctx`` and
 setting its enable bit. For the running context, that write also enables its
-matrix state, and stalled lookups then pass.
+matrix state, and stalled lookups then pass. Because the running context
+changes in the cycle after the transfer of a SWITCH or RESTORE, a trap raised
+by a lookup presented in the transfer cycle or later names the incoming
+context.
+
+After an engine reset no context runs until the next SWITCH or RESTORE, and a
+table write does not enable the matrix state. A trap in that time names
+context 0 only as a placeholder. It is answered by the RESTORE of the core's
+context that the Integration page asks for in section Software.
 
 AXI4-Lite slave
 ---------------
@@ -448,9 +475,16 @@ Offset    Register              Access Fields
 
 Slot states in SLOTS are FREE 0, FILL 1, HELD 2, DRAIN 3, CLEAN 4.
 
+RUNNING gives the running context and its matrix state, so it names the
+incoming context of a SWITCH or RESTORE from the cycle after the transfer.
+``busy`` is high while a command is in progress, from the cycle after its
+transfer to the cycle before its ``sw_done``. A command that ends at once
+does not set it, and neither do drains alone.
+
 STATUS bits and the three counters live in the engine domain and are cleared
 only by an engine reset or, for STATUS, by writing 1. A write of STATUS acts
-in exactly one engine cycle. ``context_lost`` is set by an engine reset,
+in exactly one engine cycle (see Register writes around an engine reset for
+writes taken during one). ``context_lost`` is set by an engine reset,
 ``ecc_corrected`` and ``ecc_uncorrectable`` by the staging read path,
 ``l2_read_error`` by ``l2r_rsp_err`` on a slice, ``header_error`` by a bad
 header, and ``bad_command`` by a reserved operation.
@@ -461,11 +495,11 @@ Reads of ``full`` give the engine's copy, which the drains update.
 
 ECC_INJECT corrupts rows as they are written to staging. Mode 1 inverts bit 0
 and mode 2 inverts bits 0 and 1 of the 64-bit column given by [7:4], in the
-data macros, with the check bits left as encoded. Mode 3 acts as mode 0. Without ``repeat`` the
-injection applies to the next row written and the mode then returns to 0.
-With ``repeat`` it applies to every row written until the mode is set to 0.
-The write acts in exactly one engine cycle, so a one-shot injection corrupts
-exactly one row.
+data macros, with the check bits left as encoded. Mode 3 acts as mode 0 and
+stays set. Without ``repeat``, mode 1 or 2 applies to the next row written and
+the mode then returns to 0. With ``repeat`` it applies to every row written
+until the mode is set to 0. The write acts in exactly one engine cycle, so a
+one-shot injection corrupts exactly one row.
 
 A 64-bit word with one wrong bit is corrected, counted in ECC_CORRECTED and
 sets ``ecc_corrected``. One with two wrong bits is counted in
@@ -529,6 +563,13 @@ read of one slot                            before the snapshot writes row k,
                                             so it always reads the old image
 AXI write and read in the same cycle        both are taken; the read returns
                                             the value before the write
+the snapshot's slot choice and the last     the slot counts as clean when its
+credit of a draining slot, for a command    last credit came in cycle t-1 or
+that transfers in cycle t                   earlier; a later credit counts
+                                            only if the command still waits
+                                            for a slot three cycles after it;
+                                            SLOTS and ``l2w_id`` show the
+                                            choice
 STATUS set by the engine in the cycle of    the bit stays set
 its write of 1
 a CTX_CTRL write with bit 31 and a drain    the drain's update wins, since it
@@ -537,6 +578,8 @@ cycle
 an AXI write that enables a context in the  the disable wins and the LOST bit
 control cycle in which an engine reset      is set
 disables it
+a LOST write of 1 in the control cycle in   the bit stays set
+which an engine reset sets the same bit
 =========================================== =====================================
 
 Reset of one domain
@@ -659,7 +702,8 @@ until cycle 2, but it must drop every beat, request and credit from before the
 reset, and must not answer any of them after the engine has left reset. An
 engine reset does not touch the AXI4-Lite channels, whose readies and
 responses keep their timing. Reads of engine registers then return reset
-values, and NOT_CURRENT returns the copy that the control domain froze.
+values, except the ``full`` bits, which the engine reloads from the control
+domain's copy, and NOT_CURRENT returns the copy that the control domain froze.
 
 A control reset alone (``rst_ctl_n``, cycles of ``clk_ctl``):
 
@@ -705,6 +749,33 @@ offered in cycle 2 is refused. ``irq_status`` is low from cycle 3. A control
 reset does not touch the other engine ports: lookups, snapshots, restores,
 both L2 channels and the trap keep working, and a command in progress ends
 normally.
+
+Register writes around an engine reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register write is taken at the control edge that samples its AW and W
+transfer, and control edges fall on every second rising edge of ``clk_eng``.
+Edge L below is the rising edge of ``clk_eng`` at which the engine leaves
+reset, the third after ``rst_eng_n`` rises, counted as in Port timing at
+reset entry. The control domain keeps taking writes through an engine reset:
+
+=========================== ====================================================
+Write                       Outcome
+=========================== ====================================================
+STATUS                      a write taken before edge L has no effect after
+                            the reset, and ``context_lost`` stays set; one
+                            taken at edge L or later clears as usual
+ECC_INJECT                  acts at whatever edge it is taken; an engine reset
+                            neither drops the write nor clears the register
+CTX_CTRL with bit 31        the ``full`` bit that it writes stands and reads
+                            back, whether it is taken before the engine enters
+                            reset, during the reset, at edge L or after it
+CTX_CTRL enable bit         changes the table, unless the reset disables that
+                            context in the same control cycle (see Requests
+                            that meet); the matrix state is disabled by the
+                            reset whatever the write, and stays disabled until
+                            the next SWITCH or RESTORE
+=========================== ====================================================
 
 Scan
 ----

@@ -24,8 +24,11 @@ a context without compaction is 128 beats.
 
 The engine keeps three flags for each slice of the running context (in use,
 known zero and poisoned) and two for the scoreboard (a pending bit and a 4-bit
-version). Only slices that are in use and not known to be zero, or that are
-poisoned, are saved. These are called live and nonzero below.
+version). The snapshot reads only the rows that hold a slice in use and not
+known to be zero, or a poisoned slice. It also detects zero data, and a slice
+in use that is not poisoned and reads as all zero is saved as zero, like a
+known-zero slice. The slices in use that remain, and the poisoned ones, are
+saved and are called live and nonzero below.
 
 Units
 -----
@@ -125,11 +128,12 @@ second cycle.
 The snapshot cannot wait, because the tile file returns a row two cycles
 after the request and has no backpressure. It keeps a fixed cadence instead.
 Row k is considered in cycle S+k and, when requested, is written to
-staging at edge S+k+6 (two cycles in the tile file, the port register, the
-encoder and the staging write register). A skipped row leaves its bank idle in
-that cycle but moves nothing else.
+staging at edge S+k+5. It spends two cycles in the tile file and one each in
+the port register and the staging write register, and the encoder sits in
+front of the write register. A skipped row leaves its bank idle in that cycle
+but moves nothing else.
 
-A staged restore reads row k at edge S+k+5, one edge before the snapshot writes
+A staged restore reads row k at edge S+k+4, one edge before the snapshot writes
 row k. At that edge the snapshot writes row k-1, which lies in the other bank.
 Because both schedules are fixed, the two streams are in opposite banks for
 any pattern of skipped rows, and a restore from the slot that the snapshot
@@ -160,8 +164,8 @@ hazard            input register (1), lookup and output register (2)        2   
 staged restore    macro read (0), capture beside the macro (1), bank        5        5
                   multiplexer and transport (2), syndrome (3),
                   correction (4), port register (5)
-snapshot          port register, zero detection and encoding, staging       fixed    none
-                  write register, macro write
+snapshot          row request (0), port register (3), encoder and staging   5        none
+                  write register (4), macro write (5)
 drain             read issue, macro read, capture, transport, syndrome,     free     none
                   correction, drain FIFO
 fetch             request register, response register, reorder buffer       free     none
@@ -250,14 +254,30 @@ control edges. These rules follow:
 * An engine event of one cycle can fall between two control edges, so events
   are counted and sticky status bits are set in the engine domain, and the
   control domain reads them as levels.
-* A control-domain signal lasts at least two engine cycles. Each write that
-  acts as a strobe (STATUS clear, ECC injection, ``set_full``) toggles a flop
-  in the control domain, and the engine makes a one-cycle pulse when its copy
-  of the toggle changes.
+* A control-domain signal lasts at least two engine cycles. The control
+  domain registers each write that acts in the engine (STATUS, ECC_INJECT and
+  CTX_CTRL) as a pulse of one control cycle, held with its data. The engine
+  keeps a copy of each pulse one engine cycle old and acts only where the
+  pulse is high and the copy low, so each write acts in exactly one engine
+  cycle.
+* The copies follow the pulses through an engine reset. A STATUS write whose
+  pulse begins while the engine is in reset is lost, and the reset sets
+  ``context_lost``. An ECC_INJECT write acts whether or not the engine is in
+  reset, because only a control reset clears the injection registers. An
+  enable write reaches the tracker only out of reset, and after an engine
+  reset it changes no matrix state until the next SWITCH or RESTORE. The
+  table in the control domain takes it in any case.
+* The engine reloads its ``full`` bits from the control copy in every cycle
+  of an engine reset. In that time the control copy takes a ``set_full``
+  write at the control edge that ends its pulse, and the engine writes the
+  pulse over its reload. Out of reset the engine takes the write in the first
+  cycle of the pulse, and the control copy follows the engine's bits every
+  control cycle. A write with bit 31 therefore stands in whichever cycle
+  around an engine reset it is taken.
 * The engine reads table entries as levels and captures them when it accepts
   a command.
-* The control domain samples NOT_CURRENT and the engine's ``full`` bits every
-  control cycle while the engine is out of reset.
+* The control domain samples NOT_CURRENT every control cycle while the
+  engine is out of reset.
 
 Resets
 ------

@@ -123,7 +123,8 @@ cycle after the transfer (three cycles after a RELEASE). From the moment the
 testbench wants to issue a command until 16 cycles after its transfer, the L2
 holds its credits back, unless no slot could be taken without a drain ending.
 A slot that turns clean in that window would otherwise make the choice of the
-snapshot's slot depend on a cycle that the ports do not show.
+snapshot's slot depend on the cycle of its last credit, which the reference
+model does not follow to the cycle.
 
 What is checked
 ---------------
@@ -450,9 +451,11 @@ Where the Interface page is silent
 The testbench assumes the following. A design that takes the other choice
 fails the check named.
 
-1. The first lookup that sees a switch-in (all slices pending, the new matrix
-   state) is the one presented in the cycle after the transfer. For RELEASE,
-   the core leaves two idle cycles first.
+1. A lookup presented in the cycle in which a command transfers is answered
+   as after the command, as the Hazard lookup section of the Interface page
+   gives. The core presents no lookup in that cycle, and resumes in the cycle
+   after the transfer (after two idle cycles for RELEASE), so that answer is
+   not checked.
 2. At two slots, where row k of a staged SWITCH is considered in cycle S+2k,
    a lookup evaluated in either of the two cycles of row k may see it as
    considered or not, and the model follows the engine.
