@@ -23,6 +23,8 @@ The documentation has these pages:
 * `Models <models.html>`_ describes the protocol models and their results.
 * `ECO 1 <eco.html>`_ describes the change of release 1.1 to the fetch and
   how it is made on the released layout.
+* `ECO 2 <eco2.html>`_ describes the change of release 1.2 to the format bits
+  at an engine reset and how it is made on the layout of release 1.1.
 
 The pages are plain reStructuredText. You can build each of them with docutils,
 for example ``python3 -m docutils doc/specification.rst specification.html``.
