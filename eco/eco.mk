@@ -207,7 +207,9 @@ eco-bench-release: $(eco1_SRC)/.applied
 .PHONY: eco-bench-release
 
 # The reset runs fail on the RTL of release 1.1: writes at offsets -1 and -2
-# are lost, and a four-cycle engine reset trips the staged-latency assertion
+# are lost, and a four-cycle engine reset trips the staged-latency assertion.
+# The bench stops after 12 errors, before its short resets, so the assertion
+# is sought in a second run of reset_eng that does not stop on errors.
 eco2_TB_RELEASE_DIR := $(eco2_TB_DIR)/release
 eco2-bench-release: $(eco2_SRC)/.applied $(eco1_SRC)/.applied
 	@status=0; \
@@ -219,19 +221,21 @@ eco2-bench-release: $(eco2_SRC)/.applied $(eco1_SRC)/.applied
 	  for run in reset_eng reset_ctl; do \
 	    log=$$dir/$$run.1.log; \
 	    $$dir/tce_tb +test=$$run +seed=1 $(TB_PERIOD) > $$log 2>&1; \
-	    if grep -q 'written at offset -[12]' $$log; then \
-	      echo "release 1.1 slots$$slots $$run: fails as expected: $$(grep -m 1 'written at offset' $$log)"; \
+	    lost=$$(grep -m 1 'ERROR.*written at offset -[12]:' $$log); \
+	    if [ -n "$$lost" ]; then \
+	      echo "release 1.1 slots$$slots $$run: fails as expected: $$lost"; \
 	    else \
 	      echo "release 1.1 slots$$slots $$run: no lost write was reported, FAIL"; status=1; \
 	    fi; \
-	    if [ $$run = reset_eng ]; then \
-	      if grep -q 'tce_restore.sv.*Assertion failed\|Assertion failed.*tce_restore' $$log; then \
-	        echo "release 1.1 slots$$slots $$run: fails as expected: $$(grep -m 1 'Assertion failed' $$log)"; \
-	      else \
-	        echo "release 1.1 slots$$slots $$run: the staged-latency assertion did not fire, FAIL"; status=1; \
-	      fi; \
-	    fi; \
 	  done; \
+	  log=$$dir/reset_eng.all.log; \
+	  $$dir/tce_tb +test=reset_eng +seed=1 +max_errors=1000000 $(TB_PERIOD) > $$log 2>&1; \
+	  fired=$$(grep -m 1 'tce_restore.sv:[0-9]*: Assertion failed' $$log); \
+	  if [ -n "$$fired" ]; then \
+	    echo "release 1.1 slots$$slots reset_eng: fails as expected: $$fired"; \
+	  else \
+	    echo "release 1.1 slots$$slots reset_eng: the staged-latency assertion did not fire, FAIL"; status=1; \
+	  fi; \
 	done; exit $$status
 
 .PHONY: eco2-bench-release
