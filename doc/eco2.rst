@@ -39,6 +39,13 @@ optimum of the same tool run for a change of 16 flops. That netlist is only
 the reference for equivalence and gate-level simulation. The layout is the
 released one with the patch, and the SLVT share of the layout is checked.
 
+The testbench
+-------------
+
+The patch ``eco/eco2/tb.patch`` adds the cases to the runs ``reset_eng`` and
+``reset_ctl``, so the bench keeps its twelve runs. The Testbench page
+describes them in its section The testbench of ECO 2.
+
 The netlist change
 ------------------
 
@@ -74,16 +81,16 @@ Figure             Bound    Derivation
 Timing
 ------
 
-================================= ===========================================
-Path                              In the released paths
-================================= ===========================================
-control registers to ``full_bits`` one engine period from ``clk_ctl`` to
-                                  ``clk_eng``, as the released path of the
-                                  pulse; a decode of ``write_ctx`` and a
-                                  2-to-1 choice
-released next state to            one 2-to-1 choice in front of each flop
+=================================== =========================================
+Path                                In the released paths
+=================================== =========================================
+control registers to ``full_bits``  one engine period from ``clk_ctl`` to
+                                    ``clk_eng``, as the released path of the
+                                    pulse; a decode of ``write_ctx`` and a
+                                    2-to-1 choice
+released next state to              one 2-to-1 choice in front of each flop
 ``full_bits``
-================================= ===========================================
+=================================== =========================================
 
 The layout change
 -----------------

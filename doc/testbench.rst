@@ -521,14 +521,16 @@ Known weaknesses
   their limits.
 * Contexts lost in an engine reset are not restored again with their old
   images, so their L2 contents after the reset are not checked.
-* Only overlapping resets at power-up are run.
+* Overlapping resets are run at power-up, and after it only in the cases of
+  ECO 2.
 * The trials take the reset input low well away from a clock edge, so the
   case in which the first flop takes the fall one edge later is not run.
 * A CTX_CTRL or ECC_INJECT write taken in control cycle 2 of a control reset
   is not run, so the engine-side effects that the Interface page gives for
   them rest on the RTL alone. Only the STATUS write is checked.
-* The end of a reset is checked as before, with the zero fill and the first
-  cycle after it, but not port by port like its entry.
+* The end of a reset is checked with the zero fill and the first cycle
+  after it, and, in the cases of ECO 2, with register writes at every cycle
+  around it, but not port by port like its entry.
 * The random start repeats four runs with eight seeds. It runs on the RTL
   only, and assertions before the first reset are not judged by design.
 * ``workload`` with seed 5 at two slots fails on the RTL of release 1.0
@@ -577,3 +579,71 @@ is seen only through the fetch's end and the absence of a restore write. In
 the reset case the state of the withdrawn-tag register is inferred from the
 timing of the stimulus, and no bad copy was shown to fail ``reset_eng``. The
 cases use fixed slices, and random traffic rarely withdraws a read.
+
+The testbench of ECO 2
+----------------------
+
+Release 1.2 is tested with the testbench of ``eco/eco2/tb.patch``, which
+``make eco2-source`` applies to a copy under ``build/eco2/src`` after the
+patches of ECO 1. It keeps every run and check above, and adds the following
+cases at the end of ``reset_eng`` and ``reset_ctl``, so the bench keeps its
+twelve runs.
+
+Each trial writes CTX_CTRL of context 3 with bit 31 and ``axi_wstrb`` = 1001
+in the control cycle that ends a chosen number of engine cycles (the offset)
+before or after the edge at which the engine leaves reset. The offsets run
+from -9 to +4, each once in each direction: 0x80000003 sets ``full`` over a
+full save area, and 0x80000001 clears it over a compacted one. After the zero
+fill the trial reads CTX_CTRL, STATUS, ECC_INJECT and RUNNING, and a RESTORE
+of context 3 must then fetch the save area in the format written, with no
+poison, ``header_error`` or ``l2_read_error``. Each trial checks that its
+resets and writes fell on the edges that it planned.
+
+================== ======================================= =====================
+Run                Resets                                  Other writes, six
+                                                           cycles before or after
+================== ======================================= =====================
+``reset_eng``      ``rst_eng_n`` low for 16 to 29 cycles,  STATUS
+                   ``rst_ctl_n`` high                      (``context_lost``)
+                                                           and ECC_INJECT
+``reset_ctl``      ``rst_ctl_n`` falls four cycles before  STATUS, ECC_INJECT
+                   ``rst_eng_n`` and rises 21 to 34        and the enable bit of
+                   cycles before it; a clear of ``full``   context 0
+                   is preceded by a set, because
+                   overlapping resets leave it clear
+================== ======================================= =====================
+
+The other writes thus cover offsets -15 to +10. ECC_INJECT must read back as
+written at every offset, and after an enable of context 0 RUNNING must stay
+at context 0 with the matrix state disabled. The reference model drops a
+STATUS write whose engine cycle falls in an engine reset, as the Interface
+page gives.
+
+``reset_eng`` then restores context 13 from staging while context 14 is
+snapshotted into the same slot, with random lookups, and holds ``rst_eng_n``
+low for exactly four cycles (from 10 and from 41 cycles after the transfer)
+or five (from 20 and from 61), with the RTL assertions on. LOST must hold
+both contexts, and the zero fill, the registers and the commands that follow
+are checked as after any engine reset. The two runs now take 15,600 to
+17,300 cycles, against 3,530 and 4,224 before.
+
+On the RTL of release 1.1 both runs fail at offsets -1 and -2, in both
+directions and at four and two slots, first with ``full 1 written at offset
+-2: CTX_CTRL of context 3 reads 00000001, expected 00000003``, and the fetch
+that follows reports poisoned slices. The bench stops after 12 errors, before
+the short resets. Run without that limit (``+max_errors``), ``reset_eng``
+stops on the staged-latency assertion of ``tce_restore`` in the first cycle
+after the four-cycle reset from 10 cycles. ``make eco2-bench-release`` shows
+both. Run alone, each of the four short resets trips the assertion at four
+slots, and three of them at two slots, where the five-cycle reset from 20
+cycles falls between two staged reads. A six-cycle reset trips it at
+neither.
+
+Weaknesses of these cases: an ECC_INJECT write near the end of a reset is
+read back, but no row is written with it. The reference model clears an
+armed injection when an engine reset begins, where the RTL and the Interface
+page keep it, and no run arms one at that edge. The core is stopped during
+the trials, so no drain or fetch is in flight when the reset begins, and the
+enable bit of context 3 is written only as 1. Register reads accept any value
+that the model held in the 14 cycles before the read (22 for LOST), so such a
+read cannot tell whether a short reset happened.

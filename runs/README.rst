@@ -41,6 +41,7 @@ release-2          ECO 1     release, fail    +22.9     0         +7.6     --   
 mutants-1          ECO 1     mutants, pass    --        --        --       --         --    31,753
 release-3          ECO 1     release, pass    +22.9     0         +7.6     --         0     31,753
 drc-2              ECO 1     drc, 4 seeds     --        --        --       --         0     31,753
+eco-2 (eco2)       ECO 2     GDS              +17.4     0         +7.2     --         0     AREA
 ================== ========= ================ ========= ========= ======== ========== ===== ==========
 
 The signoff rows give sign-off's own slack, on its extraction with 5% OCV
@@ -60,6 +61,10 @@ mutants-1 ran the mutant check alone on that layout's patched design, and
 release-3 signed release 1.1 off on the same layout (``release-3.rst``).
 drc-2 read that layout with four more draws of the DRC deck's windows
 (``drc-2.rst``).
+The ECO 2 rows are on the layout of ECO 1 with the ECO 2 stage
+(``eco-2.rst``). The incremental global route of its 103 touched nets was
+not counted for overflow, and their detailed routing ended with no
+violation.
 Synthesis slack is the synthesis estimate with ideal clocks. Placement rows have ideal clocks. Area is cells and macros in
 the core, without fill.
 
