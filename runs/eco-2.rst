@@ -70,6 +70,12 @@ gate-level runs).
 The layout
 ----------
 
+Sign-off figures of release 1.1 are those of release-3, and those of ECO 2
+come from signoff-10, a whole run on this layout with ``--record``
+(SIGNOFF PASS, 30 checks, ``runs/signoff/signoff-10.txt``). Its mutant check
+caught 29 of 30 mutants and 20 of 20 in control logic, with the same
+survivor as before (design review row V2).
+
 The ECO stage ran once. It created the module's 67 cells and 10 buffers that
 read released nets, and its repair added none. Detailed routing of the 103
 touched nets left no violation, and 254 fillers made way for new cells.
@@ -84,8 +90,10 @@ hold at FF, flow           +7.2 ps           +7.2 ps           final report
 ``cells_added``            737 (ECO 1)       77 (bound 84)     ``frozen``
 ``nets_rerouted``          1,599 (ECO 1)     109 (bound 220)   ``frozen``
 cells resized or moved     0                 0                 ``frozen``
-SLVT share of the layout   --                4.16%             ``make
+SLVT share of the layout   4.1%              4.16%             ``make
                                                                eco2-checks``
+cell area                  16,297 um2        16,304 um2        sign-off
+power, workload at TT      171.93 mW         171.93 mW         sign-off
 ========================== ================= ================= ===============
 
 The worst path of both layouts is the released one, so the ECO's own paths
