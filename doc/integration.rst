@@ -98,6 +98,19 @@ and its LEF abstract and pin order file are those of release 1.0 (sign-off's
   ``clk_eng``, which grow from 362 to 389 and 390 flops. The chain ports and
   their order are unchanged.
 
+Changes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (ECO 2) changes no port, pin, pin position, pin order, layer or
+scan chain, and its LEF abstract and pin order file are again those of
+release 1.0. What changes for software: a CTX_CTRL write with bit 31 now
+stands in whichever cycle around an engine reset it is taken, so software
+can rewrite the ``full`` bits after overlapping resets (Interface, Reset of
+one domain) as soon as the control domain is out of reset, without knowing
+when the engine leaves it. The port timing of the hand-off sets of release
+1.1 and release 1.2 (release-3 and release-4) differs by at most 0.7 ps on
+every interface. Take the Liberty views of the release 1.2 hand-off set.
+
 Pin order
 ---------
 

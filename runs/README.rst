@@ -43,6 +43,7 @@ release-3          ECO 1     release, pass    +22.9     0         +7.6     --   
 drc-2              ECO 1     drc, 4 seeds     --        --        --       --         0     31,753
 eco-2 (eco2)       ECO 2     GDS              +17.4     0         +7.2     --         0     31,760
 signoff-10         ECO 2     sign-off, pass   +23.0     0         +7.6     --         0     31,760
+release-4          ECO 2     release, pass    +23.0     0         +7.6     --         0     31,760
 ================== ========= ================ ========= ========= ======== ========== ===== ==========
 
 The signoff rows give sign-off's own slack, on its extraction with 5% OCV
@@ -68,7 +69,8 @@ not counted for overflow, and their detailed routing ended with no
 violation. Their area is that of ECO 1 with the 7 um2 of cell area that
 sign-off's ``cell_area_um2`` adds (16,297 to 16,304 um2). signoff-10 judged
 the ECO 2 layout in the working checkout and recorded its figures
-(``eco-2.rst``).
+(``eco-2.rst``), and release-4 signed release 1.2 off on the same layout,
+rebuilt by ``make signoff`` in a clean checkout (``release-4.rst``).
 Synthesis slack is the synthesis estimate with ideal clocks. Placement rows have ideal clocks. Area is cells and macros in
 the core, without fill.
 
