@@ -13,9 +13,7 @@ help:
 	@echo "make place      floorplan, power grid, scan and placement"
 	@echo "make layout     clock trees, routing, GDS and the hand-off views"
 	@echo "make handoff    the hand-off set in \$$(BUILD)/handoff from the signed-off layout, with its checks"
-	@echo "make eco-layout ECO 1 on the routed layout of release 1.0 (release 1.1)"
-	@echo "make eco2-layout ECO 2 on the layout of ECO 1 (release 1.2)"
-	@echo "make signoff    rebuild release 1.0, ECO 1 and ECO 2, then the whole sign-off of ECO 2 and the checks"
+	@echo "make signoff    rebuild the layout from the checkout, then the whole sign-off and the checks"
 	@echo "make checks     the project's own checks on what has been built"
 	@echo "make ci         what CI runs"
 
@@ -26,6 +24,5 @@ help:
 -include model/model.mk
 -include signoff/signoff.mk
 -include flow/handoff.mk
--include eco/eco.mk
 
 .PHONY: help

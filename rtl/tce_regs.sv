@@ -192,8 +192,9 @@ module tce_regs #(
   end
 
   // Mirror the engine, frozen while the engine is in reset. A format write
-  // that the engine misses in reset goes to this copy, which the engine
-  // reloads from when it leaves reset.
+  // in an engine reset goes to this copy when its pulse ends, and the engine
+  // reloads from it until it leaves reset. The engine also takes the pulse
+  // over its reload, so the write stands when the engine leaves reset first.
   always_ff @(posedge clk) begin
     if (reset) begin
       mirror <= '0;

@@ -424,7 +424,16 @@ module tce_restore (
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(zero_running && fetch_valid));
 
   // Check that a staged slice reaches rest_data exactly five cycles after its staging read
+  // The five-cycle check stays off until five edges after a reset, since
+  // its history would reach back to reads that the reset cleared. Synthesis
+  // drops this history, which only the assertion reads.
+  logic [5:1] reset_history = '1;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[4:1], reset};
+  end
+
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (token_valid[2] && token_read[2]) |-> macro_read);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) $past(token_valid[2] && token_read[2], 5) |-> port_staged);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen || (reset_history != '0)) $past(token_valid[2] && token_read[2], 5) |-> port_staged);
 
 endmodule

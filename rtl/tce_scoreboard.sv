@@ -39,7 +39,8 @@ module tce_scoreboard (
   output logic [7:0]  row_versions,
   input  logic [127:0] slice_select,
   output logic        slice_pending,
-  output logic [3:0]  slice_version
+  output logic [3:0]  slice_version,
+  output logic [127:0] pending_bits
 );
 
   logic [127:0]      pending;
@@ -229,5 +230,6 @@ module tce_scoreboard (
   end
 
   assign slice_pending = |(pending & slice_select);
+  assign pending_bits = pending;
 
 endmodule

@@ -38,6 +38,7 @@ module tce_status #(
   output logic                inject_repeat,
   output logic [3:0]          inject_column,
   output logic [CONTEXTS-1:0] full_bits,
+  output logic [CONTEXTS-1:0] full_next,
 
   output logic                enable_write,
   output logic [3:0]          enable_ctx,
@@ -153,19 +154,30 @@ module tce_status #(
   end
 
   // Keep the format bits, reloaded from the control copy during an engine reset.
+  // A set_full pulse that arrives in reset goes over the reload, because the
+  // control copy takes it a control cycle later, after the engine's last
+  // reloads when the engine leaves reset within two cycles.
   // A drain ending in the cycle of a software write of the same bit wins,
   // because it describes the image just committed.
-  always_ff @(posedge clk) begin
+  always_comb begin
+    full_next = full_bits;
     if (reset) begin
-      full_bits <= ctl_reset ? '0 : full_control;
+      full_next = ctl_reset ? '0 : full_control;
+      if (ctx_write && write_full && !ctl_reset) begin
+        full_next[write_ctx] = write_data[1];
+      end
     end else begin
       if (ctx_strobe && write_full) begin
-        full_bits[write_ctx] <= write_data[1];
+        full_next[write_ctx] = write_data[1];
       end
       if (full_update) begin
-        full_bits[full_ctx] <= full_value;
+        full_next[full_ctx] = full_value;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    full_bits <= full_next;
   end
 
 endmodule

@@ -20,7 +20,7 @@ module tce_switch_ctrl #(
   input  logic         table_valid,
   input  logic [CONTEXTS-1:0][41:0] table_base,
   input  logic [CONTEXTS-1:0]       table_enable,
-  input  logic [CONTEXTS-1:0]       full_bits,
+  input  logic [CONTEXTS-1:0]       full_next,
 
   // tracker
   input  logic         matrix_enabled,
@@ -174,7 +174,9 @@ module tce_switch_ctrl #(
   end
 
   // Read the table entries in the cycle after acceptance, from the captured
-  // context numbers, so that the wide table mux is not behind the command port
+  // context numbers, so that the wide table mux is not behind the command port.
+  // The format bits take a write one cycle after the table, so their next
+  // state is read, which holds a write taken at that cycle's first edge.
   logic accepted;
 
   always_ff @(posedge clk) begin
@@ -190,7 +192,7 @@ module tce_switch_ctrl #(
       out_base <= table_base[out_ctx];
       in_base <= table_base[in_ctx];
       in_enable <= table_enable[in_ctx];
-      in_full <= full_bits[in_ctx];
+      in_full <= full_next[in_ctx];
     end
   end
 

@@ -184,6 +184,7 @@ module tce_top #(
   logic                       inject_repeat;
   logic [3:0]                 inject_column;
   logic [CONTEXTS-1:0]        full_bits;
+  logic [CONTEXTS-1:0]        full_next;
   logic                       enable_write;
   logic [3:0]                 enable_ctx;
   logic                       enable_value;
@@ -290,6 +291,7 @@ module tce_top #(
     .inject_repeat         (inject_repeat),
     .inject_column         (inject_column),
     .full_bits             (full_bits),
+    .full_next             (full_next),
     .enable_write          (enable_write),
     .enable_ctx            (enable_ctx),
     .enable_value          (enable_value)
@@ -352,7 +354,7 @@ module tce_top #(
     .table_valid      (table_valid),
     .table_base       (table_base),
     .table_enable     (table_enable),
-    .full_bits        (full_bits),
+    .full_next        (full_next),
     .matrix_enabled   (matrix_enabled),
     .running_ctx      (running_ctx),
     .switch_in        (switch_in),
@@ -424,6 +426,7 @@ module tce_top #(
   logic [127:0] slice_select;
   logic         slice_pending;
   logic [3:0]   slice_version;
+  logic [127:0] pending_bits;
   logic [1:0]   tracker_write;
   logic [1:0]   tracker_in_use;
   logic [1:0]   tracker_zero;
@@ -446,13 +449,14 @@ module tce_top #(
     .switch_ctx     (switch_ctx),
     .switch_enable  (switch_enable),
     .release_flags  (release_flags),
+    .table_enable   (table_enable),
     .enable_write   (enable_write),
     .enable_ctx     (enable_ctx),
     .enable_value   (enable_value),
     .in_use_next    (in_use_next),
     .zero_next      (zero_next),
     .poison_next    (poison_next),
-    .matrix_enabled (matrix_enabled),
+    .matrix_state   (matrix_enabled),
     .running_ctx    (running_ctx),
     .trap_valid     (trap_raw),
     .trap_ctx       (trap_ctx)
@@ -490,7 +494,8 @@ module tce_top #(
     .row_versions    (row_versions),
     .slice_select    (slice_select),
     .slice_pending   (slice_pending),
-    .slice_version   (slice_version)
+    .slice_version   (slice_version),
+    .pending_bits    (pending_bits)
   );
 
   // Snapshot the tile file
@@ -591,6 +596,7 @@ module tce_top #(
     .query_select    (slice_select),
     .query_pending   (slice_pending),
     .query_version   (slice_version),
+    .pending_bits    (pending_bits),
     .l2r_req_valid   (l2r_req_valid_raw),
     .l2r_req_ready   (l2r_req_ready),
     .l2r_req_addr    (l2r_req_addr),

@@ -24,6 +24,9 @@ module tce_tracker (
   input  logic         switch_enable,
   input  logic         release_flags,
 
+  // context table
+  input  logic [15:0]  table_enable,
+
   // table writes of an enable bit
   input  logic         enable_write,
   input  logic [3:0]   enable_ctx,
@@ -32,7 +35,7 @@ module tce_tracker (
   output logic [127:0] in_use_next,
   output logic [127:0] zero_next,
   output logic [127:0] poison_next,
-  output logic         matrix_enabled,
+  output logic         matrix_state,
   output logic [3:0]   running_ctx,
 
   output logic         trap_valid,
@@ -121,10 +124,15 @@ module tce_tracker (
   // Keep the matrix state of the running context and raise the trap. After an
   // engine reset no context is running until the next switch-in, so a table
   // write of context 0 must not enable the matrix state.
+  // In the cycle after a switch-in the state is read from the table, so that
+  // a write taken at that cycle's first edge counts, as in the restore source.
+  // The register is read only through matrix_state.
+  logic matrix_enabled;
   logic armed;
   logic fire;
   logic running_known;
 
+  assign matrix_state = clear_flags ? table_enable[running_ctx] : matrix_enabled;
   assign fire = disabled_stall & armed;
 
   always_ff @(posedge clk) begin
@@ -147,7 +155,10 @@ module tce_tracker (
         armed <= 1'b1;
       end else if (enable_write && running_known && (enable_ctx == running_ctx)) begin
         matrix_enabled <= enable_value;
-        armed <= armed & ~fire | (enable_value & ~matrix_enabled);
+        armed <= armed & ~fire | (enable_value & ~matrix_state);
+      end else if (clear_flags) begin
+        matrix_enabled <= matrix_state;
+        armed <= armed & ~fire;
       end else if (fire) begin
         armed <= 1'b0;
       end

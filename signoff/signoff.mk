@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/tce.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci ci-steps signoff-function signoff-early signoff signoff-release signoff-eco signoff-eco2 check-slack check-slack-selftest
+.PHONY: ci ci-steps signoff-function signoff-early signoff check-slack check-slack-selftest
 
 # CI lanes run side by side after the setup lane, each with its own pinned
 # threads: the flow 8, the function check 5 and the benches 2, 15 cores in all.
@@ -21,10 +21,6 @@ ci-steps:
 	@echo "function function signoff-function $(ci_function)"
 	@echo "bench bench-slots2 bench-slots2 $(ci_bench)"
 	@echo "bench bench-random bench-random $(ci_bench)"
-	@echo "bench eco-bench eco-bench $(ci_bench)"
-	@echo "bench eco-bench-slots2 eco-bench-slots2 $(ci_bench)"
-	@echo "bench eco2-bench eco2-bench $(ci_bench)"
-	@echo "bench eco2-bench-slots2 eco2-bench-slots2 $(ci_bench)"
 	@echo "flow synth synth $(ci_flow)"
 	@echo "flow place place $(ci_flow)"
 	@echo "flow floorplan-check check-floorplan $(ci_flow)"
@@ -34,14 +30,6 @@ ci-steps:
 	@echo "flow slack check-slack $(ci_flow)"
 	@echo "flow slack-selftest check-slack-selftest $(ci_flow)"
 	@echo "flow equivalence equiv $(ci_flow)"
-	@echo "flow eco-synth eco-synth eco-patch $(ci_flow)"
-	@echo "flow eco-route eco-route $(ci_flow)"
-	@echo "flow eco-slack eco-slack $(ci_flow)"
-	@echo "flow eco-equivalence eco-equiv $(ci_flow)"
-	@echo "flow eco2-synth eco2-synth eco2-patch $(ci_flow)"
-	@echo "flow eco2-route eco2-route $(ci_flow)"
-	@echo "flow eco2-slack eco2-slack $(ci_flow)"
-	@echo "flow eco2-equivalence eco2-equiv $(ci_flow)"
 
 ci:
 	scripts/ci.sh
@@ -59,45 +47,14 @@ check-slack: $(FLOW_DIR)/report.done
 check-slack-selftest:
 	! python3 scripts/check_slack.py tests/cases/flow_slack/negative_setup.txt signoff/pending
 
-# Rebuild release 1.0, ECO 1 and ECO 2 from the checkout, then judge the
-# layout of ECO 2, which is release 1.2. signoff-release and signoff-eco judge
-# the earlier releases.
-SIGNOFF_ECO_ARGS ?=
-SIGNOFF_ECO2_ARGS ?=
-signoff: signoff-eco2
-
-# Release 1.0: its layout, its whole sign-off and the project's checks
-signoff-release:
+# Rebuild the layout from the checkout, then its whole sign-off and the project's checks
+signoff:
 	$(MAKE) --no-print-directory kit
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout
 	status=0; \
-	echo "signoff: release 1.0, $(SIGNOFF_CONFIG)"; \
+	echo "signoff: $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-routed check-slack || status=1; \
-	exit $$status
-
-# ECO 1 on the rebuilt release layout: its stage, its whole sign-off and the checks
-signoff-eco:
-	$(MAKE) --no-print-directory kit
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory eco-source eco-synth eco-patch
-	$(MAKE) --no-print-directory eco-layout
-	status=0; \
-	echo "signoff: ECO 1, $(ECO_CONFIG)"; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ECO_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-equiv eco-checks || status=1; \
-	exit $$status
-
-# ECO 2 on the rebuilt layout of ECO 1: its stage, its whole sign-off and the checks
-signoff-eco2:
-	$(MAKE) --no-print-directory kit
-	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory eco-source eco-synth eco-patch eco2-source eco2-synth eco2-patch
-	$(MAKE) --no-print-directory eco2-layout
-	status=0; \
-	echo "signoff: ECO 2, $(eco2_CONFIG)"; \
-	signoff run $(eco2_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ECO2_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco2-equiv eco2-checks || status=1; \
 	exit $$status

@@ -59,6 +59,12 @@ class tce_bench;
   longint resume_at;
   longint hold_until;
   longint last_accept;
+  bit look_at_transfer;
+
+  // traps and poisoned restore writes, for the directed cases
+  longint trap_cycles[$];
+  int trap_contexts[$];
+  int poisoned_writes;
 
   // AXI master
   axi_op_t axi_writes[$];
@@ -86,6 +92,8 @@ class tce_bench;
   int poll_percent;
   longint axi_write_at;
   longint axi_read_at;
+  longint write_cycles[$];
+  longint ctl_origin;
 
   function new(longint unsigned seed, int slot_setting);
     rng = new(seed);
@@ -119,6 +127,8 @@ class tce_bench;
     resume_at = 0;
     hold_until = 0;
     last_accept = -1;
+    look_at_transfer = 0;
+    poisoned_writes = 0;
     w_state = 0;
     r_state = 0;
     w_due = 0;
@@ -137,6 +147,7 @@ class tce_bench;
     poll_percent = 6;
     axi_write_at = 0;
     axi_read_at = 0;
+    ctl_origin = 0;
   endfunction
 
   // Print the ports of one cycle, for debugging a run
@@ -203,7 +214,18 @@ class tce_bench;
     if (!model.eng_sync && core.settle(stall_core || model.eng_sync, done_op)) core_write(done_op);
     if (!model.eng_sync_before && o.rest_valid === 1'b1)
       tiles.restore_write(o.rest_row, o.rest_we, o.rest_poison, o.rest_data);
+    if (!model.eng_sync_before && o.rest_valid === 1'b1 && o.rest_poison !== 2'b00) poisoned_writes++;
+    if (model.judge && !model.eng_sync && o.trap_valid === 1'b1) begin
+      trap_cycles.push_back(c);
+      trap_contexts.push_back(int'(o.trap_ctx));
+    end
 
+    // A command accepted in this cycle captures a table write taken at the
+    // edge that ends it
+    model.edge_write = ctl_edge && write_taken(o);
+    model.edge_addr = w_op.addr;
+    model.edge_data = w_op.data;
+    model.edge_strb = w_op.strb;
     model.switch_cycle(tiles, now_in.sw_op, now_in.sw_out_ctx, now_in.sw_in_ctx);
     model.register_cycle();
     model.irq_cycle(o.irq_status);
@@ -302,8 +324,9 @@ class tce_bench;
       drive.l2r_rsp_err = rng.chance(50);
     end
 
-    // core
-    core.quiet = !core_on || cmd_phase != 0 || c + 1 < resume_at;
+    // core, which with look_at_transfer also presents a lookup in the cycle
+    // in which the command is offered
+    core.quiet = !core_on || (cmd_phase != 0 && !(look_at_transfer && drive.sw_valid)) || c + 1 < resume_at;
     core.plan();
     drive.haz_valid = core.next_valid;
     drive.haz_tile_a = core.next.tile_a;
@@ -325,10 +348,17 @@ class tce_bench;
   // AXI4-Lite master, one step per clk_ctl cycle
   //--------------------------------------------------------------------
 
+  // The slave takes the waiting write at the control edge that ends this cycle
+  function bit write_taken(dut_out_t o);
+    return model.judge && !model.ctl_sync && !ctl_sync_before && w_state == 1 && now_in.axi_awvalid &&
+           o.axi_awready === 1'b1 && o.axi_wready === 1'b1;
+  endfunction
+
   function void axi_cycle(dut_out_t o);
     bit in_reset = model.ctl_sync;
     bit was_reset = ctl_sync_before;
     ctl_count++;
+    ctl_origin = c - 2 * ctl_count;
     ctl_sync_before = in_reset;
     if (!now_in.rst_ctl_n && ctl_cycle_pin_before) ctl_fall = ctl_count;
     ctl_cycle_pin_before = now_in.rst_ctl_n;
@@ -408,6 +438,8 @@ class tce_bench;
     if (w_state == 1 && now_in.axi_awvalid) begin
       if (o.axi_awready === 1'b1 && o.axi_wready === 1'b1) begin
         model.register_write(w_op.addr, w_op.data, w_op.strb);
+        write_cycles.push_back(c);
+        while (write_cycles.size() > 16) void'(write_cycles.pop_front());
         w_state = 2;
         w_due = ctl_count + 1;
       end else if (o.axi_awready === 1'b1 || o.axi_wready === 1'b1) begin

@@ -19,6 +19,7 @@ class tce_l2;
   int read_min;
   int read_max;
   bit read_shuffle;
+  bit hold_reads;
   addr_t err_addr[$];
 
   typedef struct {
@@ -67,6 +68,7 @@ class tce_l2;
     read_min = 4;
     read_max = 20;
     read_shuffle = 1;
+    hold_reads = 0;
     writes_seen = 0;
     reads_seen = 0;
     clear_outputs();
@@ -163,9 +165,10 @@ class tce_l2;
       end
     end
 
+    // responses wait while hold_reads is set, and then come back to back
     pick = -1;
     foreach (reads[i]) begin
-      if (reads[i].due <= c + 1) begin
+      if (reads[i].due <= c + 1 && !hold_reads) begin
         if (pick < 0) pick = i;
         else if (read_shuffle && rng.chance(50)) pick = i;
       end

@@ -64,6 +64,7 @@ class tce_ref_model;
   longint ctl_clear_at;
   bit fill_expected;
   longint fill_deadline;
+  longint eng_leave_at;
 
   // tracker and scoreboard
   bit [127:0] pending;
@@ -74,18 +75,26 @@ class tce_ref_model;
   longint granted_at[SLICES];
   bit matrix_enabled;
   int running;
+  bit running_known;
   bit trap_armed;
   bit leading[8];
   bit stall_predicted[8];
   longint onset_from;
-  bit enable_window;
-  longint enable_window_end;
+  bit matrix_change;
+  bit matrix_change_value;
+  longint matrix_change_at;
   bit trap_loose;
   longint trap_loose_from;
   int hazard_latency;
   int stalls_seen;
   int grants_seen;
   longint reset_lookup_limit;
+
+  // table write taken at the edge that ends this cycle
+  bit edge_write;
+  bit [11:0] edge_addr;
+  bit [31:0] edge_data;
+  bit [3:0] edge_strb;
 
   // snapshot of the command in progress
   bit sn_active;
@@ -96,6 +105,7 @@ class tce_ref_model;
   int sn_first;
   int sn_last;
   tce_image sn_image;
+  addr_t sn_base;
   int sn_slot;
   int sn_ctx;
   bit sn_all_considered;
@@ -142,6 +152,13 @@ class tce_ref_model;
   bit req_seen;
   bit [48:0] req_key;
   longint req_since;
+  longint rs_read_at[SLICES];
+  bit [127:0] rs_withdrawn;
+  int rs_withdrawn_count;
+  bit rs_end_late;
+  int withdrawn_reads;
+  int last_withdrawn_slice;
+  longint last_withdrawn_at;
   int staged_full_cycles;
 
   // command in progress
@@ -282,6 +299,9 @@ class tce_ref_model;
     staged_restores = 0;
     fetched_restores = 0;
     zero_restores = 0;
+    withdrawn_reads = 0;
+    last_withdrawn_slice = -1;
+    last_withdrawn_at = -1;
     commands_ended = 0;
     total_accepted = 0;
     total_done = 0;
@@ -293,6 +313,7 @@ class tce_ref_model;
     idle_since = -1;
     irq_expect_since = -1;
     fill_expected = 0;
+    eng_leave_at = -1;
     // The control domain's first reset acts at its third edge, near cycle 6
     ctl_reset_enter = 6;
     ctl_clear_at = -1;
@@ -326,9 +347,10 @@ class tce_ref_model;
     foreach (granted_at[s]) granted_at[s] = -1;
     matrix_enabled = 0;
     running = 0;
+    running_known = 0;
     trap_armed = 1;
     foreach (leading[i]) leading[i] = 0;
-    enable_window = 0;
+    matrix_change = 0;
     sn_active = 0;
     sn_image = null;
     guesses.delete();
@@ -418,6 +440,7 @@ class tce_ref_model;
       reset_lookup_limit = c - 1;
       trap_loose = 1;
       trap_loose_from = c;
+      eng_leave_at = c;
       note("engine leaves reset");
     end
     eng_sync = eng_now;
@@ -664,18 +687,27 @@ class tce_ref_model;
     end
   endfunction
 
+  // A write of the running context's enable bit taken at edge e sets the
+  // matrix state, which the lookup of cycle e-1 sees in its stage at the
+  // earliest and the lookup of cycle e at the latest
+  function void apply_matrix_change();
+    if (matrix_change_value && !matrix_enabled) trap_armed = 1;
+    matrix_enabled = matrix_change_value;
+    matrix_change = 0;
+  endfunction
+
   // Evaluate the lookup of cycle c-2 in its stage (cycle c-1) and compare the
   // answer with haz_stall and trap_valid of cycle c.
   function void lookup_cycle(output bit stalled_for_core);
     longint presented = c - 2;
     dut_in_t look = in_ring[(c + 6) % 8];
     bit r1, r2, r3, r4, r4_maybe, r5, base_flag, stall;
-    bit r1_maybe;
     bit [63:0] rows;
     bit [127:0] named;
     bit expect_trap;
 
     stalled_for_core = out.haz_stall === 1'b1;
+    if (matrix_change && c > matrix_change_at) apply_matrix_change();
     measure_latency();
     leading[presented % 8] = 0;
     stall_predicted[presented % 8] = 0;
@@ -710,7 +742,6 @@ class tce_ref_model;
     named = named_slices(look);
     rows = written_rows(look);
     r1 = !matrix_enabled;
-    r1_maybe = r1 && enable_window;
     r2 = 0;
     if (look.haz_read[0] && (pending & tile_slices(look.haz_tile_a)) != 0) r2 = 1;
     if (look.haz_read[1] && (pending & tile_slices(look.haz_tile_b)) != 0) r2 = 1;
@@ -738,29 +769,36 @@ class tce_ref_model;
     // rule 5: the two cycles after a leading stall, whether or not they
     // carry a lookup
     r5 = leading[(presented + 7) % 8] || leading[(presented + 6) % 8];
-    base_flag = (r1 && !r1_maybe) || r2 || r3 || r4;
+
+    // The lookup of cycle e-1 follows the engine when only the matrix state
+    // decides its answer
+    if (matrix_change && c == matrix_change_at) begin
+      bit other = r2 || r3 || r4 || r5;
+      bit stall_old = !matrix_enabled || other;
+      bit trap_old = stall_old && !matrix_enabled && trap_armed;
+      bit stall_new = !matrix_change_value || other;
+      bit trap_new = stall_new && !matrix_change_value && trap_armed;
+      if ({out.haz_stall, out.trap_valid} === {stall_new, trap_new} &&
+          {out.haz_stall, out.trap_valid} !== {stall_old, trap_old}) begin
+        apply_matrix_change();
+        r1 = !matrix_enabled;
+      end
+    end
+    base_flag = r1 || r2 || r3 || r4;
     stall = base_flag || r5;
 
-    // Outside a window, a stall that only an enable on its way or the first
-    // considered cycle of a row decides follows the engine's answer.
-    if (!stall && (r1_maybe || r4_maybe)) begin
+    // A stall that only the first considered cycle of a row decides follows
+    // the engine's answer
+    if (!stall && r4_maybe) begin
       stall = out.haz_stall === 1'b1;
-      if (!stall && r1_maybe) begin
-        matrix_enabled = 1;
-        enable_window = 0;
-        trap_armed = 1;
-      end
-      if (r4_maybe && sn_start < 0) begin
+      if (sn_start < 0) begin
         guess_t g;
         g.stage = c - 1;
         g.rows = rows;
         g.stalled = stall;
         guesses.push_back(g);
       end
-      r1 = stall && r1_maybe;
       base_flag = stall;
-    end else if (r1_maybe) begin
-      base_flag = 1;
     end
     leading[presented % 8] = base_flag && !r5;
 
@@ -791,8 +829,7 @@ class tce_ref_model;
       else if (out.trap_ctx !== 4'(running)) fail($sformatf("trap_ctx %0d, expected %0d", out.trap_ctx, running));
       trap_armed = 0;
     end else if (out.trap_valid !== 1'b0) begin
-      if (!(r1_maybe && out.trap_valid === 1'b1 && trap_armed)) fail("unexpected trap_valid");
-      trap_armed = 0;
+      fail("unexpected trap_valid");
     end
 
     if (!stall) begin
@@ -948,6 +985,7 @@ class tce_ref_model;
             check_data = 1;
           end else if (rs_layout.live(s)) begin
             if (rs_arrival[s] < 0 || rs_arrival[s] >= c) fail($sformatf("slice %0d written before its beat arrived", s));
+            if (rs_withdrawn[s]) fail($sformatf("slice %0d written on the restore port after its read was withdrawn", s));
             want = truth_known[rs_ctx] ? rs_image.data[s] : value;
             want_poison = rs_err[s];
             if (!truth_known[rs_ctx]) check_data = 0;
@@ -1270,11 +1308,18 @@ class tce_ref_model;
       end
     end
 
+    // A request that leaves the port without a transfer is withdrawn, which
+    // the engine may do only for a slice that a grant has cleared. The reset
+    // override of cycle 3 is not a withdrawal.
     if (out.l2r_req_valid !== 1'b1) begin
+      if (req_seen && !eng_sync) withdraw_read(addr_t'(req_key[41:0]));
       req_seen = 0;
       return;
     end
     key = {out.l2r_req_tag, out.l2r_req_addr};
+    if (req_seen && key != req_key)
+      fail($sformatf("L2 read request changed from tag %0d address %h to tag %0d address %h before its transfer",
+                     req_key[48:42], req_key[41:0], out.l2r_req_tag, out.l2r_req_addr));
     if (!req_seen || key != req_key) begin
       req_seen = 1;
       req_key = key;
@@ -1313,13 +1358,71 @@ class tce_ref_model;
     end
     if (rs_requested[j]) fail($sformatf("beat %0d read twice", j));
     rs_requested[j] = 1;
+    // A read may transfer at the latest in the cycle in which haz_stall
+    // answers the granting lookup, whenever it first appeared.
     if (s >= 0 && !pending[s] && granted_at[s] >= 0 && granted_at[s] <= req_since - 3)
       fail($sformatf("read issued for slice %0d, which a grant had cleared", s));
+    else if (s >= 0 && !pending[s] && granted_at[s] >= 0 && c >= granted_at[s] + 2)
+      fail($sformatf("read of slice %0d transferred in cycle %0d, after haz_stall answered its grant in cycle %0d",
+                     s, c, granted_at[s] + 1));
+    if (s >= 0) rs_read_at[s] = c;
     tag_beat[tag] = int'(j);
     tag_out[tag] = 1;
     reads_out++;
     if (reads_out > ROB_ENTRIES) fail("more reads outstanding than tags");
     l2.accept_read(c, out.l2r_req_tag, out.l2r_req_addr);
+  endfunction
+
+  // Check a read request withdrawn before its transfer
+  function void withdraw_read(addr_t addr);
+    longint j;
+    int s;
+    if (!(rs_active && rs_src == SRC_FETCH)) begin
+      fail("L2 read request withdrawn with no fetch running");
+      return;
+    end
+    j = longint'(addr - rs_base);
+    if (addr < rs_base || j >= SLICES) begin
+      fail($sformatf("L2 read request of %h withdrawn, outside the save area at %h", addr, rs_base));
+      return;
+    end
+    if (!rs_full && j == 0) begin
+      fail("header read withdrawn before its transfer");
+      return;
+    end
+    if (!rs_full && (rs_header_state != 2 || rs_layout == null)) begin
+      fail($sformatf("read of beat %0d withdrawn before the header arrived", j));
+      return;
+    end
+    s = rs_full ? int'(j) : rs_layout.beat_slice(int'(j));
+    if (s < 0) begin
+      fail($sformatf("read of beat %0d withdrawn, past the saved slices", j));
+      return;
+    end
+    if (pending[s]) fail($sformatf("read of slice %0d withdrawn while the slice is still pending", s));
+    rs_withdrawn[s] = 1'b1;
+    rs_withdrawn_count++;
+    withdrawn_reads++;
+    last_withdrawn_slice = s;
+    last_withdrawn_at = c;
+    event_at(c);
+  endfunction
+
+  // A fetch that withdrew a read must still end. Once no read is outstanding
+  // or waiting and the snapshot has considered every row, the next restore
+  // write or sw_done must come within the bound that finish_command applies,
+  // plus two cycles.
+  function void check_withdrawn_end();
+    longint slack;
+    if (!cmd_active || !cmd_restore || rs_src != SRC_FETCH || rs_withdrawn_count == 0 || rs_end_late) return;
+    if (reads_out != 0 || out.l2r_req_valid === 1'b1) return;
+    if (cmd_snapshot && !sn_all_considered) return;
+    slack = 4 + 2 * (ROWS - 1 - rs_last_row);
+    if (c > cmd_last_event + slack + 2) begin
+      fail($sformatf("fetch of context %0d not ended %0d cycles after its last port event, with the read of slice %0d withdrawn",
+                     rs_ctx, c - cmd_last_event, last_withdrawn_slice));
+      rs_end_late = 1;
+    end
   endfunction
 
   //--------------------------------------------------------------------
@@ -1364,7 +1467,7 @@ class tce_ref_model;
     while (drains.size() > 16) void'(drains.pop_front());
   endfunction
 
-  function void take_slot(int s, int ctx, tce_image image);
+  function void take_slot(int s, int ctx, tce_image image, addr_t where);
     abandon_unseen(s);
     if (is_open(slot_drain[s])) begin
       slot_drain[s].abandoned = 1;
@@ -1374,7 +1477,7 @@ class tce_ref_model;
     st[s] = SLOT_FILL;
     slot_ctx[s] = ctx;
     slot_image[s] = image;
-    slot_base[s] = base[ctx];
+    slot_base[s] = where;
     slot_held_order[s] = 0;
     if (flush_front == s) flush_front = -1;
   endfunction
@@ -1388,11 +1491,31 @@ class tce_ref_model;
     if (flush_front == s) flush_front = -1;
   endfunction
 
+  // Table entry of a context as it stands in the next cycle, with the write
+  // taken at the edge between them
+  function void entry_next(int ctx, output bit entry_enable, output bit entry_full, output addr_t entry_base);
+    bit [11:0] a = {edge_addr[11:2], 2'b00};
+    entry_enable = enable[ctx];
+    entry_full = full_eng[ctx];
+    entry_base = base[ctx];
+    if (!edge_write || a < 12'h100 || a >= 12'h200 || int'((a - 12'h100) / 16) != ctx) return;
+    table_write(int'(((a - 12'h100) % 16) / 4), edge_data, edge_strb, entry_enable, entry_full, entry_base);
+  endfunction
+
+  // A command accepted in cycle n captures the entries of cycle n+1
   function void accept(int op, int out_ctx, int in_ctx, tce_tile_file tiles);
     bit snapshot;
     bit restore;
     int in_slot;
     int target;
+    bit in_enable;
+    bit in_full;
+    addr_t in_base;
+    bit out_enable;
+    bit out_full;
+    addr_t out_base;
+    entry_next(in_ctx, in_enable, in_full, in_base);
+    entry_next(out_ctx, out_enable, out_full, out_base);
     cmd_active = 1;
     total_accepted++;
     cmd_op = op;
@@ -1458,8 +1581,12 @@ class tce_ref_model;
         rs_err[s] = 0;
       end
       foreach (rs_requested[j]) rs_requested[j] = 0;
+      foreach (rs_read_at[s]) rs_read_at[s] = -1;
+      rs_withdrawn = '0;
+      rs_withdrawn_count = 0;
+      rs_end_late = 0;
       in_slot = slot_of(in_ctx);
-      if (!enable[in_ctx]) begin
+      if (!in_enable) begin
         rs_src = SRC_ZERO;
         rs_image = new(in_ctx);
         if (in_slot >= 0) free_slot(in_slot);
@@ -1476,8 +1603,8 @@ class tce_ref_model;
       end else begin
         rs_src = SRC_FETCH;
         rs_image = truth[in_ctx];
-        rs_base = base[in_ctx];
-        rs_full = full_eng[in_ctx];
+        rs_base = in_base;
+        rs_full = in_full;
         if (rs_full) begin
           rs_layout = new(in_ctx);
           rs_layout.inuse = '1;
@@ -1512,7 +1639,8 @@ class tce_ref_model;
       for (int s = 0; s < slots; s++)
         if (s != target && st[s] != SLOT_FREE && slot_ctx[s] == out_ctx) free_slot(s);
       sn_slot = target;
-      if (target >= 0) take_slot(target, out_ctx, image);
+      sn_base = out_base;
+      if (target >= 0) take_slot(target, out_ctx, image, sn_base);
       truth[out_ctx] = image;
       truth_known[out_ctx] = 1;
     end
@@ -1525,10 +1653,11 @@ class tce_ref_model;
       core_written = '0;
       foreach (granted_at[s]) granted_at[s] = -1;
       running = in_ctx;
-      matrix_enabled = enable[in_ctx];
+      running_known = 1;
+      matrix_enabled = in_enable;
+      matrix_change = 0;
       trap_armed = 1;
       trap_loose = 0;
-      enable_window = 0;
     end
   endfunction
 
@@ -1539,7 +1668,7 @@ class tce_ref_model;
     s = choose_slot(sn_ctx);
     if (s < 0) return;
     sn_slot = s;
-    take_slot(s, sn_ctx, sn_image);
+    take_slot(s, sn_ctx, sn_image, sn_base);
   endfunction
 
   function void event_at(longint t);
@@ -1566,6 +1695,8 @@ class tce_ref_model;
         if (span > staged_full_cycles) staged_full_cycles = span;
       end
       compare_tiles(tiles);
+      if (rs_src == SRC_FETCH && rs_withdrawn_count > 0)
+        note($sformatf("fetch of context %0d ended after %0d withdrawn read requests", rs_ctx, rs_withdrawn_count));
       if (op == OP_RESTORE && rs_src == SRC_STAGED && rs_slot >= 0) free_slot(rs_slot);
       rs_active = 0;
       rs_src = SRC_NONE;
@@ -1632,6 +1763,8 @@ class tce_ref_model;
       fail("sw_done missing in the cycle after acceptance");
       finish_command(tiles);
     end
+
+    check_withdrawn_end();
 
     if (in.sw_valid && out.sw_ready === 1'b1) begin
       note($sformatf("accepted op %0d out %0d in %0d", op, out_ctx, in_ctx));
@@ -1767,6 +1900,34 @@ class tce_ref_model;
     return {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
   endfunction
 
+  // A write taken at a clk_ctl edge acts in the engine cycle after that edge.
+  // A STATUS write of a cycle in which the engine is in reset is dropped,
+  // because the reset clears STATUS and then sets context_lost.
+  function bit engine_in_reset_next();
+    return (c >= 2) ? !in_ring[(c + 6) % 8].rst_eng_n : 1'b1;
+  endfunction
+
+  // Fields of one context's entry that a write of word 0, 1 or 2 changes
+  function void table_write(int word, bit [31:0] data, bit [3:0] strb, inout bit entry_enable, inout bit entry_full,
+                            inout addr_t entry_base);
+    bit [31:0] mask = strobe_mask(strb);
+    case (word)
+      0: begin
+        bit [31:0] value = ({entry_base[25:0], 6'b0} & ~mask) | (data & mask);
+        entry_base[25:0] = value[31:6];
+      end
+      1: begin
+        bit [31:0] value = ({16'b0, entry_base[41:26]} & ~mask) | (data & mask);
+        entry_base[41:26] = value[15:0];
+      end
+      2: begin
+        if (strb[0]) entry_enable = data[0];
+        if (strb[3] && data[31] && strb[0]) entry_full = data[1];
+      end
+      default: ;
+    endcase
+  endfunction
+
   function void register_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb);
     bit [31:0] mask = strobe_mask(strb);
     bit [11:0] a = {addr[11:2], 2'b00};
@@ -1774,33 +1935,17 @@ class tce_ref_model;
     if (a >= 12'h100 && a < 12'h200) begin
       int ctx = int'((a - 12'h100) / 16);
       int word = int'(((a - 12'h100) % 16) / 4);
-      case (word)
-        0: begin
-          bit [31:0] old = {base[ctx][25:0], 6'b0};
-          bit [31:0] value = (old & ~mask) | (data & mask);
-          base[ctx][25:0] = value[31:6];
+      table_write(word, data, strb, enable[ctx], full_eng[ctx], base[ctx]);
+      if (word == 2 && strb[0]) begin
+        enable_maybe[ctx] = 0;
+        // no context runs after an engine reset until the next switch-in
+        if (ctx == running && running_known) begin
+          matrix_change = 1;
+          matrix_change_value = data[0];
+          matrix_change_at = c + 2;
         end
-        1: begin
-          bit [31:0] old = {16'b0, base[ctx][41:26]};
-          bit [31:0] value = (old & ~mask) | (data & mask);
-          base[ctx][41:26] = value[15:0];
-        end
-        2: begin
-          if (strb[0]) begin
-            if (data[0] && !enable[ctx] && ctx == running && !matrix_enabled) begin
-              enable_window = 1;
-              enable_window_end = c + 12;
-            end
-            enable[ctx] = data[0];
-            enable_maybe[ctx] = 0;
-          end
-          if (strb[3] && data[31] && strb[0]) begin
-            full_eng[ctx] = data[1];
-            full_ctl[ctx] = data[1];
-          end
-        end
-        default: ;
-      endcase
+      end
+      if (word == 2 && strb[3] && data[31] && strb[0]) full_ctl[ctx] = full_eng[ctx];
       return;
     end
     case (a)
@@ -1808,7 +1953,7 @@ class tce_ref_model;
         table_valid = data[0];
         table_valid_at = c;
       end
-      REG_STATUS: begin
+      REG_STATUS: if (!engine_in_reset_next()) begin
         status = status & ~w[5:0];
         status_maybe = status_maybe & ~w[5:0];
       end
@@ -1926,11 +2071,6 @@ class tce_ref_model;
     while (late_reads.size() > 0 && late_reads[0].when + 10 <= c) begin
       late_read_t r = late_reads.pop_front();
       register_read_now(r.addr, r.value, r.when);
-    end
-    if (enable_window && c > enable_window_end) begin
-      enable_window = 0;
-      matrix_enabled = 1;
-      trap_armed = 1;
     end
     allocate_waiting();
   endfunction

@@ -421,9 +421,9 @@ module tce_tb;
                        bench.core.executed, bench.core.replays, model.stalls_seen, model.grants_seen));
     progress($sformatf("%0d restores from staging, %0d from L2, %0d zero-filled, %0d commands",
                        model.staged_restores, model.fetched_restores, model.zero_restores, model.total_done));
-    progress($sformatf("%0d drains, %0d abandoned with %0d late beats, %0d L2 writes, %0d L2 reads",
+    progress($sformatf("%0d drains, %0d abandoned with %0d late beats, %0d L2 writes, %0d L2 reads, %0d withdrawn",
                        model.drains_done, model.abandoned_drains, model.late_beats, bench.l2.writes_seen,
-                       bench.l2.reads_seen));
+                       bench.l2.reads_seen, model.withdrawn_reads));
     finish_run("");
   end
 endmodule

@@ -127,6 +127,11 @@
   // Stalls, grants and stale beats
   //----------------------------------------------------------------------
 
+  // grant timings of a queued read
+  localparam int QUEUED_SECOND = 0;
+  localparam int QUEUED_HEAD = 1;
+  localparam int QUEUED_TAKEN = 2;
+
   task automatic run_hazards();
     start();
     add_context(1, 100, 0);
@@ -214,8 +219,289 @@
     wait_core_idle();
     switch_to(pick_other(1, 3, model.running));
     wait_drained();
+
+    // grants of slices whose reads wait for l2r_req_ready
+    progress("overwrites of slices whose L2 reads wait in the request queue");
+    add_context(4, 100, 0);
+    add_context(5, 100, 0);
+    add_context(6, 100, 0);
+    grant_queued_read(4, QUEUED_SECOND);
+    grant_queued_read(5, QUEUED_HEAD);
+    grant_queued_read(6, QUEUED_TAKEN);
+
+    // the last slice of a fetch, and responses around a withdrawal
+    progress("overwrites of the last slice that a fetch reads");
+    grant_last_read(7, -1, 93);
+    grant_last_read(8, 21, 106);
+    progress("overwrites of queued reads while the L2 responds in every cycle");
+    add_context(9, 100, 0);
+    withdraw_among_responses(9, 0);
+    bench.l2.req_ready_percent = 60;
+    wait_drained();
     read_status_registers();
     figures(0);
+  endtask
+
+  // Switch to a full context from L2 with l2r_req_ready low, so the reads of
+  // slices 0 and 1 wait in the request queue, and overwrite one of them. The
+  // grant falls while slice 1 waits behind slice 0, while slice 0 waits at the
+  // head, or in the cycle in which the L2 takes slice 0.
+  task automatic grant_queued_read(int in_ctx, int timing);
+    string name = timing == QUEUED_SECOND ? "second entry" : timing == QUEUED_HEAD ? "head" : "taken";
+    int slice = (timing == QUEUED_SECOND) ? 1 : 0;
+    addr_t head = bench.base_of(in_ctx);
+    longint shown_at = -1;
+    longint granted;
+    longint read_at;
+    int guard = 0;
+
+    // hold the requests back
+    wait_core_idle();
+    wait_drained();
+    bench.core_on = 1;
+    bench.l2.req_ready_percent = 0;
+    issue(OP_SWITCH, model.running, in_ctx);
+
+    // wait for the read of slice 0, then give slice 1 time to queue behind it
+    while (guard++ < 200) begin
+      if (model.out.l2r_req_valid === 1'b1 && model.out.l2r_req_addr == head) begin
+        shown_at = model.c;
+        break;
+      end
+      @(stepped);
+    end
+    if (shown_at < 0) begin
+      model.fail($sformatf("%s: no read of slice 0 waited on the port", name));
+      bench.l2.req_ready_percent = 100;
+      wait_done();
+      return;
+    end
+    cycles(4);
+
+    // The lookup pushed now is presented in the next cycle and granted in the
+    // cycle after, so the ready raised one cycle later meets the grant.
+    push_look(look(0, 0, 0, 3'b000, 1, 1, 16'(1 << slice)));
+    cycles(timing == QUEUED_TAKEN ? 1 : 12);
+    bench.l2.req_ready_percent = 100;
+    wait_fetch_end(in_ctx, slice);
+
+    // report the timing and check that the case met it
+    granted = model.granted_at[slice];
+    read_at = model.rs_read_at[slice];
+    if (granted < 0) begin
+      model.fail($sformatf("%s: slice %0d was never granted", name, slice));
+    end else if (model.rs_withdrawn[slice]) begin
+      progress($sformatf("%s: slice %0d granted in cycle %0d, its read withdrawn in cycle %0d", name, slice, granted,
+                         model.last_withdrawn_at));
+    end else if (read_at >= 0) begin
+      progress($sformatf("%s: slice %0d granted in cycle %0d, its read taken in cycle %0d", name, slice, granted, read_at));
+    end else begin
+      progress($sformatf("%s: slice %0d granted in cycle %0d, never read", name, slice, granted));
+    end
+    if (timing == QUEUED_TAKEN && read_at != granted)
+      model.fail($sformatf("taken: slice 0 granted in cycle %0d but taken in cycle %0d", granted, read_at));
+    if (timing != QUEUED_TAKEN && granted >= 0 && (read_at >= 0 && read_at <= granted))
+      model.fail($sformatf("%s: slice %0d taken in cycle %0d, before its grant", name, slice, read_at));
+  endtask
+
+  // Wait for the end of a fetch once l2r_req_ready has risen. A read that
+  // was withdrawn before it was shown leaves nothing at the ports but the end
+  // of its fetch, so a missing end fails here and not only at the guard of
+  // wait_done.
+  task automatic wait_fetch_end(int ctx, int slice);
+    longint raised = model.c;
+    int guard = 0;
+    while (model.cmd_active || bench.commands.size() > 0) begin
+      @(stepped);
+      if (++guard > 600) begin
+        model.fail($sformatf("fetch of context %0d not ended %0d cycles after l2r_req_ready rose, with slice %0d granted",
+                             ctx, model.c - raised, slice));
+        wait_done();
+        return;
+      end
+    end
+  endtask
+
+  // Hold l2r_req_ready high for the one cycle that takes the header read
+  // waiting on the port
+  task automatic take_header(addr_t head, string name);
+    int guard = 0;
+    while (!(model.out.l2r_req_valid === 1'b1 && model.out.l2r_req_addr == head)) begin
+      @(stepped);
+      if (++guard > 200) begin
+        model.fail($sformatf("%s: no header read waited on the port", name));
+        return;
+      end
+    end
+    bench.l2.req_ready_percent = 100;
+    @(stepped);
+    bench.l2.req_ready_percent = 0;
+  endtask
+
+  // Switch to a context whose live slices are last and, if first is not -1,
+  // first. The header read alone is taken, so the slice reads wait in the
+  // request queue, and last is overwritten there: alone at the head, or as
+  // the second entry behind first. The fetch must still end.
+  task automatic grant_last_read(int in_ctx, int first, int last);
+    string name = first < 0 ? "only slice" : "last of two slices";
+    tce_image image = new(in_ctx);
+    addr_t head = bench.base_of(in_ctx);
+    int guard = 0;
+
+    // build the context
+    if (first >= 0) begin
+      image.inuse[first] = 1'b1;
+      image.data[first] = bench.rng.beat();
+    end
+    image.inuse[last] = 1'b1;
+    image.data[last] = bench.rng.beat();
+    add_image(image);
+
+    // take the header and hold the slice reads
+    wait_core_idle();
+    wait_drained();
+    bench.core_on = 1;
+    bench.l2.read_min = 8;
+    bench.l2.read_max = 8;
+    bench.l2.req_ready_percent = 0;
+    issue(OP_SWITCH, model.running, in_ctx);
+    take_header(head, name);
+    while (!(model.out.l2r_req_valid === 1'b1 && model.out.l2r_req_addr == head + 1)) begin
+      @(stepped);
+      if (++guard > 200) begin
+        model.fail($sformatf("%s: no slice read waited on the port", name));
+        bench.l2.req_ready_percent = 100;
+        wait_done();
+        return;
+      end
+    end
+    cycles(4);
+
+    // Wait for the outgoing snapshot to consider every row, because rule 4
+    // would stall the overwrite of a high slice until then.
+    guard = 0;
+    while (model.sn_active && !model.sn_all_considered && guard < 400) begin
+      @(stepped);
+      guard++;
+    end
+
+    // overwrite the last slice, then let the reads go
+    push_look(look(0, 0, last / 16, 3'b000, 1, 1, 16'(1 << (last % 16))));
+    cycles(12);
+    bench.l2.req_ready_percent = 100;
+    wait_fetch_end(in_ctx, last);
+
+    // report what the port showed
+    if (model.granted_at[last] < 0) model.fail($sformatf("%s: slice %0d was never granted", name, last));
+    else if (model.rs_withdrawn[last])
+      progress($sformatf("%s: slice %0d granted in cycle %0d, its read withdrawn in cycle %0d", name, last,
+                         model.granted_at[last], model.last_withdrawn_at));
+    else if (model.rs_read_at[last] >= 0)
+      progress($sformatf("%s: slice %0d granted in cycle %0d, its read taken in cycle %0d", name, last,
+                         model.granted_at[last], model.rs_read_at[last]));
+    else
+      progress($sformatf("%s: slice %0d granted in cycle %0d, never shown on the port", name, last,
+                         model.granted_at[last]));
+    bench.l2.read_min = 4;
+    bench.l2.read_max = 20;
+  endtask
+
+  // Switch to a full context with the L2's responses held back until 12
+  // reads are outstanding, then hold the requests and overwrite the two
+  // slices that wait in the request queue. The held responses are let go in
+  // the same cycle, so the L2 responds in the cycle of the withdrawal and the
+  // cycles after it, and the withdrawn tags must wait for a cycle without a
+  // response. With reset, rst_eng_n falls in the second cycle after the
+  // withdrawal, and the L2 keeps responding for three cycles of the reset.
+  task automatic withdraw_among_responses(int in_ctx, bit reset);
+    string name = reset ? "reset after a withdrawal" : "withdrawal among responses";
+    addr_t head = bench.base_of(in_ctx);
+    int withdrawn_before = model.withdrawn_reads;
+    longint withdrawn_at = -1;
+    bit [1:0] responded = '0;
+    longint granted[2] = '{-1, -1};
+    int slice;
+    int guard = 0;
+
+    // hold the responses, then the requests
+    wait_core_idle();
+    wait_drained();
+    bench.core_on = 1;
+    bench.l2.read_min = 4;
+    bench.l2.read_max = 4;
+    bench.l2.req_ready_percent = 100;
+    bench.l2.hold_reads = 1;
+    issue(OP_SWITCH, model.running, in_ctx);
+    while (model.reads_out < 12 && guard < 400) begin
+      @(stepped);
+      guard++;
+    end
+    bench.l2.req_ready_percent = 0;
+    cycles(6);
+    if (model.out.l2r_req_valid !== 1'b1) begin
+      model.fail($sformatf("%s: no read waited on the port", name));
+      bench.l2.hold_reads = 0;
+      bench.l2.req_ready_percent = 100;
+      wait_done();
+      return;
+    end
+
+    // overwrite the head and the entry behind it, and let the responses go
+    slice = int'(model.out.l2r_req_addr - head);
+    if (slice % 16 != 15) begin
+      push_look(look(0, 0, slice / 16, 3'b000, 1, 1, 16'(3 << (slice % 16))));
+    end else begin
+      push_look(look(0, 0, slice / 16, 3'b000, 1, 1, 16'h8000));
+      push_look(look(0, 0, slice / 16 + 1, 3'b000, 1, 1, 16'h0001));
+    end
+    bench.l2.hold_reads = 0;
+    if (reset) bench.l2_reset_lag = 3;
+
+    // record the responses around the withdrawal
+    guard = 0;
+    while (guard++ < 40) begin
+      @(stepped);
+      if (withdrawn_at < 0 && model.withdrawn_reads > withdrawn_before) begin
+        withdrawn_at = model.c;
+        responded[0] = model.in.l2r_rsp_valid;
+        granted = '{model.granted_at[slice], model.granted_at[slice + 1]};
+        if (reset) begin
+          bench.eng_reset_length = 6;
+          bench.eng_reset_at = bench.c + 1;
+        end
+      end else if (withdrawn_at >= 0 && model.c == withdrawn_at + 1) begin
+        responded[1] = model.in.l2r_rsp_valid;
+        break;
+      end
+    end
+
+    // end the fetch, or let the reset end it
+    if (reset && withdrawn_at >= 0) begin
+      engine_reset_from(bench.eng_reset_at, 6);
+      bench.l2_reset_lag = 0;
+      bench.l2.req_ready_percent = 100;
+      if (!bench.eng_fall_in[2].l2r_rsp_valid)
+        model.fail($sformatf("%s: no L2 response in cycle 2 of the reset", name));
+    end else begin
+      bench.l2_reset_lag = 0;
+      cycles(12);
+      bench.l2.req_ready_percent = 100;
+      wait_done();
+    end
+
+    bench.l2.read_min = 4;
+    bench.l2.read_max = 20;
+
+    // check that the case met its timing
+    if (withdrawn_at < 0) begin
+      model.fail($sformatf("%s: no read of slice %0d or %0d withdrawn", name, slice, slice + 1));
+    end else begin
+      progress($sformatf("%s: slices %0d and %0d granted in cycles %0d and %0d, a read withdrawn in cycle %0d",
+                         name, slice, slice + 1, granted[0], granted[1], withdrawn_at));
+      if (responded != 2'b11)
+        model.fail($sformatf("%s: L2 responses %b in the cycle of the withdrawal and the next, expected 11", name,
+                             responded));
+    end
   endtask
 
   //----------------------------------------------------------------------
@@ -702,6 +988,7 @@
     overlap_trial(1);
     overlap_trial(2);
     control_reset_ports();
+    format_writes_at_reset_end(1);
     read_status_registers();
     figures(0);
   endtask
@@ -894,7 +1181,21 @@
     switch_to(5);
     switch_to(2);
     wait_drained();
+
+    // withdrawn reads wait in the request queue and for a cycle without a response
+    progress("engine reset while withdrawn reads wait");
+    bench.core.random_ops = 0;
+    add_context(12, 100, 0);
+    withdraw_among_responses(12, 1);
+    core_stop();
+    reg_read(REG_LOST);
+    reg_read(ctx_reg(12, 2));
+    switch_to(12);
+    switch_to(2);
+    wait_drained();
     engine_reset_ports();
+    format_writes_at_reset_end(0);
+    staged_short_resets();
     read_status_registers();
     figures(0);
   endtask
@@ -976,6 +1277,218 @@
     add_context(11, 60, 10);
     switch_to(11);
     switch_to(10);
+    wait_drained();
+  endtask
+
+  //----------------------------------------------------------------------
+  // Register writes at the end of an engine reset
+  //----------------------------------------------------------------------
+
+  localparam int TRIAL_CTX = 3;
+  localparam int FIRST_OFFSET = -9;
+  localparam int LAST_OFFSET = 4;
+  localparam int NO_WRITE = 1000;
+
+  function automatic axi_op_t write_op(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    axi_op_t op;
+    op.write = 1;
+    op.addr = addr;
+    op.data = data;
+    op.strb = strb;
+    return op;
+  endfunction
+
+  // Queue writes whose transfers end six engine cycles apart, the first at
+  // edge first, which must be a clk_ctl edge. The write responses are taken
+  // at once, so the slave never waits on bready.
+  task automatic timed_writes(longint first, axi_op_t ops[$]);
+    bench.bready_percent = 100;
+    bench.write_cycles.delete();
+    bench.axi_write_at = (first - 5 - bench.ctl_origin) / 2 + 1;
+    foreach (ops[i]) bench.axi_writes.push_back(ops[i]);
+  endtask
+
+  // Write CTX_CTRL of context 3 with bit 31 so that its full bit changes, in
+  // the control cycle that ends offset engine cycles after the edge at which
+  // the engine leaves reset. With overlap, rst_ctl_n falls four cycles before
+  // rst_eng_n and rises 21 to 34 cycles before it. A STATUS write of
+  // context_lost, an ECC_INJECT write or an enable of context 0 goes six
+  // cycles before or after. Then a RESTORE must fetch the save area of
+  // context 3 in the format written.
+  task automatic format_write_trial(bit overlap, bit set_full, int offset);
+    string name = $sformatf("full %0d written at offset %0d", set_full, offset);
+    bit [31:0] full_value = {1'b1, 29'b0, set_full, 1'b1};
+    bit [31:0] inject_value = {24'b0, 4'((offset + 16) % 16), 4'b0001};
+    int status_at = NO_WRITE;
+    int inject_at = NO_WRITE;
+    int enable_at = NO_WRITE;
+    axi_op_t ops[$];
+    longint main_edge;
+    longint rise;
+    longint fall;
+    longint first;
+    bit [31:0] value;
+    tce_image image;
+
+    // choose the writes
+    if (!overlap) begin
+      reg_write(ctx_reg(TRIAL_CTX, 2), {1'b1, 29'b0, !set_full, 1'b1}, 4'b1001);
+      status_at = set_full ? -6 : 6;
+      inject_at = -status_at;
+    end else if (set_full) begin
+      enable_at = -6;
+      status_at = 6;
+    end else begin
+      // overlapping resets clear full, so set it before clearing it
+      ops.push_back(write_op(ctx_reg(TRIAL_CTX, 2), 32'h8000_0003, 4'b1001));
+      inject_at = -6;
+      enable_at = 6;
+    end
+    for (int at = -6; at <= 6; at += 6) begin
+      if (at == 0) ops.push_back(write_op(ctx_reg(TRIAL_CTX, 2), full_value, 4'b1001));
+      else if (at == status_at) ops.push_back(write_op(REG_STATUS, 32'h1));
+      else if (at == inject_at) ops.push_back(write_op(REG_ECC_INJECT, inject_value));
+      else if (at == enable_at) ops.push_back(write_op(ctx_reg(0, 2), 32'h1));
+    end
+
+    // place the resets around the write of CTX_CTRL at that edge
+    wait_axi();
+    main_edge = bench.c + (overlap ? 42 : 27);
+    if ((main_edge - 5 - bench.ctl_origin) % 2 != 0) main_edge++;
+    rise = main_edge - 3 - offset;
+    if (overlap) begin
+      bench.ctl_reset_at = (main_edge - 39 - bench.ctl_origin) / 2 + 1;
+      bench.ctl_reset_length = 5;
+      fall = main_edge - 34;
+    end else begin
+      fall = main_edge - 23;
+    end
+    bench.eng_reset_at = fall;
+    bench.eng_reset_length = int'(rise - fall);
+    first = main_edge - 6 * (ops.size() == 4 ? 2 : 1);
+    timed_writes(first, ops);
+    while (bench.c <= rise + 3 || model.eng_sync || model.ctl_sync || model.fill_expected) @(stepped);
+    wait_axi();
+    bench.eng_reset_at = -1;
+    bench.ctl_reset_at = -1;
+    bench.axi_write_at = 0;
+    bench.bready_percent = 85;
+    progress(name);
+
+    // check that the trial met its timing
+    if (model.eng_leave_at != rise + 3)
+      model.fail($sformatf("%s: the engine left reset at edge %0d, planned %0d", name, model.eng_leave_at, rise + 3));
+    if (bench.write_cycles.size() != ops.size()) begin
+      model.fail($sformatf("%s: %0d writes taken, planned %0d", name, bench.write_cycles.size(), ops.size()));
+    end else begin
+      foreach (ops[i])
+        if (bench.write_cycles[i] + 1 != first + 6 * i)
+          model.fail($sformatf("%s: write %0d taken at edge %0d, planned %0d", name, i, bench.write_cycles[i] + 1,
+                               first + 6 * i));
+    end
+
+    // read back what each write left
+    read_value(ctx_reg(TRIAL_CTX, 2), value);
+    if (value != {30'b0, set_full, 1'b1})
+      model.fail($sformatf("%s: CTX_CTRL of context %0d reads %08h, expected %08h", name, TRIAL_CTX, value,
+                           {30'b0, set_full, 1'b1}));
+    read_value(REG_STATUS, value);
+    if (status_at != NO_WRITE && value[ST_CONTEXT_LOST] != (offset + status_at < 0))
+      model.fail($sformatf("%s: context_lost %b after a STATUS write at offset %0d", name, value[ST_CONTEXT_LOST],
+                           offset + status_at));
+    if (inject_at != NO_WRITE) begin
+      read_value(REG_ECC_INJECT, value);
+      if (value != inject_value)
+        model.fail($sformatf("%s: ECC_INJECT reads %08h after a write of %08h at offset %0d", name, value,
+                             inject_value, offset + inject_at));
+      reg_write(REG_ECC_INJECT, 32'h0);
+    end
+    if (enable_at != NO_WRITE) begin
+      read_value(ctx_reg(0, 2), value);
+      if (!value[0]) model.fail($sformatf("%s: context 0 not enabled by a write at offset %0d", name, offset + enable_at));
+    end
+    read_value(REG_RUNNING, value);
+    if (value[5:0] != 6'd0) model.fail($sformatf("%s: RUNNING reads %08h after the reset, expected 0", name, value));
+
+    // fetch the context in the format written
+    if (overlap) begin
+      addr_t where = bench.base_of(TRIAL_CTX);
+      reg_write(ctx_reg(TRIAL_CTX, 0), {where[25:0], 6'b0});
+      reg_write(ctx_reg(TRIAL_CTX, 1), {16'b0, where[41:26]});
+      table_ready();
+    end
+    if (set_full) image = bench.make_full_image(TRIAL_CTX);
+    else image = bench.make_image(TRIAL_CTX, 60, 10);
+    bench.preload(image, bench.base_of(TRIAL_CTX));
+    issue(OP_RESTORE, 0, TRIAL_CTX);
+    if (model.rs_src != SRC_FETCH) model.fail($sformatf("%s: context %0d not fetched from L2", name, TRIAL_CTX));
+    wait_done();
+    read_value(REG_STATUS, value);
+    if (value[ST_HEADER_ERROR] || value[ST_L2_READ_ERROR])
+      model.fail($sformatf("%s: STATUS %08h after the fetch", name, value));
+  endtask
+
+  task automatic format_writes_at_reset_end(bit overlap);
+    if (overlap) progress("format writes at the end of overlapping resets");
+    else progress("format writes at the end of an engine reset");
+    core_stop();
+    wait_drained();
+    program_context(TRIAL_CTX, 1, 0);
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      format_write_trial(overlap, 1, offset);
+      format_write_trial(overlap, 0, offset);
+    end
+    reg_write(REG_LOST, 32'hFFFF);
+  endtask
+
+  //----------------------------------------------------------------------
+  // Short engine resets during a staged restore
+  //----------------------------------------------------------------------
+
+  // Restore context 13 from staging while context 14 is snapshotted into the
+  // same slot, and hold rst_eng_n low for length cycles from offset cycles
+  // after the transfer. Four cycles is the shortest reset allowed.
+  task automatic staged_short_reset(int length, int offset);
+    bit [31:0] value;
+    add_context(13, 100, 0);
+    add_context(14, 60, 10);
+    command(OP_SWITCH, model.running, 13);
+    command(OP_SWITCH, 13, 14);
+    bench.core_on = 1;
+    issue(OP_SWITCH, 14, 13);
+    if (model.rs_src != SRC_STAGED) model.fail("context 13 not restored from staging");
+    engine_reset_from(model.cmd_accept + offset, length);
+    core_stop();
+    progress($sformatf("engine reset of %0d cycles from %0d cycles after a staged SWITCH", length, offset));
+    read_value(REG_LOST, value);
+    if (value[14:13] != 2'b11) model.fail($sformatf("LOST reads %04h, expected contexts 13 and 14", value));
+    reg_read(REG_STATUS);
+    reg_read(REG_RUNNING);
+    reg_read(REG_SLOTS);
+    reg_read(REG_NOT_CURRENT);
+    reg_write(REG_LOST, 32'h6000);
+  endtask
+
+  task automatic staged_short_resets();
+    progress("short engine resets during a staged restore");
+    core_stop();
+    wait_drained();
+    core_profile(8'hFF, 40, 3);
+    bench.core.random_ops = 1;
+    staged_short_reset(4, 10);
+    staged_short_reset(4, 41);
+    staged_short_reset(5, 20);
+    staged_short_reset(5, 61);
+
+    // commands after the last reset
+    add_context(13, 100, 0);
+    add_context(14, 60, 10);
+    command(OP_SWITCH, model.running, 13);
+    command(OP_SWITCH, 13, 14);
+    issue(OP_SWITCH, 14, 13);
+    if (model.rs_src != SRC_STAGED) model.fail("context 13 not restored from staging");
+    wait_done();
+    core_stop();
     wait_drained();
   endtask
 
@@ -1215,6 +1728,213 @@
   // Disabled contexts and the trap
   //----------------------------------------------------------------------
 
+  localparam int RUNNER_CTX = 4;
+  localparam int SWITCH_IN_CTX = 9;
+  localparam int RESTORE_IN_CTX = 10;
+  localparam int FIRST_EDGE = -2;
+  localparam int LAST_EDGE = 4;
+
+  function automatic string op_name(int op);
+    return (op == OP_SWITCH) ? "SWITCH" : "RESTORE";
+  endfunction
+
+  // Name a cycle or an edge relative to the transfer cycle n
+  function automatic string from_transfer(longint offset);
+    if (offset == 0) return "n";
+    return (offset > 0) ? $sformatf("n+%0d", offset) : $sformatf("n-%0d", -offset);
+  endfunction
+
+  // Offer a command so that it transfers in cycle n, with a write of CTX_CTRL
+  // of its incoming context taken at edge n+offset. The core presents a
+  // lookup in cycle n and in each cycle after it until the queue is done.
+  task automatic capture_trial(string name, int op, int in_ctx, int offset, bit [31:0] data, bit [3:0] strb,
+                               output longint transfer);
+    command_t cmd;
+    axi_op_t ops[$];
+    int accepted = model.total_accepted;
+    int guard = 0;
+
+    // place the transfer so that edge n+offset is a clk_ctl edge
+    wait_axi();
+    transfer = bench.c + 20;
+    if ((transfer + offset - 5 - bench.ctl_origin) % 2 != 0) transfer++;
+    cmd.op = op;
+    cmd.out_ctx = model.running;
+    cmd.in_ctx = in_ctx;
+    bench.command_at = transfer;
+    bench.commands.push_back(cmd);
+    @(stepped);
+
+    // lookups that each read one tile, the first in the transfer cycle
+    for (int i = 0; i < 12; i++) push_look(look((7 * i) % 8, 0, 0, 3'b001, 0, 0, 16'h0));
+    bench.look_at_transfer = 1;
+    bench.core_on = 1;
+    ops.push_back(write_op(ctx_reg(in_ctx, 2), data, strb));
+    timed_writes(transfer + offset, ops);
+
+    while (model.total_accepted == accepted) begin
+      @(stepped);
+      if (++guard > 200) begin
+        model.fail($sformatf("%s: command not accepted", name));
+        break;
+      end
+    end
+    bench.look_at_transfer = 0;
+    bench.command_at = 0;
+    wait_axi();
+    bench.axi_write_at = 0;
+    bench.bready_percent = 85;
+
+    // check that the trial met its timing
+    if (model.cmd_accept != transfer)
+      model.fail($sformatf("%s: command transferred in cycle %0d, planned %0d", name, model.cmd_accept, transfer));
+    if (bench.write_cycles.size() != 1)
+      model.fail($sformatf("%s: %0d writes taken, planned 1", name, bench.write_cycles.size()));
+    else if (bench.write_cycles[0] + 1 != transfer + offset)
+      model.fail($sformatf("%s: write taken at edge %0d, planned %0d", name, bench.write_cycles[0] + 1,
+                           transfer + offset));
+  endtask
+
+  // Check the traps since the transfer: none, or one in cycle trap_at or,
+  // with late set, in the cycle after it
+  function automatic void check_traps(string name, longint trap_at, int ctx, bit late = 0);
+    longint n = model.cmd_accept;
+    if (trap_at < 0 && bench.trap_cycles.size() != 0)
+      model.fail($sformatf("%s: trap in cycle %s, expected none", name, from_transfer(bench.trap_cycles[0] - n)));
+    if (trap_at >= 0 && bench.trap_cycles.size() == 0)
+      model.fail($sformatf("%s: no trap, expected one in cycle %s", name, from_transfer(trap_at - n)));
+    if (trap_at >= 0 && bench.trap_cycles.size() > 0) begin
+      if (!(bench.trap_cycles[0] == trap_at || late && bench.trap_cycles[0] == trap_at + 1) || bench.trap_contexts[0] != ctx)
+        model.fail($sformatf("%s: trap in cycle %s for context %0d, expected cycle %s for context %0d", name,
+                             from_transfer(bench.trap_cycles[0] - n), bench.trap_contexts[0],
+                             from_transfer(trap_at - n), ctx));
+      if (bench.trap_cycles.size() > 1) model.fail($sformatf("%s: %0d traps, expected one", name, bench.trap_cycles.size()));
+    end
+  endfunction
+
+  // Enable or disable the incoming context of a SWITCH or RESTORE with a
+  // write taken at edge n+offset of a transfer in cycle n. A write at edge
+  // n+1 or earlier is captured. A later one sets the matrix state of the
+  // running context at once, and the Interface page leaves open whether the
+  // lookup of cycle n+offset-1 or only the next one sees it first.
+  task automatic enable_trial(int op, bit enabling, int offset);
+    int in_ctx = (op == OP_SWITCH) ? SWITCH_IN_CTX : RESTORE_IN_CTX;
+    string name = $sformatf("%s to context %0d, enable %0d written at edge %s", op_name(op), in_ctx, enabling,
+                            from_transfer(offset));
+    bit captured = (offset <= 1) ? enabling : !enabling;
+    longint trap_at = -1;
+    longint transfer;
+    int reads;
+    bit [31:0] value;
+    tce_image image;
+
+    // a compacted save area and the old enable bit
+    image = bench.make_image(in_ctx, 15, 10);
+    bench.preload(image, bench.base_of(in_ctx));
+    reg_write(ctx_reg(in_ctx, 2), {1'b1, 29'b0, 1'b0, !enabling}, 4'b1001);
+    reads = bench.l2.reads_seen;
+    bench.trap_cycles.delete();
+    bench.trap_contexts.delete();
+
+    capture_trial(name, op, in_ctx, offset, {31'b0, enabling}, 4'b0001, transfer);
+    if (model.rs_src != (captured ? SRC_FETCH : SRC_ZERO))
+      model.fail($sformatf("%s: the model restores from source %0d", name, model.rs_src));
+    wait_done();
+
+    // the trap comes with the first lookup that sees the matrix state disabled
+    if (!captured) trap_at = transfer + 2;
+    else if (!enabling) trap_at = transfer + offset + 1;
+    check_traps(name, trap_at, in_ctx, captured && !enabling);
+    if (captured && !enabling && bench.trap_cycles.size() > 0)
+      progress($sformatf("%s: trap in cycle %s", name, from_transfer(bench.trap_cycles[0] - transfer)));
+    core_stop();
+    if ((bench.l2.reads_seen != reads) != captured)
+      model.fail($sformatf("%s: %0d L2 reads, expected %s", name, bench.l2.reads_seen - reads,
+                           captured ? "a fetch" : "a zero fill"));
+
+    // what software reads afterwards
+    read_value(REG_RUNNING, value);
+    if (value[5:0] != {1'b0, enabling, 4'(in_ctx)})
+      model.fail($sformatf("%s: RUNNING reads %08h, expected context %0d with enabled %0d", name, value, in_ctx, enabling));
+    read_value(ctx_reg(in_ctx, 2), value);
+    if (value != {31'b0, enabling})
+      model.fail($sformatf("%s: CTX_CTRL reads %08h, expected %08h", name, value, {31'b0, enabling}));
+  endtask
+
+  // Change the full bit of an enabled incoming context with a set_full write
+  // taken at edge n+offset. The save area holds the format that the command
+  // captures, which is the old one when the write comes after edge n+1.
+  task automatic full_trial(int op, bit set_full, int offset);
+    int in_ctx = (op == OP_SWITCH) ? SWITCH_IN_CTX : RESTORE_IN_CTX;
+    string name = $sformatf("%s to context %0d, full %0d written at edge %s", op_name(op), in_ctx, set_full,
+                            from_transfer(offset));
+    bit captured = (offset <= 1) ? set_full : !set_full;
+    longint transfer;
+    int reads;
+    int poisoned;
+    bit [31:0] value;
+    tce_image image;
+
+    // a save area in the captured format and the old full bit
+    if (captured) image = bench.make_full_image(in_ctx);
+    else image = bench.make_image(in_ctx, 60, 10);
+    bench.preload(image, bench.base_of(in_ctx));
+    reg_write(ctx_reg(in_ctx, 2), {1'b1, 29'b0, !set_full, 1'b1}, 4'b1001);
+    reads = bench.l2.reads_seen;
+    poisoned = bench.poisoned_writes;
+    bench.trap_cycles.delete();
+    bench.trap_contexts.delete();
+
+    capture_trial(name, op, in_ctx, offset, {1'b1, 29'b0, set_full, 1'b1}, 4'b1001, transfer);
+    if (model.rs_src != SRC_FETCH || model.rs_full != captured)
+      model.fail($sformatf("%s: the model restores from source %0d with full %0d", name, model.rs_src, model.rs_full));
+    wait_done();
+    check_traps(name, -1, in_ctx);
+    core_stop();
+
+    // the whole save area was read and nothing was poisoned
+    if (bench.l2.reads_seen - reads != image.beat_count())
+      model.fail($sformatf("%s: %0d L2 reads, expected %0d", name, bench.l2.reads_seen - reads, image.beat_count()));
+    if (bench.poisoned_writes != poisoned)
+      model.fail($sformatf("%s: %0d restore writes with rest_poison", name, bench.poisoned_writes - poisoned));
+    read_value(REG_STATUS, value);
+    if (value[ST_HEADER_ERROR] || value[ST_L2_READ_ERROR])
+      model.fail($sformatf("%s: STATUS %08h after the fetch", name, value));
+    read_value(ctx_reg(in_ctx, 2), value);
+    if (value != {30'b0, set_full, 1'b1})
+      model.fail($sformatf("%s: CTX_CTRL reads %08h, expected %08h", name, value, {30'b0, set_full, 1'b1}));
+    read_value(REG_RUNNING, value);
+    if (value[5:0] != {2'b01, 4'(in_ctx)})
+      model.fail($sformatf("%s: RUNNING reads %08h, expected context %0d enabled", name, value, in_ctx));
+  endtask
+
+  // Each trial switches out of the enabled runner context, whose staged
+  // image then comes back by RESTORE
+  task automatic capture_trials();
+    progress("table writes around the transfer of a switch-in");
+    core_stop();
+    bench.core.random_ops = 0;
+    add_context(RUNNER_CTX, 10, 5);
+    program_context(SWITCH_IN_CTX, 0, 0);
+    program_context(RESTORE_IN_CTX, 0, 0);
+    command(OP_RESTORE, model.running, RUNNER_CTX);
+    for (int offset = FIRST_EDGE; offset <= LAST_EDGE; offset++) begin
+      for (int enabling = 1; enabling >= 0; enabling--) begin
+        enable_trial(OP_SWITCH, enabling, offset);
+        enable_trial(OP_RESTORE, enabling, offset);
+        command(OP_RESTORE, model.running, RUNNER_CTX);
+      end
+    end
+    progress("set_full writes around the transfer of a fetched switch-in");
+    for (int offset = FIRST_EDGE; offset <= LAST_EDGE; offset++) begin
+      for (int set_full = 1; set_full >= 0; set_full--) begin
+        full_trial(OP_SWITCH, set_full, offset);
+        full_trial(OP_RESTORE, set_full, offset);
+        command(OP_RESTORE, model.running, RUNNER_CTX);
+      end
+    end
+  endtask
+
   task automatic run_trap();
     start();
     add_context(1, 80, 5);
@@ -1267,6 +1987,8 @@
     cycles(60);
     core_stop();
     switch_to(2);
+    wait_drained();
+    capture_trials();
     wait_drained();
     read_status_registers();
     figures(0);
