@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Build both trees, with the macros on the register tree behind their own clock gates
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -max_slew $cts_max_slew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

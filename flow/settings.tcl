@@ -87,6 +87,11 @@ set clock_wire_layer M5
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_max_skew 20
+
+# Aim the tree at 50 ps of slew at its sinks. With the builder's own aim, a
+# leaf net that fed 12 clock gates across 90 um reached 78 ps at TT, over the
+# 60 ps that ASAP7 allows at a clock pin.
+set cts_max_slew 50
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_gate_pattern ICGx*
 set port_skew_limit 30.0
