@@ -127,3 +127,35 @@ bench-reset-selftest:
 	$(call tb_expect_failure,$(TB_SELFTEST_DIR)/reset,bench-runs TB_RUN_LIST="reset_eng reset_ctl",bench-reset-selftest,reset timing:)
 
 .PHONY: bench bench-slots2 bench-random bench-random-runs bench-runs bench-random-selftest bench-reset-selftest
+
+# Table captures of release 1.2
+#
+# The capture cases at the end of trap must fail on the RTL of release 1.2,
+# to which the case takes a copy of the RTL back. The run does not stop at
+# its error limit, so both kinds of capture are reached.
+CAPTURE_MESSAGES := 'enable 1 written at edge n+1: trap in cycle n+2, expected none' \
+                    'full 1 written at edge n+1: 1 L2 reads, expected 128'
+
+bench-capture-release:
+	@status=0; \
+	for slots in 4 2; do \
+	  dir=$(TB_SELFTEST_DIR)/capture$$slots; rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  cp rtl/*.sv rtl/*.svh $$dir/rtl/; \
+	  patch -s -d $$dir -p1 < tests/cases/capture_window/release_1_2.patch || exit 1; \
+	  echo "release 1.2, $$slots slots: building the testbench"; \
+	  verilator $(filter-out -Irtl,$(TB_FLAGS)) -I$$dir/rtl -DTCE_STAGING_SLOTS=$$slots --Mdir $$dir/obj -o ../tce_tb \
+	    $$(ls $$dir/rtl/*.sv | sort) $(filter-out rtl/%,$(TB_RTL)) $(TB_SOURCES) > $$dir/build.log 2>&1 \
+	    || { tail -40 $$dir/build.log; exit 1; }; \
+	  $$dir/tce_tb +test=trap +seed=1 +max_errors=1000000 $(TB_PERIOD) > $$dir/trap.log 2>&1; \
+	  for message in $(CAPTURE_MESSAGES); do \
+	    line=$$(grep -m 1 -F "$$message" $$dir/trap.log); \
+	    if [ -n "$$line" ]; then \
+	      echo "release 1.2, $$slots slots: trap fails as expected: $$line"; \
+	    else \
+	      echo "release 1.2, $$slots slots: trap did not report '$$message', FAIL"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
+.PHONY: bench-capture-release
