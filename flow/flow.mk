@@ -58,10 +58,12 @@ $(FLOW_DIR)/.droute.inputs: FORCE $(FLOW_DIR)/.groute.inputs
 	@scripts/content_stamp.sh $@ flow/droute.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_DIR)/.groute.inputs
 
 $(FLOW_DIR)/.finish.inputs: FORCE $(FLOW_DIR)/.droute.inputs
-	@scripts/content_stamp.sh $@ flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_DIR)/.droute.inputs
+	@scripts/content_stamp.sh $@ flow/finish.tcl flow/slew_check.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SDC_SHIFT) \
+	  $(FLOW_DIR)/.droute.inputs
 
 $(FLOW_DIR)/.extract.inputs: FORCE $(FLOW_DIR)/.finish.inputs
-	@scripts/content_stamp.sh $@ flow/extract.tcl flow/settings.tcl $(BUILD)/kit/kit.tcl $(FLOW_DIR)/.finish.inputs
+	@scripts/content_stamp.sh $@ flow/extract.tcl flow/slew_check.tcl flow/settings.tcl $(BUILD)/kit/kit.tcl \
+	  $(FLOW_DIR)/.finish.inputs
 
 $(FLOW_DIR)/.report.inputs: FORCE $(FLOW_DIR)/.extract.inputs
 	@scripts/content_stamp.sh $@ flow/report.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SDC_SHIFT) $(FLOW_DIR)/.extract.inputs
@@ -105,10 +107,15 @@ $(FLOW_DIR)/droute.done: $(FLOW_DIR)/.droute.inputs $(FLOW_DIR)/groute.done
 $(FLOW_DIR)/finish.done: $(FLOW_DIR)/.finish.inputs $(FLOW_DIR)/droute.done
 	$(call flow_stage,finish)
 
-# Extract the final wires as sign-off does, in OpenROAD
+# Extract the final wires as sign-off does, in OpenROAD, and fail on a slew
+# over the limit as sign-off's timer reads it
 $(FLOW_DIR)/extract.done: $(FLOW_DIR)/.extract.inputs $(FLOW_DIR)/finish.done
 	set -o pipefail; $(FLOW_ENV) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl 2>&1 \
 	  | tee $(FLOW_DIR)/extract.log
+	set -o pipefail; $(FLOW_ENV) SLEW_CHECK_DEF=$(FLOW_DIR)/11_final.def SLEW_CHECK_LIST=$(FLOW_DIR)/reports/final_slew.txt \
+	  SLEW_CHECK_MARGIN=0 openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/slew_check.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/final_slew.log
+	@! grep -q . $(FLOW_DIR)/reports/final_slew.txt || { echo "flow: slew over the limit at the drivers in $(FLOW_DIR)/reports/final_slew.txt"; exit 1; }
 	@touch $@
 
 $(FLOW_DIR)/report.done: $(FLOW_DIR)/.report.inputs $(FLOW_DIR)/extract.done

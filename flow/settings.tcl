@@ -118,6 +118,11 @@ set groute_setup_margin 5.0
 set droute_end_iteration 64
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 
+# Slew of the routed wires as sign-off times it, against the cells' default
+# max_transition at SS
+set cell_slew_limit 320.0
+set slew_check_threads 4
+
 # Final reports
 # Timing is reported on the wires as sign-off extracts them, with the
 # platform's rules, so the flow's figures predict sign-off's.
