@@ -131,9 +131,11 @@ bench-reset-selftest:
 # Table captures of release 1.2
 #
 # The capture cases at the end of trap must fail on the RTL of release 1.2,
-# to which the case takes a copy of the RTL back. The run does not stop at
-# its error limit, so both kinds of capture are reached.
+# to which the case takes a copy of the RTL back: the matrix state of a read
+# and of an overwrite in the transfer cycle, and the format of a fetch. The
+# run does not stop at its error limit, so every kind of case is reached.
 CAPTURE_MESSAGES := 'enable 1 written at edge n+1: trap in cycle n+2, expected none' \
+                    'with overwrites, enable 0 written at edge n+1: haz_stall 0 for the overwrite of cycle n, expected 1' \
                     'full 1 written at edge n+1: 1 L2 reads, expected 128'
 
 bench-capture-release:

@@ -13,6 +13,15 @@ typedef struct packed {
   int in_ctx;
 } command_t;
 
+typedef struct packed {
+  longint    cycle;
+  bit [2:0]  tile_c;
+  bit        write;
+  bit        overwrite;
+  bit [15:0] rows;
+  bit        stalled;
+} answered_t;
+
 class tce_bench;
   tce_rng rng;
   tce_ref_model model;
@@ -65,6 +74,12 @@ class tce_bench;
   longint trap_cycles[$];
   int trap_contexts[$];
   int poisoned_writes;
+
+  // lookups with their haz_stall and slices written on the restore port
+  bit record_ports;
+  answered_t answered[$];
+  int restored_count[SLICES];
+  longint restored_at[SLICES];
 
   // AXI master
   axi_op_t axi_writes[$];
@@ -129,6 +144,7 @@ class tce_bench;
     last_accept = -1;
     look_at_transfer = 0;
     poisoned_writes = 0;
+    record_ports = 0;
     w_state = 0;
     r_state = 0;
     w_due = 0;
@@ -219,6 +235,7 @@ class tce_bench;
       trap_cycles.push_back(c);
       trap_contexts.push_back(int'(o.trap_ctx));
     end
+    if (record_ports && model.judge && !model.eng_sync) record(o);
 
     // A command accepted in this cycle captures a table write taken at the
     // edge that ends it
@@ -234,6 +251,40 @@ class tce_bench;
 
     plan(ctl_edge, o);
     c++;
+  endfunction
+
+  // Start a record of the lookups answered and the slices restored
+  function void start_record();
+    answered.delete();
+    foreach (restored_count[s]) begin
+      restored_count[s] = 0;
+      restored_at[s] = -1;
+    end
+    record_ports = 1;
+  endfunction
+
+  // Keep the lookup of cycle c-2 with the haz_stall of cycle c, and the
+  // slices that the restore port writes in cycle c
+  function void record(dut_out_t o);
+    dut_in_t look = model.in_ring[(c + 6) % 8];
+    if (o.rest_valid === 1'b1) begin
+      for (int i = 0; i < 2; i++) begin
+        int s = 2 * int'(o.rest_row) + i;
+        if (o.rest_we[i] !== 1'b1) continue;
+        restored_count[s]++;
+        restored_at[s] = c;
+      end
+    end
+    if (c >= 2 && look.haz_valid) begin
+      answered_t a;
+      a.cycle = c - 2;
+      a.tile_c = look.haz_tile_c;
+      a.write = look.haz_write;
+      a.overwrite = look.haz_overwrite;
+      a.rows = look.haz_rows;
+      a.stalled = o.haz_stall === 1'b1;
+      answered.push_back(a);
+    end
   endfunction
 
   //--------------------------------------------------------------------

@@ -1731,6 +1731,7 @@
   localparam int RUNNER_CTX = 4;
   localparam int SWITCH_IN_CTX = 9;
   localparam int RESTORE_IN_CTX = 10;
+  localparam int DISABLED_CTX = 11;
   localparam int FIRST_EDGE = -2;
   localparam int LAST_EDGE = 4;
 
@@ -1744,11 +1745,20 @@
     return (offset > 0) ? $sformatf("n+%0d", offset) : $sformatf("n-%0d", -offset);
   endfunction
 
+  typedef lookup_t lookup_list_t[$];
+
+  // Lookups that each read one tile
+  function automatic lookup_list_t tile_reads();
+    lookup_list_t list;
+    for (int i = 0; i < 12; i++) list.push_back(look((7 * i) % 8, 0, 0, 3'b001, 0, 0, 16'h0));
+    return list;
+  endfunction
+
   // Offer a command so that it transfers in cycle n, with a write of CTX_CTRL
-  // of its incoming context taken at edge n+offset. The core presents a
-  // lookup in cycle n and in each cycle after it until the queue is done.
+  // of its incoming context taken at edge n+offset. The core presents the
+  // lookups from cycle n on, one a cycle, until it has executed them all.
   task automatic capture_trial(string name, int op, int in_ctx, int offset, bit [31:0] data, bit [3:0] strb,
-                               output longint transfer);
+                               lookup_list_t lookups, output longint transfer);
     command_t cmd;
     axi_op_t ops[$];
     int accepted = model.total_accepted;
@@ -1765,8 +1775,8 @@
     bench.commands.push_back(cmd);
     @(stepped);
 
-    // lookups that each read one tile, the first in the transfer cycle
-    for (int i = 0; i < 12; i++) push_look(look((7 * i) % 8, 0, 0, 3'b001, 0, 0, 16'h0));
+    // the first lookup goes in the transfer cycle
+    foreach (lookups[i]) push_look(lookups[i]);
     bench.look_at_transfer = 1;
     bench.core_on = 1;
     ops.push_back(write_op(ctx_reg(in_ctx, 2), data, strb));
@@ -1836,7 +1846,7 @@
     bench.trap_cycles.delete();
     bench.trap_contexts.delete();
 
-    capture_trial(name, op, in_ctx, offset, {31'b0, enabling}, 4'b0001, transfer);
+    capture_trial(name, op, in_ctx, offset, {31'b0, enabling}, 4'b0001, tile_reads(), transfer);
     if (model.rs_src != (captured ? SRC_FETCH : SRC_ZERO))
       model.fail($sformatf("%s: the model restores from source %0d", name, model.rs_src));
     wait_done();
@@ -1885,7 +1895,7 @@
     bench.trap_cycles.delete();
     bench.trap_contexts.delete();
 
-    capture_trial(name, op, in_ctx, offset, {1'b1, 29'b0, set_full, 1'b1}, 4'b1001, transfer);
+    capture_trial(name, op, in_ctx, offset, {1'b1, 29'b0, set_full, 1'b1}, 4'b1001, tile_reads(), transfer);
     if (model.rs_src != SRC_FETCH || model.rs_full != captured)
       model.fail($sformatf("%s: the model restores from source %0d with full %0d", name, model.rs_src, model.rs_full));
     wait_done();
@@ -1908,8 +1918,122 @@
       model.fail($sformatf("%s: RUNNING reads %08h, expected context %0d enabled", name, value, in_ctx));
   endtask
 
-  // Each trial switches out of the enabled runner context, whose staged
-  // image then comes back by RESTORE
+  // Overwrites of six tiles, whole or in part and with or without data, the
+  // first in the transfer cycle, then reads of the first tile and of others
+  function automatic lookup_list_t overwrite_lookups(int pattern);
+    bit [15:0] parts[4] = '{16'hFFFF, 16'h00FF, 16'h8001, 16'h0FF0};
+    lookup_list_t list;
+    int first = (3 * pattern) % 8;
+    for (int i = 0; i < 6; i++) begin
+      int tile = (first + 3 * i) % 8;
+      bit write = 1'((pattern + pattern / 2 + pattern / 4 + i) % 2);
+      list.push_back(look(tile, tile, tile, 3'b000, write, 1, parts[(pattern / 2 + pattern / 8 + i) % 4]));
+    end
+    list.push_back(look(first, 0, 0, 3'b001, 0, 0, 16'h0));
+    for (int i = 1; i < 4; i++) list.push_back(look((first + 5 * i) % 8, 0, 0, 3'b001, 0, 0, 16'h0));
+    return list;
+  endfunction
+
+  // Check the overwrites against haz_stall and the restore port. A lookup of
+  // cycle m that is not stalled grants each named slice that the port has
+  // not written by cycle m+1, and the restore must then leave that slice
+  // alone. Every other slice is written once.
+  task automatic check_overwrites(string name, longint transfer, bit captured, bit never_enabled);
+    bit [127:0] granted = '0;
+    bit seen = 0;
+    string outcome = "passed";
+    foreach (bench.answered[i]) begin
+      answered_t a = bench.answered[i];
+      bit [127:0] named = '0;
+      named[16 * a.tile_c +: 16] = a.rows;
+      if (a.cycle == transfer) begin
+        seen = 1;
+        if (a.stalled) outcome = "stalled";
+        if (!a.overwrite) model.fail($sformatf("%s: the lookup of cycle n is not an overwrite", name));
+        if (a.stalled == captured)
+          model.fail($sformatf("%s: haz_stall %b for the overwrite of cycle n, expected %b", name, a.stalled, !captured));
+      end
+      if (a.stalled || !a.overwrite) continue;
+      if (never_enabled)
+        model.fail($sformatf("%s: lookup of cycle %s passed while the matrix state was disabled", name,
+                             from_transfer(a.cycle - transfer)));
+      for (int s = 0; s < SLICES; s++)
+        if (named[s] && !(bench.restored_at[s] >= 0 && bench.restored_at[s] <= a.cycle + 1)) granted[s] = 1;
+    end
+    if (!seen) model.fail($sformatf("%s: no lookup in the transfer cycle", name));
+
+    // granted slices are left to the core
+    for (int s = 0; s < SLICES; s++) begin
+      if (granted[s] && bench.restored_count[s] != 0)
+        model.fail($sformatf("%s: slice %0d written on the restore port in cycle %s after its overwrite was granted",
+                             name, s, from_transfer(bench.restored_at[s] - transfer)));
+      if (!granted[s] && bench.restored_count[s] != 1)
+        model.fail($sformatf("%s: slice %0d written %0d times on the restore port, expected once", name, s,
+                             bench.restored_count[s]));
+    end
+    progress($sformatf("%s: overwrite of cycle n %s, %0d slices granted", name, outcome, $countones(granted)));
+  endtask
+
+  // Present overwrites from the transfer cycle of a SWITCH or RESTORE whose
+  // incoming context is enabled or disabled by a write taken at edge
+  // n+offset. The outgoing matrix state of a SWITCH is disabled first, so no
+  // snapshot runs and rule 4 never applies. Whether an overwrite is granted
+  // then depends on the matrix state alone.
+  task automatic overwrite_trial(int op, bit enabling, int offset, int pattern);
+    int in_ctx = (op == OP_SWITCH) ? SWITCH_IN_CTX : RESTORE_IN_CTX;
+    string name = $sformatf("%s to context %0d with overwrites, enable %0d written at edge %s", op_name(op), in_ctx,
+                            enabling, from_transfer(offset));
+    bit captured = (offset <= 1) ? enabling : !enabling;
+    longint trap_at = -1;
+    longint transfer;
+    int reads;
+    bit [31:0] value;
+    tce_image image;
+
+    // disable the outgoing matrix state of a SWITCH
+    if (op == OP_SWITCH) begin
+      if (model.matrix_enabled) reg_write(ctx_reg(model.running, 2), 32'h0, 4'b0001);
+      read_value(REG_RUNNING, value);
+      if (value[4]) model.fail($sformatf("%s: RUNNING reads %08h before the command, expected disabled", name, value));
+    end
+
+    // a compacted save area and the old enable bit
+    image = bench.make_image(in_ctx, 15, 10);
+    bench.preload(image, bench.base_of(in_ctx));
+    reg_write(ctx_reg(in_ctx, 2), {1'b1, 29'b0, 1'b0, !enabling}, 4'b1001);
+    reads = bench.l2.reads_seen;
+    bench.trap_cycles.delete();
+    bench.trap_contexts.delete();
+    bench.start_record();
+
+    capture_trial(name, op, in_ctx, offset, {31'b0, enabling}, 4'b0001, overwrite_lookups(pattern), transfer);
+    if (model.rs_src != (captured ? SRC_FETCH : SRC_ZERO))
+      model.fail($sformatf("%s: the model restores from source %0d", name, model.rs_src));
+    wait_done();
+    bench.record_ports = 0;
+
+    // traps as in the enable cases
+    if (!captured) trap_at = transfer + 2;
+    else if (!enabling) trap_at = transfer + offset + 1;
+    check_traps(name, trap_at, in_ctx, captured && !enabling);
+    check_overwrites(name, transfer, captured, !captured && !enabling);
+    core_stop();
+    if ((bench.l2.reads_seen != reads) != captured)
+      model.fail($sformatf("%s: %0d L2 reads, expected %s", name, bench.l2.reads_seen - reads,
+                           captured ? "a fetch" : "a zero fill"));
+
+    // what software reads afterwards
+    read_value(REG_RUNNING, value);
+    if (value[5:0] != {1'b0, enabling, 4'(in_ctx)})
+      model.fail($sformatf("%s: RUNNING reads %08h, expected context %0d with enabled %0d", name, value, in_ctx, enabling));
+    read_value(ctx_reg(in_ctx, 2), value);
+    if (value != {31'b0, enabling})
+      model.fail($sformatf("%s: CTX_CTRL reads %08h, expected %08h", name, value, {31'b0, enabling}));
+  endtask
+
+  // The enable and set_full trials switch out of the enabled runner
+  // context, whose staged image then comes back by RESTORE. The overwrite
+  // trials run while the runner waits in staging behind a disabled context.
   task automatic capture_trials();
     progress("table writes around the transfer of a switch-in");
     core_stop();
@@ -1917,6 +2041,7 @@
     add_context(RUNNER_CTX, 10, 5);
     program_context(SWITCH_IN_CTX, 0, 0);
     program_context(RESTORE_IN_CTX, 0, 0);
+    program_context(DISABLED_CTX, 0, 0);
     command(OP_RESTORE, model.running, RUNNER_CTX);
     for (int offset = FIRST_EDGE; offset <= LAST_EDGE; offset++) begin
       for (int enabling = 1; enabling >= 0; enabling--) begin
@@ -1925,6 +2050,18 @@
         command(OP_RESTORE, model.running, RUNNER_CTX);
       end
     end
+
+    progress("overwrites in the transfer cycle of a switch-in");
+    switch_to(DISABLED_CTX);
+    for (int offset = FIRST_EDGE; offset <= LAST_EDGE; offset++) begin
+      for (int enabling = 1; enabling >= 0; enabling--) begin
+        int pattern = 4 * (offset - FIRST_EDGE) + 2 * (1 - enabling);
+        overwrite_trial(OP_SWITCH, 1'(enabling), offset, pattern);
+        overwrite_trial(OP_RESTORE, 1'(enabling), offset, pattern + 1);
+      end
+    end
+    command(OP_RESTORE, model.running, RUNNER_CTX);
+
     progress("set_full writes around the transfer of a fetched switch-in");
     for (int offset = FIRST_EDGE; offset <= LAST_EDGE; offset++) begin
       for (int set_full = 1; set_full >= 0; set_full--) begin
