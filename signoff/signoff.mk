@@ -21,6 +21,7 @@ ci-steps:
 	@echo "function function signoff-function $(ci_function)"
 	@echo "bench bench-slots2 bench-slots2 $(ci_bench)"
 	@echo "bench bench-random bench-random $(ci_bench)"
+	@echo "bench bench-capture-release bench-capture-release $(ci_bench)"
 	@echo "flow synth synth $(ci_flow)"
 	@echo "flow place place $(ci_flow)"
 	@echo "flow floorplan-check check-floorplan $(ci_flow)"
