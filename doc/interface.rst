@@ -398,11 +398,14 @@ Port                Dir Width   Clock   Description
 =================== === ======= ======= =======================================
 
 The operating system answers a trap by writing a base for ``trap_ctx`` and
-setting its enable bit. For the running context, that write also enables its
-matrix state, and stalled lookups then pass. Because the running context
-changes in the cycle after the transfer of a SWITCH or RESTORE, a trap raised
-by a lookup presented in the transfer cycle or later names the incoming
-context.
+setting its enable bit. For the running context, that write also sets its
+matrix state, and stalled lookups then pass. A write taken at the control
+edge that begins cycle e counts for the lookups presented in cycle e and
+later, and not for the lookup of cycle e-1. A SWITCH or RESTORE is
+different, because the lookup of its transfer cycle n sees the enable bit
+that the command captures in cycle n+1. Because the running context changes
+in the cycle after the transfer of a SWITCH or RESTORE, a trap raised by a
+lookup presented in the transfer cycle or later names the incoming context.
 
 After an engine reset no context runs until the next SWITCH or RESTORE, and a
 table write does not enable the matrix state. A trap in that time names
@@ -548,10 +551,12 @@ two slots that hold beats of one context    the later drain starts only after
                                             every earlier beat of that context
                                             is committed
 an AXI write to a context entry that a      the command keeps what it captured
-command is using                            at acceptance; the write applies to
-                                            later commands, except that the
-                                            enable bit of the running context
-                                            also sets its matrix state at once
+command is using                            in the cycle after its transfer; a
+                                            later write applies to later
+                                            commands, except that the enable
+                                            bit of the running context also
+                                            sets its matrix state (see Trap and
+                                            interrupt)
 FLUSH or RELEASE against a restore          cannot meet: ``sw_ready`` is low
                                             until the restore has ended
 FLUSH of the running context after SAVE     its slot drains and is freed; the

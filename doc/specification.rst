@@ -274,8 +274,12 @@ control edges. These rules follow:
   cycle of the pulse, and the control copy follows the engine's bits every
   control cycle. A write with bit 31 therefore stands in whichever cycle
   around an engine reset it is taken.
-* The engine reads table entries as levels and captures them when it accepts
-  a command.
+* The engine reads table entries as levels and captures them in the cycle
+  after it accepts a command, so a write taken at the edge that begins that
+  cycle is part of the capture. The engine's ``full`` bits take a write one
+  cycle after the table, so the capture reads their next state. In the same
+  cycle the tracker reads the incoming context's enable bit from the table
+  for the matrix state, and keeps it from the next edge on.
 * The control domain samples NOT_CURRENT every control cycle while the
   engine is out of reset.
 
