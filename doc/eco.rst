@@ -4,8 +4,10 @@ ECO 1: no read for a granted slice
 ECO 1 changes the fetch of release 1.0 so that it issues no L2 read for a
 slice whose pending bit has been cleared by an overwrite grant. The change is
 made as a functional ECO on the routed database of release 1.0, and release
-1.1 is that ECO layout. Release 1.0 stays buildable, and ``make signoff``
-rebuilds both layouts.
+1.1 is that ECO layout. Since release 1.3 the change is part of the RTL,
+which a new run lays out, so the ECO's patches and scripts in ``eco/eco1``
+are no longer part of the build. They run at commit 6918c8a, where ``make
+signoff`` rebuilds releases 1.0, 1.1 and 1.2.
 
 The fault
 ---------

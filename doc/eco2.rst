@@ -6,7 +6,9 @@ write with bit 31 stands in whichever cycle around an engine reset it is
 taken. It also keeps the staged-latency assertion of ``tce_restore`` off
 until its history lies after a reset. The change is made as a functional ECO
 on the layout of release 1.1 (the layout of ECO 1), and release 1.2 is that
-ECO layout. Releases 1.0 and 1.1 stay buildable, and ``make signoff``
+ECO layout. Since release 1.3 the change is part of the RTL, which a new
+run lays out, so the ECO's patches and scripts in ``eco/eco2`` are no longer
+part of the build. They run at commit 6918c8a, where ``make signoff``
 rebuilds all three layouts and judges release 1.2.
 
 No port, pin, width or clock changes. The Interface page gives the register

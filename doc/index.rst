@@ -22,9 +22,10 @@ The documentation has these pages:
 * `Testbench <testbench.html>`_ describes the testbench runs and their figures.
 * `Models <models.html>`_ describes the protocol models and their results.
 * `ECO 1 <eco.html>`_ describes the change of release 1.1 to the fetch and
-  how it is made on the released layout.
+  how it was made on the released layout.
 * `ECO 2 <eco2.html>`_ describes the change of release 1.2 to the format bits
-  at an engine reset and how it is made on the layout of release 1.1.
+  at an engine reset and how it was made on the layout of release 1.1.
+  Release 1.3 carries both changes in its RTL and is a new layout.
 
 The pages are plain reStructuredText. You can build each of them with docutils,
 for example ``python3 -m docutils doc/specification.rst specification.html``.
