@@ -3,19 +3,19 @@ tce,bench_drain_cycles,128
 tce,bench_hazard_latency_cycles,2
 tce,bench_snapshot_cycles,64
 tce,bench_staged_restore_cycles,64
-tce,cell_area_um2,16205.5
+tce,cell_area_um2,16184.6
 tce,core_area_um2,49725.4
 tce,die_area_um2,50753
 tce,excepted_endpoints,8
 tce,exceptions,12
-tce,hold_slack_ns,0.007579
+tce,hold_slack_ns,0.006618
 tce,max_delays_ns,0.714
 tce,period_ns,0.714
-tce,power_mw,171.657
-tce,setup_slack_ns,0.033799
-tce,synth_cells,80135
-tce,timed_endpoints,102472
-tce,wire_length_um,1.23222e+06
+tce,power_mw,171.983
+tce,setup_slack_ns,0.03957
+tce,synth_cells,80067
+tce,timed_endpoints,102804
+tce,wire_length_um,1.21391e+06
 tce_eco1,bench_drain_cycles,128
 tce_eco1,bench_hazard_latency_cycles,2
 tce_eco1,bench_snapshot_cycles,64
