@@ -291,8 +291,9 @@ Runs
      - V1
    * - ``trap``
      - A switch-in of a disabled context, the single trap, the enable by AXI, a
-       second disabled context that traps again, and a staged context that is
-       disabled and comes back as zeros.
+       second disabled context that traps again, a staged context that is
+       disabled and comes back as zeros, and table writes at each edge around
+       a switch-in (Table writes around a switch-in).
      - trap
 
 At two staging slots ``bench-slots2`` leaves out ``round_robin``, which needs
@@ -379,27 +380,21 @@ at half rate, which gives 127.
 Results on the RTL
 ------------------
 
-The runs were last made on the RTL of commit 0e65e34. In Verilator every run
-passes with seeds 1 to 6 at four slots and at two slots, except ``workload``
-with seed 5 at two slots (below). The twelve runs at four slots take about
-2.0 s of wall time together (the workload 0.55 s, ``ecc_sweep`` under 0.1 s
-for 1,802 cycles), and the eleven at two slots about 1.9 s. In the four-state
-simulator ``ecc_sweep`` ends with ``BENCH PASS`` and the simulator exits 0.
-Sign-off's gate-level check passes all twelve runs on the synthesized netlist
-and on the routed netlist of run main, from three random starts and from all
-ones. There ``ecc_sweep`` takes about 0.2 s on the synthesized netlist and
-2.8 s on the routed one, and the whole check 394 s with 3 jobs.
+The runs were last made on the RTL of release 1.3 (7cd3bc3) with the
+testbench of 5f7fbde. In Verilator every run passes with seeds 1 to 6 at four
+slots and at two slots (72 and 66 runs), and the 32 runs from a random start
+pass. ``trap`` takes 20,124 to 20,388 cycles at four slots and 20,376 to
+20,602 at two, about as long as ``reset_eng``, and under a second of wall
+time. Sign-off's bench check passes all twelve runs, and its gate-level check
+passes them on the synthesized netlist and on the routed netlist of release
+1.3, from three random starts and from all ones (signoff-11). The
+four-state simulator was not run on this testbench.
 
-At two slots ``workload`` with seed 5 fails at cycle 5202 with ``read issued
-for slice 5, which a grant had cleared``. An overwrite of tile 0 presented in
-cycle 5189 was stalled, and its replay, presented in cycle 5198, was granted
-in cycle 5199. The read of slice 5 had been decided before the grant and
-waited as the second entry of the request queue, and it first appeared on
-``l2r_req_addr`` in cycle 5202, three cycles after the grant, where
-assumption 13 allows two. The beat is dropped at the port by its version, so
-the tile file holds the right data. The testbench of 63cab5a fails in the
-same cycle, so the fault is in the RTL and not in this change. It stays in
-as a listed miss of release 1.0, and ECO 1 (release 1.1) fixes it.
+Release 1.0 failed ``workload`` with seed 5 at two slots, at cycle 5202,
+with ``read issued for slice 5, which a grant had cleared``: a read decided
+before an overwrite's grant waited in the request queue and first appeared
+on ``l2r_req_addr`` three cycles after the grant, where assumption 13 allows
+two. The RTL has withdrawn such reads since release 1.1 (Withdrawn reads).
 
 The ECC-decoder mutant that sign-off's mutant check left (syndrome bit 1
 stuck at 1 in a compare of the decoder of column 9) was tried on a copy of
@@ -455,7 +450,7 @@ fails the check named.
    as after the command, as the Hazard lookup section of the Interface page
    gives. The core presents no lookup in that cycle, and resumes in the cycle
    after the transfer (after two idle cycles for RELEASE), so that answer is
-   not checked.
+   checked only in the capture cases at the end of ``trap``.
 2. At two slots, where row k of a staged SWITCH is considered in cycle S+2k,
    a lookup evaluated in either of the two cycles of row k may see it as
    considered or not, and the model follows the engine.
@@ -473,10 +468,11 @@ fails the check named.
    checked against a range.
 7. A drain uses the base captured when the command that filled its slot was
    accepted. The runs never change the base of a staged context.
-8. A table write takes effect in the engine by the time its write response
-   is seen, and the runs issue commands only after that. An enable of the
-   running context reaches the matrix state within 12 engine cycles of the
-   write's acceptance.
+8. A table write is captured by a command accepted in cycle n when it is
+   taken at edge n+1 or earlier. Outside the capture cases the runs issue
+   commands only after its write response. A write of the running context's
+   enable bit taken at edge e reaches the matrix state for the lookup of
+   cycle e-1 or of cycle e.
 9. Unused register bits read as 0, bit 31 of CTX_CTRL reads as 0, and a write
    with bit 31 takes ``full`` from bit 1 only when byte 0 is enabled too.
 10. ECC_INJECT is written while no snapshot runs, and the next row written is
@@ -522,26 +518,22 @@ Known weaknesses
 * Contexts lost in an engine reset are not restored again with their old
   images, so their L2 contents after the reset are not checked.
 * Overlapping resets are run at power-up, and after it only in the cases of
-  ECO 2.
+  register writes at the end of a reset.
 * The trials take the reset input low well away from a clock edge, so the
   case in which the first flop takes the fall one edge later is not run.
 * A CTX_CTRL or ECC_INJECT write taken in control cycle 2 of a control reset
   is not run, so the engine-side effects that the Interface page gives for
   them rest on the RTL alone. Only the STATUS write is checked.
 * The end of a reset is checked with the zero fill and the first cycle
-  after it, and, in the cases of ECO 2, with register writes at every cycle
-  around it, but not port by port like its entry.
+  after it, and with register writes at every cycle around it, but not port
+  by port like its entry.
 * The random start repeats four runs with eight seeds. It runs on the RTL
   only, and assertions before the first reset are not judged by design.
-* ``workload`` with seed 5 at two slots fails on the RTL of release 1.0
-  (see Results on the RTL). It passes on the RTL of release 1.1.
 
-The testbench of ECO 1
-----------------------
+Withdrawn reads
+---------------
 
-Release 1.1 is tested with the testbench of ``eco/eco1/tb.patch``, which
-``make eco-source`` applies to a copy under ``build/eco1/src`` together with
-the RTL patch. It keeps every run and check above and adds the following.
+These cases came with the change of release 1.1 (ECO 1).
 
 ``hazards`` ends with directed cases of the request queue. Three full
 contexts are switched in from L2 with ``l2r_req_ready`` held low, so the
@@ -567,7 +559,7 @@ On the RTL of release 1.0 this testbench fails ``hazards`` at four slots,
 first with ``read issued for slice 1, which a grant had cleared`` in cycle
 5307 for seed 1, and ``workload`` with seed 5 at two slots, first with ``read
 of slice 4 transferred in cycle 5201, after haz_stall answered its grant in
-cycle 5200``. ``make eco-bench-release`` shows both. Each new check was seen
+cycle 5200`` (run record eco-1). Each new check was seen
 to fail on a copy of the patched RTL made for it: one whose newest live flag
 never clears (the late-transfer check, in ``hazards``), one that never passes
 a withdrawn tag on (the bound on the fetch's end), and one whose withdrawn tag
@@ -580,14 +572,11 @@ the reset case the state of the withdrawn-tag register is inferred from the
 timing of the stimulus, and no bad copy was shown to fail ``reset_eng``. The
 cases use fixed slices, and random traffic rarely withdraws a read.
 
-The testbench of ECO 2
-----------------------
+Register writes at the end of an engine reset
+---------------------------------------------
 
-Release 1.2 is tested with the testbench of ``eco/eco2/tb.patch``, which
-``make eco2-source`` applies to a copy under ``build/eco2/src`` after the
-patches of ECO 1. It keeps every run and check above, and adds the following
-cases at the end of ``reset_eng`` and ``reset_ctl``, so the bench keeps its
-twelve runs.
+These cases came with the change of release 1.2 (ECO 2). They stand at the
+end of ``reset_eng`` and ``reset_ctl``, so the bench keeps its twelve runs.
 
 Each trial writes CTX_CTRL of context 3 with bit 31 and ``axi_wstrb`` = 1001
 in the control cycle that ends a chosen number of engine cycles (the offset)
@@ -633,11 +622,10 @@ directions and at four and two slots, first with ``full 1 written at offset
 that follows reports poisoned slices. The bench stops after 12 errors, before
 the short resets. Run without that limit (``+max_errors``), ``reset_eng``
 stops on the staged-latency assertion of ``tce_restore`` in the first cycle
-after the four-cycle reset from 10 cycles. ``make eco2-bench-release`` shows
-both. Run alone, each of the four short resets trips the assertion at four
-slots, and three of them at two slots, where the five-cycle reset from 20
-cycles falls between two staged reads. A six-cycle reset trips it at
-neither.
+after the four-cycle reset from 10 cycles (run record eco-2). Run alone,
+each of the four short resets trips the assertion at four slots, and three
+of them at two slots, where the five-cycle reset from 20 cycles falls
+between two staged reads. A six-cycle reset trips it at neither.
 
 Weaknesses of these cases: an ECC_INJECT write near the end of a reset is
 read back, but no row is written with it. The reference model clears an
@@ -647,3 +635,184 @@ the trials, so no drain or fetch is in flight when the reset begins, and the
 enable bit of context 3 is written only as 1. Register reads accept any value
 that the model held in the 14 cycles before the read (22 for LOST), so such a
 read cannot tell whether a short reset happened.
+
+Table writes around a switch-in
+-------------------------------
+
+``trap`` ends with directed cases of the capture rule in the Switch command
+port section of the Interface page. Each case offers a SWITCH or a RESTORE so
+that it transfers in a planned cycle n, and writes CTX_CTRL of the incoming
+context so that the write is taken at the control edge n+d, for d = -2 to 4.
+Control edges fall on every second engine edge, so the transfer is in one
+phase of ``clk_ctl`` for even d and in the other for odd d. A write taken at
+edge n+1 or earlier is part of what the command captures. A later one is not,
+and when it changes the enable bit it sets the matrix state of the running
+context, which is then the incoming one.
+
+================== ============================================================
+Cases              Write, save area and lookups
+================== ============================================================
+enable             ``axi_wdata`` = 1 or 0 with ``axi_wstrb`` = 0001, which
+                   enables a disabled context or disables an enabled one. The
+                   save area is compacted. The core reads one tile in each
+                   cycle from cycle n on.
+overwrite          the write and save area of the enable cases. The core
+                   overwrites six tiles from cycle n on and then reads four.
+set_full           bit 31 set and ``axi_wstrb`` = 1001, which sets or clears
+                   ``full`` of an enabled context. The save area is in the
+                   format that the command captures, so in the old format when
+                   the write is taken after edge n+1. The core reads as in the
+                   enable cases.
+================== ============================================================
+
+Every case is run at the seven edges, for SWITCH and for RESTORE and in both
+directions, which gives 84 cases. The incoming context holds no staging slot.
+In the enable and set_full cases a SWITCH snapshots an enabled context (4),
+which a RESTORE from staging brings back after each pair of cases. These
+cases therefore answer a lookup presented in the transfer cycle, and the
+lookup only reads.
+
+Overwrites in the transfer cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a switch-in every slice is pending, so an overwrite that is not stalled
+is granted. Its slices are then no longer pending, and the restore does not
+write them. Whether the overwrite of cycle n is granted thus shows the enable
+bit that the command captured in cycle n+1. The overwrite cases keep rule 4
+out of the answer, so that it depends on the matrix state alone. A RESTORE
+takes no snapshot. Before each SWITCH the running context is disabled with a
+CTX_CTRL write, and RUNNING must read it as disabled, so the SWITCH takes no
+snapshot either. The overwrite cases run after the enable cases. They start
+from context 11, which is disabled and is switched in for them, while context
+4 waits in staging until a RESTORE brings it back for the set_full cases.
+
+The six overwrites go to six different tiles, the first in cycle n. They are
+taken with and without ``haz_write``, and name the whole tile (``haz_rows`` =
+FFFF) or part of it (00FF, 8001 or 0FF0). The kind and the rows of the first
+one change from case to case, so that at every edge and in each direction
+the two cases start with different overwrites. The first read is of the tile
+overwritten in cycle n, which can pass before the restore reaches it when the
+whole tile was granted.
+
+The testbench records each lookup with the ``haz_stall`` that answers it, and
+each slice that the restore port writes, from before the transfer to
+``sw_done``. A lookup of cycle m that is not stalled grants each slice that
+it overwrites and that the port has not written by cycle m+1. The run checks
+the following:
+
+* ``haz_stall`` in cycle n+2 is 0 when the enable bit is captured as 1, and 1
+  when it is captured as 0;
+* the restore port never writes a granted slice, and writes every other slice
+  exactly once;
+* when 0 is written at edge n+1 or earlier, no lookup passes, so nothing is
+  granted and the zero fill writes all 128 slices;
+* the source, the trap, RUNNING and CTX_CTRL, as in the enable cases.
+
+When 1 is written after edge n+1, the incoming context is zero-filled, and the
+overwrites that the core replays after the write are granted for the slices
+that the zero fill has not yet written. When 0 is written after edge n+1, the
+overwrites of the cycles before the write are granted, and the later ones
+stall.
+
+Checks and expected results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model checks every lookup, the restore port and the L2 reads as
+in the other runs. The run itself checks that the command transferred in
+cycle n and that the write was taken at its edge, and then checks:
+
+* the source, a fetch with L2 reads or a zero fill without any;
+* the trap, by cycle and context (see the table below);
+* RUNNING and CTX_CTRL, read after the command ends;
+* for set_full, that the whole save area was read (128 beats, or the header
+  and the live slices) with no ``rest_poison``, ``header_error`` or
+  ``l2_read_error``;
+* for the overwrite cases, the grants listed above.
+
+=============================================== ================================
+Enable bit                                      Trap
+=============================================== ================================
+captured as 0                                   cycle n+2, for the lookup of
+                                                cycle n, with ``trap_ctx`` the
+                                                incoming context
+captured as 1, and 1 written                    none
+captured as 1, and 0 written at edge e > n+1    cycle e+1 or e+2
+=============================================== ================================
+
+The reference model takes the entries of an accepted command as they stand
+in cycle n+1, with a write taken at edge n+1. This decides the restore source,
+the base and ``full`` of a fetch, the base of the snapshot's slot, and the
+matrix state that the lookup of cycle n sees. The window of 12 cycles in
+which an enable of the running context could reach the matrix state is gone.
+A write of the running context's enable bit, 1 or 0, taken at edge e now sets
+the matrix state for the lookup of cycle e and every later one. The lookup of
+cycle e-1 is not checked, and follows the engine. The Interface page gives
+it as missing the write, and the RTL of releases 1.2 and 1.3 takes the write
+from the lookup of cycle e. The overwrite cases needed no change to the reference model, and no
+tolerance was widened for them.
+
+Results
+~~~~~~~
+
+On the RTL of release 1.2 ``trap`` fails at four and at two slots. The first
+error that a case reports is ``SWITCH to context 9, enable 1 written at edge n+1: trap in cycle
+n+2, expected none``, and a disable written at edge n+1 traps in cycle n+3
+instead of n+2. The run stops at the default limit of 12 errors within the
+enable cases. Run with ``+max_errors=1000000``, the overwrite cases fail at
+edge n+1 only, in all four cases of that edge and at both slot counts, with
+10 lines from the cases and 49 from the reference model. At that edge the
+lookup of cycle n sees the enable bit as it stood before the write, while the
+restore source follows the write:
+
+================================== ============================================
+Case at edge n+1                   Lines of the run
+================================== ============================================
+SWITCH or RESTORE, enable 1        ``haz_stall 1 for the overwrite of cycle n,
+                                   expected 0`` and ``trap in cycle n+2,
+                                   expected none``. The fetch runs, and the
+                                   overwrites are granted only after the core
+                                   replays them.
+SWITCH or RESTORE, enable 0        ``haz_stall 0 for the overwrite of cycle n,
+                                   expected 1``, ``lookup of cycle n passed
+                                   while the matrix state was disabled`` and
+                                   ``trap in cycle n+3 for context 9, expected
+                                   cycle n+2 for context 9``. The zero fill
+                                   leaves out the 16 granted slices, and the
+                                   reference model reports ``restore row 16
+                                   missing in its cycle`` and ``command ended
+                                   with slices still pending``.
+================================== ============================================
+
+A set_full write at edge n+1 is fetched in the old format. A full image is
+read as a compacted one, which first gives ``fetched slice written together
+with another slice in row 0`` and ``rest_poison 1 for slice 0, expected 0``,
+then ``SWITCH to context 9, full 1 written at edge n+1: 1 L2 reads, expected
+128``, 64 rows with ``rest_poison`` and ``header_error``. A compacted image is
+read as a full one and fails with ``slice read before the header arrived``.
+The L2 model answers no such read, so that fetch never ends, and without the
+error limit the run stops on the watchdog. The enable and overwrite cases at
+the other six edges pass on that RTL. The set_full cases at the other six
+edges passed in an earlier run that left out edge n+1, which was not repeated
+after the overwrite cases were added. ``make bench-capture-release`` takes a
+copy of the RTL back to release 1.2 with
+``tests/cases/capture_window/release_1_2.patch`` and shows these failures at
+four and at two slots.
+
+On the RTL of release 1.3 every run passes at four and at two slots with seeds 1
+to 6 (72 and 66 runs), and the 32 runs from a random start pass. ``trap`` now
+takes 20,124 to 20,388 cycles at four slots and 20,376 to 20,602 at two,
+against 15,700 to 16,250 before the overwrite cases and 2,172 and 2,368
+before any of these cases. The overwrite cases take about 4,500 cycles of
+it, and the run takes under a second.
+
+Weaknesses of these cases: only the entry of the incoming context is written.
+Writes of a base, of the outgoing context's entry and of a context that holds
+a slot are not run near a transfer. Overwrites in the transfer cycle are run
+only where no snapshot runs, so rule 4 in the transfer cycle is not covered.
+No lookup is presented in the cycle before the transfer, whose answer the
+Interface page does not give. When the matrix state changes after the capture,
+the stall and grant of the lookup of cycle e-1 are not checked. The tiles and
+rows of the overwrites follow the case number and are not random. The check
+that the restore port leaves a granted slice alone was not seen to fail,
+because neither RTL writes a granted slice. The reference model checks the
+same rule through the pending bits.
