@@ -111,6 +111,28 @@ when the engine leaves it. The port timing of the hand-off sets of release
 1.1 and release 1.2 (release-3 and release-4) differs by at most 0.7 ps on
 every interface. Take the Liberty views of the release 1.2 hand-off set.
 
+Changes in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is a new layout, built by the flow from the synthesis of RTL
+that holds the changes of releases 1.1 and 1.2 and one more. It keeps every
+port, pin, pin position, pin order and layer, and its LEF abstract and pin
+order file are again those of release 1.0 (sign-off's ``rebuilt`` check holds
+both to the committed views). What changes for you:
+
+* A command captures the table entries of its contexts as they stand in the
+  cycle after its transfer, a write taken at that cycle's first edge
+  included, for the matrix state of the incoming context as well as for its
+  restore source and format (Interface, Switch command port and Trap and
+  interrupt). An enable or format write that lands next to a switch now
+  reaches the restore source, the fetch's format and the matrix state
+  alike, or none of them.
+* The scan chains are stitched anew: the same 64 chains and ports, with
+  other flops in them. Take ``tce_top.chains`` of the release 1.3 hand-off
+  set.
+* Every timing model changes. Take the Liberty views of the release 1.3
+  hand-off set.
+
 Pin order
 ---------
 

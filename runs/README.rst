@@ -44,6 +44,10 @@ drc-2              ECO 1     drc, 4 seeds     --        --        --       --   
 eco-2 (eco2)       ECO 2     GDS              +17.4     0         +7.2     --         0     31,760
 signoff-10         ECO 2     sign-off, pass   +23.0     0         +7.6     --         0     31,760
 release-4          ECO 2     release, pass    +23.0     0         +7.6     --         0     31,760
+eco-3 trial        7cd3bc3   GDS              -130.4    not kept  not kept --         0     not kept
+route-9 (main)     7cd3bc3   GDS              +39.3     0         +8.0     3          0     31,640
+signoff-11         7cd3bc3   sign-off, pass   +39.6     0         +6.6     --         0     31,640
+release-5          7cd3bc3   release, error   --        --        --       --         0     31,640
 ================== ========= ================ ========= ========= ======== ========== ===== ==========
 
 The signoff rows give sign-off's own slack, on its extraction with 5% OCV
@@ -71,15 +75,22 @@ sign-off's ``cell_area_um2`` adds (16,297 to 16,304 um2). signoff-10 judged
 the ECO 2 layout in the working checkout and recorded its figures
 (``eco-2.rst``), and release-4 signed release 1.2 off on the same layout,
 rebuilt by ``make signoff`` in a clean checkout (``release-4.rst``).
+The release 1.3 rows are on the RTL of 7cd3bc3 (``route-9.rst``). The
+eco-3 trial made the change as a functional ECO on the layout of release
+1.2, missed setup and was not kept, so release 1.3 is a new run (route-9).
+signoff-11 judged route-9's layout in the working checkout and recorded its
+figures. release-5 judged the same layout, rebuilt from a clean checkout,
+and stopped with an error in the mutant check when the machine ran out of
+memory (``release-5.rst``).
 Synthesis slack is the synthesis estimate with ideal clocks. Placement rows have ideal clocks. Area is cells and macros in
 the core, without fill.
 
-The routed figures of route-8, from ``runs/flow/``: clock insertion at SS is
-315 ps mean on ``clk_eng`` (26.4 ps of skew over 22,137 flops) and 318 ps on
-``clk_ctl``. The port registers arrive within -8.6 to +8.1 ps of the mean on
-``clk_eng`` and -3.4 to +1.2 ps on ``clk_ctl``, against a limit of 30 ps.
-Shift mode has over 680 ps of setup slack and the same hold as ``func``.
-Every macro input keeps at least 14.2 ps of hold at FF. The DRC coverage runs
+The routed figures of route-9, from ``runs/flow/``: clock insertion at SS is
+326 ps mean on ``clk_eng`` (24.9 ps of skew over 22,220 flops) and 346 ps on
+``clk_ctl``. The port registers arrive within -8.6 to +8.3 ps of the mean on
+``clk_eng`` and -2.5 to +1.5 ps on ``clk_ctl``, against a limit of 30 ps.
+Shift mode has over 650 ps of setup slack and the same hold as ``func``.
+Every macro input keeps at least 15.7 ps of hold at FF. The DRC coverage runs
 are recorded in ``drc-1.rst`` and the testbench work after the freeze in
 ``verification-1.rst``.
 
