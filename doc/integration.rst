@@ -133,6 +133,10 @@ both to the committed views). What changes for you:
 * Every timing model changes. Take the Liberty views of the release 1.3
   hand-off set.
 
+The figures below that name route-8 describe the layout of release 1.0.
+Those of release 1.3 are in run record route-9, in sign-off run signoff-11
+and in the reports of its hand-off set.
+
 Pin order
 ---------
 
