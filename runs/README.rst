@@ -48,6 +48,7 @@ eco-3 trial        7cd3bc3   GDS              -130.4    not kept  not kept --   
 route-9 (main)     7cd3bc3   GDS              +39.3     0         +8.0     3          0     31,640
 signoff-11         7cd3bc3   sign-off, pass   +39.6     0         +6.6     --         0     31,640
 release-5          7cd3bc3   release, error   --        --        --       --         0     31,640
+release-6          7cd3bc3   release, pass    +39.6     0         +6.6     --         0     31,640
 ================== ========= ================ ========= ========= ======== ========== ===== ==========
 
 The signoff rows give sign-off's own slack, on its extraction with 5% OCV
@@ -78,10 +79,11 @@ rebuilt by ``make signoff`` in a clean checkout (``release-4.rst``).
 The release 1.3 rows are on the RTL of 7cd3bc3 (``route-9.rst``). The
 eco-3 trial made the change as a functional ECO on the layout of release
 1.2, missed setup and was not kept, so release 1.3 is a new run (route-9).
-signoff-11 judged route-9's layout in the working checkout and recorded its
-figures. release-5 judged the same layout, rebuilt from a clean checkout,
-and stopped with an error in the mutant check when the machine ran out of
-memory (``release-5.rst``).
+signoff-11 judged the layout of route-9 in the working checkout and recorded
+its figures. release-5, the release run in a clean checkout, stopped with a
+memory error in the mutant check (``release-5.rst``), and release-6 signed
+release 1.3 off on the same layout, rebuilt by ``make signoff`` in a clean
+checkout of a new machine (``release-6.rst``).
 Synthesis slack is the synthesis estimate with ideal clocks. Placement rows have ideal clocks. Area is cells and macros in
 the core, without fill.
 
@@ -102,4 +104,5 @@ fields of both edges, with the M5, M6 and M7 straps of one window magnified
 below the block. ``congestion.png`` comes from ``scripts/congestion.tcl`` and
 shows the placement density of the cells, with its scale, under the macros
 and the clock nets. Both files carry the name of their script in a PNG
-comment. The pictures now in ``runs/flow`` are of route-8.
+comment. Made again from the layout of release 1.3 in the clean checkout of
+release-6, both came out byte for byte the committed files.
