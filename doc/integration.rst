@@ -130,12 +130,20 @@ both to the committed views). What changes for you:
 * The scan chains are stitched anew: the same 64 chains and ports, with
   other flops in them. Take ``tce_top.chains`` of the release 1.3 hand-off
   set.
-* Every timing model changes. Take the Liberty views of the release 1.3
+* Every timing model changes. At SS the setup slack against the budget
+  changes from release 1.2 on the tile ports from +92.3 to +77.7 ps, the
+  switch commands from +60.3 to +63.0 ps, the hazard lookup from +68.5 to
+  +69.7 ps, the L2 write channel from +62.9 to +44.7 ps, the L2 read
+  channel from +22.7 to +70.1 ps and AXI4-Lite from +174.6 to +166.1 ps.
+  Hold at FF on the ports is +6.4 ps or more (the tile inputs). Register
+  paths from ``clk_ctl`` to ``clk_eng`` have +107.1 ps of setup, against
+  +137.4 ps. The figures are the block's own port timing of the two
+  hand-off sets (release-4 and release-6), and every port meets its
+  budget. Take the Liberty views of the release 1.3
   hand-off set.
 
-The figures below that name route-8 describe the layout of release 1.0.
-Those of release 1.3 are in run record route-9, in sign-off run signoff-11
-and in the reports of its hand-off set.
+The figures on this page are those of release 1.3 (route-9 and release-6)
+unless a line names another run.
 
 Pin order
 ---------
@@ -176,8 +184,9 @@ Power
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from sign-off run signoff-6 on layout route-8, at TT
-with the activity of the testbench's workload run (9,391 ns, 1,612 nJ).
+The figures below come from the release sign-off run of release 1.3
+(release-6, layout route-9), at TT with the activity of the testbench's
+workload run (9,391 ns, 1,615 nJ).
 Sign-off adds a fixed 1.8 mW for each of the 36 staging macros and 2.4 mW for
 each of the 8 reorder-buffer macros, 84.0 mW in all, to what the macros'
 Liberty gives, as the requirements ask for the IR drop. That allowance is
@@ -186,20 +195,20 @@ part of the total and of the macro row.
 ============================= =========
 Figure                        mW
 ============================= =========
-total (``power_mw``)          171.7
+total (``power_mw``)          172.0
 of it, the macro allowance    84.0
-internal                      65.9
-switching                     16.0
+internal                      66.3
+switching                     15.9
 leakage                       5.8
-clock network                 12.1
-sequential cells              21.4
-combinational cells           10.3
+clock network                 12.6
+sequential cells              21.5
+combinational cells           10.0
 macros, allowance included    127.9
 ============================= =========
 
-Leakage is measured at two corners. At TT it is 5.75 mW (signoff-6). At SS
-the flow's final power report of route-8 gives 6.28 mW, of which 5.67 mW is
-the macros' and 0.61 mW the standard cells'. The macros have a typical view
+Leakage is measured at two corners. At TT it is 5.76 mW (release-6). At SS
+the flow's final power report of route-9 gives 6.33 mW, of which 5.67 mW is
+the macros' and 0.66 mW the standard cells'. The macros have a typical view
 only, so their leakage is the same at every corner.
 
 Grid
@@ -226,8 +235,8 @@ extent                        y = 1.071 um to 158.229 um (VDD) and
 ============================= ==============================================
 
 The block is signed off alone, so its own limit is the whole 3% of the supply
-per rail, measured from the M7 straps. signoff-6 measured 0.74% on VDD and
-0.81% on VSS. Because the drops of the levels add, the block claims 1% of the
+per rail, measured from the M7 straps. release-6 measured 0.74% on VDD and
+0.90% on VSS. Because the drops of the levels add, the block claims 1% of the
 3% budget, which covers its measured drop. The chip's grid down to the
 block's M7 straps must then stay within 2%.
 
@@ -241,18 +250,20 @@ Clock pins
 
 The timing models give the clock pin capacitance and the insertion delay to
 the registers, as the shortest and longest clock tree path at 0 ps input
-slew. The mean arrival is that of the clock report of route-8, midway between
-early and late, with the constraints' driving cell on the clock pin.
+slew. The mean arrival is that of the clock report of route-9 (release 1.3),
+midway between early and late, with the constraints' driving cell on the
+clock pin. The other columns are those of the timing models of the release
+1.3 hand-off set.
 
 ======== ======== ============ ============== ============== ===============
 Corner   Clock    Pin cap fF   Shortest ps    Longest ps     Mean arrival ps
 ======== ======== ============ ============== ============== ===============
-SS       clk_eng  2.80         259.1          296.4          292.4
-SS       clk_ctl  0.62         284.6          299.2          297.8
-TT       clk_eng  2.98         196.6          226.1          221.3
-TT       clk_ctl  0.65         213.6          224.6          223.1
-FF       clk_eng  3.26         159.7          188.7          181.2
-FF       clk_ctl  0.70         172.1          181.4          179.3
+SS       clk_eng  3.11         268.3          305.1          302.3
+SS       clk_ctl  0.68         311.5          325.9          324.3
+TT       clk_eng  3.29         202.0          229.7          228.2
+TT       clk_ctl  0.71         233.7          244.5          242.8
+FF       clk_eng  3.57         164.7          189.8          186.7
+FF       clk_ctl  0.76         187.9          197.0          195.0
 ======== ======== ============ ============== ============== ===============
 
 Hand-off set
@@ -264,10 +275,10 @@ the checks below first, and it fails unless the sign-off report
 ``build/signoff/tce/report.json`` gives SIGNOFF PASS on the same DEF and GDS
 and ``rtl/``, ``flow/`` and ``constraints/`` have no uncommitted change.
 ``make handoff HANDOFF_DRAFT=1`` writes a draft, which its manifest names as
-one. The set of release 1.0 was built in a clean checkout of the release
-commit cea4375, from its rebuild of route-8 and against the report of the
-release sign-off run release-1 (RTL 0e65e34 with 8a9820a). Its manifest gives
-the state signed off.
+one. The set of release 1.3 was built in a clean checkout of the release
+commit 6819fac, from its rebuild of route-9 and against the report of the
+release sign-off run release-6 (RTL 7cd3bc3). Its manifest gives the state
+signed off.
 
 =========================== ============================================== ===============
 File                        Content                                        Written by
@@ -342,11 +353,14 @@ the interface report on their bad inputs under ``tests/cases/`` and passes
 only when each fails for the expected reason. The bad timing model is written
 by the views script without parasitics.
 
-On route-8, rebuilt in the clean checkouts of signoff-6 and of release 1.0,
-the model check passes all 96 comparisons at the three corners for setup and hold. The
-largest difference at the worst port of an interface is 7.7 ps (the trap
-output at SS, where the model is optimistic), and the next is 2.7 ps (the
-tile inputs, setup at SS). On route-7 the model written without parasitics
+On route-9, rebuilt in the clean checkout of release-6, the model check
+passes all 96 comparisons at the three corners for setup and hold. The
+largest difference at the worst port of an interface is 9.96 ps (the tile
+inputs, setup at FF, where the model is pessimistic), 0.04 ps inside the
+tolerance, and the tile inputs also give the next two (9.0 ps at TT and
+8.6 ps at SS). Where the model is optimistic, the largest is 4.1 ps (the
+tile inputs, hold at TT). On route-8 the largest was 7.7 ps (the trap
+output at SS, optimistic). On route-7 the model written without parasitics
 failed 30 of the 32 comparisons at SS, by up to 228 ps. The two that it
 passed (switch inputs for setup, 9.5 ps off, and AXI4-Lite inputs for hold,
 7.8 ps off) show that a tolerance much wider than 10 ps would let such a
@@ -361,13 +375,15 @@ format leaves out two things:
 * Each port's net inside the block becomes one capacitance on the model's
   pin. Your driver then sees all of it, where the block's own timing sees part
   of it behind the wire's resistance. This makes the model pessimistic at
-  inputs with long nets, by up to 19.1 ps at one tile input (``snap_data[763]``)
-  at SS on route-8, but by under 3 ps at the worst port of every interface.
+  inputs with long nets, by up to 15.9 ps at one tile input (``snap_data[712]``)
+  at TT on route-9, and by up to 10.0 ps at the worst port of the tile
+  inputs (FF).
 * One arc stands for all paths behind an output pin and edge. At
-  ``trap_valid`` it comes out 7.7 ps optimistic at SS on route-8.
+  ``trap_valid`` it came out 7.7 ps optimistic at SS on route-8, and under
+  1 ps on route-9.
 
 Table interpolation adds under 1 ps. The tolerance must lie above these
-errors at the worst port of an interface, 7.7 ps on route-8. It must also
+errors at the worst port of an interface, 9.96 ps on route-9. It must also
 stay below the margin that an unseen error could use up: the flow repairs
 hold to 10 ps on every endpoint (``hold_margin``), and an error of the model
 larger than that could hide a hold miss on a boundary path that the block
@@ -380,26 +396,26 @@ Per-interface timing
 
 ``make handoff`` also writes ``reports/interfaces.txt`` in the layout run's
 folder, from the routed netlist and the flow's SPEF in OpenSTA, which is
-extracted as sign-off extracts it. On route-8:
+extracted as sign-off extracts it. On route-9 (release 1.3):
 
 ============================ ========= ========== ========= ===============
 Interface                    Budget ps Setup SS   Hold FF   Hold FF, shift
 ============================ ========= ========== ========= ===============
-tile snapshot and restore    280       +91.9      +10.2     +40.0
-switch commands              280       +59.3      +14.3     +15.7
-hazard lookup                300       +66.1      +16.2     +17.6
-L2 write                     350       +62.1      +19.0     +20.5
-L2 read                      350       +64.7      +14.7     +18.7
-AXI4-Lite                    600       +174.6     +10.6     +10.6
-trap                         280       +185.2     +56.4     +55.0
-interrupt                    280       +856.7     +61.7     +61.7
-scan chains                  280       +175.6     +11.4     +12.3
+tile snapshot and restore    280       +77.7      +6.4      +18.9
+switch commands              280       +63.0      +27.2     +27.0
+hazard lookup                300       +69.7      +11.4     +10.5
+L2 write                     350       +44.7      +15.8     +15.0
+L2 read                      350       +70.1      +8.8      +20.1
+AXI4-Lite                    600       +166.1     +8.5      +8.5
+trap                         280       +188.4     +61.5     +62.3
+interrupt                    280       +856.4     +78.7     +78.7
+scan chains                  280       +175.2     +7.1      +8.5
 ============================ ========= ========== ========= ===============
 
-Register paths on ``clk_ctl`` have +376.3 ps of setup at SS and +16.5 ps of
-hold at FF. From ``clk_eng`` to ``clk_ctl`` they have +169.8 and +22.5 ps,
-and from ``clk_ctl`` to ``clk_eng`` +150.7 and +23.6 ps. 15,008 of the
-22,895 flops (65.6%) take their clock through one of the 282 clock gates.
+Register paths on ``clk_ctl`` have +436.3 ps of setup at SS and +11.2 ps of
+hold at FF. From ``clk_eng`` to ``clk_ctl`` they have +186.5 and +8.8 ps,
+and from ``clk_ctl`` to ``clk_eng`` +107.1 and +31.2 ps. 15,008 of the
+22,978 flops (65.3%) take their clock through one of the 282 clock gates.
 In shift mode the timer passes no clock edge through a clock gate whose test
 enable is held at 1, so the shift column leaves out the flops behind gates.
 Sign-off times them.
@@ -409,7 +425,7 @@ What rests on an estimate
 
 The macros have a typical view only. Every figure that passes through a macro
 is therefore an estimate at SS and FF: setup and hold at the macro pins, the
-models' minimum period (682 ps at SS), the macros' power (43.9 mW of Liberty
+models' minimum period (675 ps at SS), the macros' power (43.9 mW of Liberty
 power on the workload, besides the allowance) and their leakage. The port
 paths and the clock insertion delays of the models pass through no macro.
 

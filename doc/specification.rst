@@ -361,33 +361,35 @@ total                                                21,500
 
 Synthesis at full size gives these counts, with ``STAGING_SLOTS`` = 4:
 
-=============== ============================== ============================
-Figure          First synthesis (run synth-1)  RTL of 0e65e34 (frozen)
-=============== ============================== ============================
-cells           76,198                         80,135
-flops           22,373                         22,895 (802 on ``clk_ctl``)
-clock gates     not counted                    282
-cell area       12,173 um2                     12,584 um2
-SLVT share      12.5%                          24.1%
-=============== ============================== ============================
+=============== ====================== ====================== ======================
+Figure          First synthesis        RTL of 0e65e34         RTL of release 1.3
+                (run synth-1)          (frozen)               (7cd3bc3)
+=============== ====================== ====================== ======================
+cells           76,198                 80,135                 80,067
+flops           22,373                 22,895 (802 on         22,978 (802 on
+                                       ``clk_ctl``)           ``clk_ctl``)
+clock gates     not counted            282                    282
+cell area       12,173 um2             12,584 um2             12,619 um2
+SLVT share      12.5%                  24.1%                  22.2%
+=============== ====================== ====================== ======================
 
 The flop count is above the plan's 17,000 to 21,000 because the port, ECC,
 capture and transport stages are built at their full widths and the drain FIFO
-holds 10 beats. The cell count is 0.2% over the 80,000 that the requirements
-estimate, so ``STAGING_SLOTS`` stays at 4. The cell area is about 12,100 to 12,600 um2
-against the plan's 10,500 um2, and the core grows to match (see Floorplan).
+holds 10 beats. The cell count is within 0.2% of the 80,000 that the requirements
+estimate, so ``STAGING_SLOTS`` stays at 4. The cell area of 12,173 to 12,619 um2
+is above the plan's 10,500 um2, and the core grows to match (see Floorplan).
 
 Scan
 ~~~~
 
 A scan chain holds at most 400 flops, all of one clock. The top level provides
-``SCAN_CHAINS`` = 64. In the layout of route-8 (RTL 0e65e34) the
+``SCAN_CHAINS`` = 64. In the layout of release 1.3 (route-9) the
 chains are stitched by location after global placement:
 
 ========= ======== ============ ==================
 Clock     Chains   Flops        Flops a chain
 ========= ======== ============ ==================
-clk_eng   61       22,091       362 to 363
+clk_eng   61       22,174       363 to 364
 clk_ctl   3        800          266 to 267
 ========= ======== ============ ==================
 
@@ -506,41 +508,43 @@ Clock trees and routed timing
 Both clock trees are built on M4 to M7 from pins near the middle of the north
 edge. The port budgets count from the mean arrival of each clock, so the
 registers of each port are held within 30 ps of that mean. The figures below
-are from the routed layout of route-8 (RTL 0e65e34, flow 13390fa), on the
-wires as sign-off extracts them, with the macros' typical-only Liberty, so the
-macro paths in them are estimates.
+are from the routed layout of release 1.3 (route-9, RTL 7cd3bc3, flow
+a5e8f68), on the wires as sign-off extracts them, with the macros'
+typical-only Liberty, so the macro paths in them are estimates.
 
 ========= ====== ======= =============== ======= ======================
 Clock     Corner Sinks   Mean insertion  Skew    Port registers from
                          (flops)         (flops) the mean
 ========= ====== ======= =============== ======= ======================
-clk_eng   SS     22,137  315.3 ps        26.4 ps -8.6 to +8.1 ps
-clk_eng   TT     22,137  238.1 ps        20.4 ps -7.4 to +8.2 ps
-clk_eng   FF     22,137  194.6 ps        23.6 ps -9.0 to +8.7 ps
-clk_ctl   SS     802     318.3 ps        5.6 ps  -3.4 to +1.2 ps
-clk_ctl   TT     802     238.1 ps        4.8 ps  -2.6 to +1.4 ps
-clk_ctl   FF     802     191.2 ps        4.7 ps  -2.3 to +1.6 ps
+clk_eng   SS     22,220  326.0 ps        24.9 ps -8.6 to +8.3 ps
+clk_eng   TT     22,220  245.5 ps        19.5 ps -8.8 to +6.7 ps
+clk_eng   FF     22,220  200.5 ps        18.9 ps -8.9 to +7.0 ps
+clk_ctl   SS     802     346.4 ps        5.4 ps  -2.5 to +1.5 ps
+clk_ctl   TT     802     258.9 ps        4.3 ps  -1.7 to +1.6 ps
+clk_ctl   FF     802     207.7 ps        4.1 ps  -1.7 to +1.7 ps
 ========= ====== ======= =============== ======= ======================
 
-The 282 clock gates and the 44 macros hang on ``clk_eng`` as well. The largest
-clock pin slew is 43.3 ps at SS and 37.5 ps at TT, against 60 ps at TT.
+The 282 clock gates and the 52 macro clock pins hang on ``clk_eng`` as well.
+The largest clock pin slew is 49.2 ps at SS and 36.4 ps at TT, against 60 ps
+at TT.
 
 ========= ============ =========== ============ ===========
 Corner    func setup   func hold   shift setup  shift hold
 ========= ============ =========== ============ ===========
-SS        29.0 ps      18.0 ps     685.1 ps     18.0 ps
-TT        136.2 ps     15.7 ps     695.6 ps     15.7 ps
-FF        172.3 ps     7.5 ps      701.7 ps     7.5 ps
+SS        39.3 ps      14.0 ps     651.1 ps     14.0 ps
+TT        116.3 ps     9.4 ps      676.0 ps     9.4 ps
+FF        155.7 ps     8.0 ps      686.4 ps     8.0 ps
 ========= ============ =========== ============ ===========
 
-The worst setup path at SS runs from a drain group's read select to its output
-register, and the worst hold path at FF from a restore port register into an
-entry of a drain FIFO group. Every macro input keeps at least 14.2 ps of hold at FF.
+The worst setup path at SS runs from a snapshot port register through the
+SEC-DED encoder to its staging write register, and the worst hold path at FF
+from ``snap_data`` into its port register. Every macro input keeps at least
+15.7 ps of hold at FF.
 The repairs aim the macro inputs 7 ps above the flow's 10 ps margin, because
 the layout tool's own extraction, which they use, reads about 12% more wire
 capacitance than sign-off's (route-8). The final figures above are taken on
-sign-off's extraction and came within 0.9 ps of sign-off's own at every macro
-input.
+sign-off's extraction, and on route-8 they came within 0.9 ps of sign-off's
+own at every macro input.
 Sign-off times the same layout with its own extraction and 5% OCV, and its
 figures are in the Runs table of the README.
 
@@ -570,16 +574,17 @@ column of global-routing cells, where their M4 landing pads took enough
 tracks to overflow the horizontal capacity of the south band (route-4).
 
 The last column is the project's strap share check on the final layout of
-route-8. It counts a track as blocked when a wire of minimum width
-on it would break the spacing that the width of the strap requires. The
-flow's own count uses the minimum spacing of the layer and counts stripes
-only, and gives 0%, 6.8%, 14.3% and 12.7%. Every layer is within 20% by
+release 1.3 (route-9, the same figures as on every earlier layout). It
+counts a track as blocked when a wire of minimum width on it would break the
+spacing that the width of the strap requires. The flow's own count uses the
+minimum spacing of the layer and counts stripes only, and gave 0%, 6.8%,
+14.3% and 12.7% on route-8. Every layer is within 20% by
 either count.
 
-The widths were kept as planned. On route-6 sign-off gives a static IR drop of
-1.00% on VDD and 1.20% on VSS against 3%, with the workload's power (0.76% and
-0.79% on route-3, with the M5 straps in pairs), so the grid has room to spare
-and no strap was widened.
+The widths were kept as planned. On the layout of release 1.3 sign-off gives
+a static IR drop of 0.74% on VDD and 0.90% on VSS against 3%, with the
+workload's power (release-6), so the grid has room to spare and no strap was
+widened.
 
 IR budget
 ~~~~~~~~~
